@@ -25,5 +25,5 @@
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
   "goal": {"figure": "bench_block_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["FPGA-based Fourier transform convolution for pulsar search"]}
+  "lineage": {"kind": "own", "documents": ["FPGA-based Acceleration of FT Convolution for Pulsar Search Using OpenCL"]}
 }

@@ -21,9 +21,10 @@ other. A 160-bit downlink sample bus crosses the macro from west to east
 through two register stages and takes no part in the cancellation.
 
 Processing is overlap-save on 512-point blocks with 384 new samples each, after
-the overlap-save method and the bit-reversed-order weighting described in
-*FPGA-based Fourier transform convolution for pulsar search*, sections on the
-overlap-save method and on the frequency-domain weighting. Unlike that
+the overlap-save structure of *FPGA-based Acceleration of FT Convolution for
+Pulsar Search Using OpenCL*, section "OLS-FD", and its practice, in the
+subsection "TOLS-FD", of weighting spectra in the FFT's bit-reversed output
+order. Unlike that
 reference, the arithmetic here is fixed point. Spectra stay in the forward
 transform's bit-reversed output order up to the inverse transform, and the
 covariance and weight tables are kept in the same order, so no reorder buffer
@@ -325,13 +326,16 @@ length.
 
 A core reset alone clears every core register, discards the samples in flight
 and their outputs (``out_valid`` stays low), and leaves the APB registers and
-the applied settings (section 7.2) unchanged. When it ends, the core clears
-the staging, covariance and weight RAMs in 256 cycles and requests the applied
-settings from the APB side. It accepts samples once both are done, with the
-applied settings in use. A sample in the first cycle after ``rst_n`` rises is
-always ignored. A sample 600 or more cycles after ``rst_n`` rises is always
-handled as section 5.2 gives, provided the APB side is not in reset. Between
-the two, whether a sample is ignored is not specified.
+the applied settings (section 7.2) unchanged. Because ``rst_n`` is
+synchronized, an output due in the first 12 cycles after ``rst_n`` falls may
+still leave, and a sample in the first 8 may still set a sticky bit. When the
+reset ends, the core clears the staging, covariance and weight RAMs in 256
+cycles and requests the applied settings from the APB side. It accepts
+samples once both are done, with the applied settings in use. A sample in
+the first cycle after ``rst_n`` rises is always ignored. A sample 600 or more
+cycles after ``rst_n`` rises is always handled as section 5.2 gives, provided
+the APB side is not in reset. Between the two, whether a sample is ignored is
+not specified.
 
 6.2 APB reset
 -------------
@@ -360,7 +364,7 @@ Offset  Name        Access  Fields                                    Default
 0x000   ID          RO      [31:0] identifier                         0x53494301
 0x004   CONFIG      RW      [0] rate_half, [6:4] forget_shift,        0x00000540
                             [10:8] floor_shift, [12] batch_half
-0x008   SCALE       RW      [8:0] fwd_mask, [24:16] inv_mask          0x000001FF
+0x008   SCALE       RW      [8:0] fwd_mask, [24:16] inv_mask          0x000F001F
 0x00C   LOADING     RW      [19:0] loading                            0x00000010
 0x010   APPLY       WO      [0] apply                                 0
 0x014   STATUS      RO,W1C  [0] apply_busy, [1] core_ready,           0
@@ -371,7 +375,11 @@ Offset  Name        Access  Fields                                    Default
 ======  ==========  ======  ========================================  ===========
 
 The defaults are: full rate, forgetting shift 4, floor shift 5, batch of 128,
-every forward pass halved, no inverse pass halved, loading 16. A floor shift
+forward passes 0 to 4 and inverse passes 0 to 3 halved, loading 16. The nine
+halvings restore unit gain from input to output. With every forward pass
+halved, a reference at an rms level of 2**12 gives bin powers of a few LSB,
+which the determinant floor rejects, so the defaults split the halving
+between the two transforms. A floor shift
 of 0 is taken as 1.
 
 An access to an offset that the table does not list, which includes every
@@ -512,3 +520,323 @@ same time, so the single port of each macro is never contended.
 The output ring holds 512 cleaned samples, two a word (``{e_I, e_Q}`` of the
 even sample in bits 63 to 32). The output streamer reads a word one sample
 period ahead of its due time and takes the port before the drain.
+
+10 Clocks and clock gating
+==========================
+
+10.1 Clock domains
+------------------
+
+``clk`` drives the datapath, the sample ports and the downlink bus. ``pclk``
+drives only the APB slave, the register file, the applied settings and the
+status copies. Settings and status cross between the two as multi-bit values
+held stable under a four-phase request and acknowledge, whose request and
+acknowledge each pass a two-stage synchronizer. Each reset is synchronized in
+its own domain (section 6). Every crossing and every asynchronous input is
+constrained by a maximum delay of 1 ns without clock latency, and has a listed
+crossing scheme.
+
+10.2 Clock gating
+-----------------
+
+Clock gating is in two levels. A unit gate near the root stops each engine
+(transform lanes, per-bin engine, solver, output drain) between its phases,
+with its enable from the sequencer. Below it, every register group that is not
+loaded in every cycle has a load enable, which synthesis maps to a gate of its
+own, so the fine-grained gates follow their valid or enable. At least 90% of
+the flops sit behind a gate. Every gate uses the kit's integrated clock gate
+with ``scan_mode`` on its test enable.
+
+The synchronized reset is ORed into every gate enable and lasts at least three
+cycles, so that flops behind a closed gate are reset too. The downlink bus
+stages and all synchronizers sit on ungated branches, the bus because it is
+active in idle and the synchronizers because they must sample in every cycle.
+
+Every multiplier takes its operands from registers that load only when the
+product is used, or through an AND with its valid, so that no multiplier
+toggles while its result is unused.
+
+10.3 Clock tree
+---------------
+
+Both clocks enter at the middle of the north edge. The ``clk`` trunk runs
+south down the crossbar channel between the workspace columns and branches
+west and east from there, and the unit gates sit near the trunk. The SRAM
+clock pins hang on the register tree, with the flops that drive and capture
+them. The bus stages in the south strip get their own ungated branches.
+
+The port registers (samples, downlink bus and APB) sit on branches balanced
+to the mean clock arrival, because sign-off holds registers on port paths
+within 30 ps of it at every corner and the port budgets count from it.
+
+11 Modes and scan
+=================
+
+11.1 Modes
+----------
+
+The macro is timed in two modes, given in the following table, each with its
+own constraint file under ``constraints/``.
+
+======  ========  ========  =============  ===========  =======================
+Mode    ``clk``   ``pclk``  ``scan_mode``  ``scan_en``  Use
+======  ========  ========  =============  ===========  =======================
+func    1.0 GHz   100 MHz   0              0            functional operation
+shift   100 MHz   100 MHz   1              1            scan shift
+======  ========  ========  =============  ===========  =======================
+
+Setup is timed at the SS corner (0.63 V, 100 C) with OCV, and hold at the SS
+and FF corners. Both modes use a clock uncertainty of 30 ps for setup and
+8 ps for hold, and derates of 5% early and late on cells and nets. The SRAMs
+have a typical Liberty view only, so they carry a derate of 10%, and every
+timing figure through them is an estimate. Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF. The port budgets are
+given in *Hakodate-SIC interface*, section 2.
+
+11.2 Scan
+---------
+
+The RTL has the scan ports, with ``scan_out`` tied low, and no scan logic.
+After the floorplan the flow replaces every flop by the scan flop of the same
+drive and threshold (``SDFH``), with its scan enable on ``scan_en``, and joins
+the test enable of every clock gate, those of the RTL and those inferred by
+synthesis, to ``scan_mode``. After placement the scan flops are stitched by
+location into 16 chains. Chains 0 to 14 hold the ``clk`` flops and chain 15
+the ``pclk`` flops, so no chain crosses a clock domain. The SRAMs are outside
+the chains.
+
+In the shift mode ``scan_mode`` opens every clock gate and takes the resets
+straight from ``rst_n`` and ``presetn``, past their synchronizers, and both
+clocks run at 100 MHz. A simulation of the netlist shifts a pattern through
+every chain.
+
+12 Floorplan
+============
+
+12.1 Outline
+------------
+
+The outline is a rectangle with a 2:1 aspect ratio and its long axis from west
+to east. It is sized for 54% starting utilization, standard cells and macros
+over the core area, from the first synthesis of the full design::
+
+    core area   = (cell area + macro area) / 0.54
+    core width  = sqrt(2 * core area)
+    core height = core width / 2
+
+The ten macros of section 9 cover 7,444 um2, with ``fakeram_256x64`` at
+16.72 x 42.0 um, ``fakeram_256x128`` at 16.72 x 84.0 um and
+``fakeregfile_128x64`` at 8.36 x 33.6 um. The estimate of 37,000 cells at
+about 4,800 um2 gives a core area of about 22,670 um2, a core of
+about 213 x 107 um and a die close to 215 x 108 um. The measured cell area and
+the outline set from it are recorded in ``runs/``.
+
+The macro columns stand on the north core edge, and the tallest is 84 um. The
+bus strip below them must be at least 20 um high, so the core must be at
+least 104 um high. Below about 4,240 um2 of cells the strip, and not the
+utilization, sets the outline.
+
+12.2 Regions and macros
+-----------------------
+
+The regions follow the data flow from west to east, as the following table
+gives. A macro in orientation R0 has its pins on its west edge, and in MY on
+its east edge, so each column faces the channel that uses it.
+
+==========  ========================================  =======================
+Region      Content                                   Macros, orientation
+==========  ========================================  =======================
+input       sample input registers, cadence log       none
+staging     staging writer                            2 x 256x64 stacked, MY
+transform   lanes, twiddle ROM, address generator     none
+workspace   crossbar channel between two columns      2 x 128x64 stacked, MY;
+                                                      2 x 128x64 stacked, R0
+per-bin     per-bin engine and solver in a channel    256x128, MY; 256x128, R0
+            between the covariance columns
+weights     reached over the east covariance column   256x128, R0
+output      output drain and streamer, output ring    256x64, R0
+==========  ========================================  =======================
+
+All columns stand flush with the north core edge, which leaves a macro-free
+strip along the south edge. Every macro has a halo, and a soft keep-out along
+its pin edge keeps the global placer clear of the room that hold repair needs
+there.
+
+12.3 Pins
+---------
+
+The sample inputs sit on the northern part of the west edge and ``dl_in`` on
+its southern part, level with the bus strip. The east edge is the mirror of
+that, with ``out_*`` and ``dl_out``. On the north edge the clocks, resets and
+scan controls sit at the middle, the APB ports east of them, and the scan
+chains at both ends, 0 to 7 in the west and 8 to 15 in the east. The south
+edge has no pin. West and east pins are on M4, north pins on M5. The edges
+carry 225 pins in the west, 193 in the east and 119 in the north.
+
+12.4 Downlink bus
+-----------------
+
+The bus runs in the south strip. Its first stage is placed about a third of
+the way east and its second about two thirds, so each of the three segments
+is about 70 um long. The first segment has 450 ps after the 550 ps input
+budget, the middle one a full cycle and the last one 500 ps before the output
+budget, each less the clock uncertainty.
+
+13 Power grid
+=============
+
+Signals use M1 to M7, and the supply uses M8 and M9 with straps on the layers
+below. Rails on M1 and M2 run along the rows and join straps on M5, M6 and
+M7, which feed a mesh on M8 and M9. The M8 and M9 straps are the macro's
+supply pins. The SRAM supply pins are M4 bars across each macro, and a macro
+grid of M5 straps over each macro joins them to the M6 straps of the core
+grid.
+
+The static drop is at most 3% per rail, measured from the supply pins at the
+testbench workload, which is 21 mV at the typical 0.7 V. The top's drop to the
+pins adds to it, so the limit is the macro's share of the chip's budget. The
+grid is sized for about 40 mW of standard cells and 15 mW of SRAMs, taken as
+1.5 mW for each active SRAM. Both figures are estimates.
+
+14 Main sizes and margins
+=========================
+
+14.1 Block budget
+-----------------
+
+The lines of the table in section 4.1 come from the following counts, at
+full rate with three per-bin multipliers (``M = 3``):
+
+* forward: 9 passes of 256 butterflies, one lane a stream, 2,304 cycles;
+* staging stalls: pass 0 lasts 256 cycles plus stalls, in which at most
+  ``ceil(274 / 16) = 18`` sample writes fall;
+* per-bin: each slot needs 10 complex products (4 for the cancellation, 4
+  cross-spectra, the pair cross term and the two bin powers on one
+  multiplier), so a slot takes ``ceil(10 / M)`` cycles, 256 x 4 plus about
+  26 of fill gives 1,050;
+* inverse: 9 passes with both lanes at 128 cycles a pass, 1,152 cycles;
+* output drain: 384 samples at one word of two samples a cycle, 192 cycles;
+* drain stalls: the streamer reads a word every 32 cycles, so at most
+  ``ceil(199 / 32) = 7`` reads fall in the drain;
+* phase drains: about 10 pipeline cycles at each of 3 phase changes.
+
+Butterflies are issued in address order, so a word is read at least 128
+cycles (forward) or 64 cycles (inverse) after the butterfly that writes it
+was issued. No pass boundary stalls, and a pipeline stage added to the lanes
+costs about 3 cycles a block.
+
+The total of 4,753 cycles leaves 647 of the 5,400-cycle budget. With
+``M = 2`` it is 5,009 and with ``M = 4`` 4,497. Two cases add to it. The table
+clear before the first block of a burst at a new rate adds 256 cycles (5,009
+at ``M = 3``). A padded block that closely follows a full block may wait up to
+about 315 cycles for the solver (section 14.4) and takes about 5,050 cycles.
+Both stay within the budget. The budget is also below the shortest block
+period, 384 x 16 = 6,144 cycles, so a full block never waits for the block
+before it.
+
+14.2 Latency
+------------
+
+The first sample of a block waits longest. Its block is triggered at most
+``383 * (N + 1)`` cycles after it, writes its last output word within 5,400
+cycles of the trigger, and the input and output registers take 40 cycles,
+which gives ``L`` of section 4.2, 11,951 cycles at full rate. This is 49
+cycles below the 12,000-cycle limit, so neither the block budget nor the port
+pipeline can grow by more than 49 cycles. Design margin is taken inside the
+block budget instead.
+
+A padded block of 383 samples is triggered ``N + 2`` cycles after its last
+sample, one cycle later than a full block at the latest. Its first sample is
+still on time, because the drain writes the word of sample 0 first, at least
+191 cycles before the last output word.
+
+14.3 Minimum gap between bursts
+-------------------------------
+
+``G_min`` is one block period at full rate, 384 x 1,000 / 61.44 = 6,250
+cycles. It serves three purposes:
+
+* engine: a padded block that follows a full block finishes within about
+  9,800 cycles of the full block's trigger (10,800 at the full budget), and
+  the next burst cannot trigger a full block before 6,250 + 383 x 16 =
+  12,378 cycles after the last sample;
+* staging ring: a padded block that waits for the engine has read the ring by
+  about 5,700 cycles after the last sample, before the next burst writes to
+  it;
+* output port: after a half-rate burst, the first full-rate output comes at
+  least 6,250 + 11,951 - 18,079 = 122 cycles after the last half-rate output.
+  At equal rates, and from full to half rate, the outputs keep the order of
+  the inputs.
+
+14.4 Solver
+-----------
+
+A batch runs after the per-bin phase of its block and must end before the
+per-bin phase of the next block. Full blocks are at least 6,144 cycles apart
+(6,250 on average), so the gap between per-bin phases is at least
+6,144 - 1,050 = 5,094 cycles, about 5,200 on average. The solver is planned
+at about 30 cycles a slot, pipelined across slots, so that a 128-slot batch
+takes at most 4,000 cycles. When a padded block closely follows a full block
+the gap falls to about 3,700 cycles, and its per-bin phase waits up to about
+315 cycles for the batch (section 14.1). With 128 slots a batch every bin is
+re-solved every 2 blocks, and with 64 every 4 blocks, which is the limit for
+the interval between two solves of one bin.
+
+14.5 Rings and logs
+-------------------
+
+The buffers between input and output are sized as follows:
+
+* staging ring: 512 sample pairs hold the 128 history and 384 new positions
+  of a block. The samples of the next block overwrite the oldest history
+  positions, which pass 0 reads first at one pair a cycle, against one write
+  in 16 cycles or more. Pass 0 must therefore read position 0 within 15
+  cycles of the trigger, which holds because a full block never waits;
+* output ring: 512 samples in 256 words. The ring is fullest when a drain
+  ends, at least 4,728 cycles after the trigger, while the streamer is at
+  samples accepted ``L`` earlier. At most
+  ``(11,951 - 4,728) / 16 + 1 = 452`` samples are then held at full rate, and
+  418 at half rate;
+* cadence log: one bit a sample from acceptance to output, at most
+  ``floor(L / N) + 1`` bits, 747 at full rate and 565 at half rate, of 768;
+* burst FIFO: bursts are at least ``G_min`` apart, so at most
+  ``floor(18,079 / 6,250) + 1 = 3`` bursts have outputs pending, of 4
+  entries.
+
+14.6 SRAM read timing
+---------------------
+
+An SRAM read gives data 218 ps after the clock edge, 240 ps with the 10%
+derate. The data is registered next to the macro's pin edge, so the path adds
+only a short wire, the setup time and the 30 ps uncertainty, about 400 ps of
+the 1,000 ps cycle. The pairing crossbar, which brings bins ``k`` and
+``512 - k`` to both lanes and the per-bin engine, works from these registers
+in the next cycle. Every SRAM input needs 50 ps of hold at every corner,
+which the hold buffers at the pin edges provide.
+
+14.7 Implementation targets
+---------------------------
+
+The sign-off command does not measure the targets in the following table, so
+a short script of the project checks each one. Power is that of the standard
+cells from testbench activity, with the downlink bus stages excluded.
+
+==========================  ==================  =================================
+Target                      Limit               Basis
+==========================  ==================  =================================
+utilization at floorplan    54%                 section 12.1
+SLVT cells                  at most 35%         LVT and RVT first, SLVT only where
+                                                timing repair needs it
+flops behind clock gates    at least 90%        section 10.2
+operand isolation           every multiplier    section 10.2
+idle power                  at most 15% of      always-on share about 5 to 8%
+                            full load           (estimate)
+half-rate power             at most 60% of      about 52 to 54% (estimate)
+                            full load
+scan chains                 16                  section 11.2
+==========================  ==================  =================================
+
+The always-on share ``a`` (clock root, synchronizers, APB side, counters)
+stays when the engines stop. Idle power is about ``a``, and half-rate power
+about ``a + (1 - a) / 2`` because the engines run one block in 12,500 cycles
+instead of 6,250, which gives 52.5 to 54% for ``a`` of 5 to 8%.

@@ -1,0 +1,187 @@
+==============================================
+Hakodate-SIC design review
+==============================================
+
+1 Findings
+==========
+
+The plan of Hakodate-SIC was reviewed against its requirements before design
+work began, and a second review of the fixed plan gave DR-11 to DR-15. The
+reviewers worked concrete cases through the plan and its budgets and reported
+only faults that they could show. Every fix below is in the specification. The
+findings are listed in the following table, where a run is a run of the
+testbench (``+test=NAME``) and a unit test is one of the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 24 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A core reset ends 10,000 samples into a 30,720-sample uplink slot.
+       The other 20,720 samples fill 53 blocks and leave 368 in an open
+       block, which waits for the next slot, far beyond ``L``. Every later
+       slot ends with such a tail, so the latency is never constant again.
+     - high
+     - Each burst starts a new block with zero history. A partly filled
+       block is triggered ``N + 2`` cycles after the last sample, padded
+       with zeros, and only its real samples are output.
+     - runs ``core_reset``, ``long_burst`` and ``random_bursts``
+   * - DR-2
+     - With the settings sent by a toggle, one apply leaves the toggle at 1
+       and an APB reset returns it to 0, so the core sees a new apply and
+       loads the defaults in mid-burst. A core reset alone leaves the core on defaults
+       while the registers read back the programmed values, and an apply
+       during a core reset is lost.
+     - high
+     - Four-phase request and acknowledge, acted on at a rising request
+       only. An APB reset raises no request, an apply during a core reset
+       ends with ``apb_pslverr``, and the core reloads its settings when its
+       reset ends.
+     - runs ``apb_reset`` and ``core_reset``
+   * - DR-3
+     - The rate is set to half and applied in idle. With no block boundary
+       before the next burst, that burst is handled with ``N = 16``, so
+       every 32-cycle gap ends a burst. A programmable ``L`` shorter than
+       the block path lets the streamer read output words before they are
+       written.
+     - high
+     - ``L`` is fixed by the rate (11,951 or 18,079 cycles). The rate is
+       taken at the first sample of a burst, and a gap shorter than ``N``
+       has a defined outcome with a sticky bit.
+     - runs ``half_rate``, ``settings`` and ``random_bursts``
+   * - DR-4
+     - At power-up with ``rst_n`` low the unit clock gates are closed, so
+       the flops behind them keep random values through the synchronous
+       reset. A solver busy flag left at 1 holds the first per-bin phase
+       indefinitely.
+     - high
+     - The synchronized reset is ORed into every clock-gate enable and
+       lasts at least three cycles.
+     - sign-off check ``gatesim`` (random and all-ones starts), and the
+       four-state reset simulation (planned)
+   * - DR-5
+     - A 128-slot batch at about 30 cycles a slot lasts about 3,840 cycles.
+       With solver settings taken at the next block boundary, a boundary 80
+       slots into a batch changes the loading for slots 80 to 127 only, at a
+       point that depends on the solver's speed, which the model cannot
+       follow.
+     - medium
+     - The solver settings are taken when a block is triggered and hold for
+       the whole batch that follows its per-bin phase.
+     - run ``settings``
+   * - DR-6
+     - Loading 0, forgetting shift 4, first block after reset,
+       ``X_k = -158 - 3j`` and ``X_m = -113`` give ``Pk = 1``, ``Pm = 0``
+       and ``C = 1``, so ``D = -1``. Slot 0 with a silent bin gives
+       ``D = 0``, for which the reciprocal seed table has no entry.
+     - medium
+     - A determinant at or below a floor gives zero weights for the slot,
+       identically in the model. DR-15 raised the floor.
+     - unit tests ``FloorTest`` in ``test_solver.py``, run ``numeric``
+   * - DR-7
+     - The 192-cycle drain of block ``n`` holds the single-port output RAM
+       while 6 or 7 streamer reads of block ``n - 1`` fall due, one word
+       every 32 cycles at full rate, so about 5 samples would leave late.
+     - medium
+     - The streamer has priority and reads one word ahead. The drain yields
+       for up to 7 cycles a block, which the block budget counts.
+     - run ``workload``, every sample checked for latency (figure
+       ``latency_cycles``)
+   * - DR-8
+     - The budget charged 8 cycles at each of 18 pass boundaries. With
+       butterflies issued in address order a word is read at least 128
+       cycles (forward) or 64 cycles (inverse) after its producer was
+       issued, against a pipeline of about 10 stages, so no pass boundary
+       stalls. Staging stalls reach 18 cycles, not 16.
+     - low
+     - Budget restated with drains at the three phase changes only, 4,753
+       cycles at three multipliers, which leaves room for a third multiply
+       stage.
+     - run ``workload`` (figure ``block_cycles``, at most 5,400)
+   * - DR-9
+     - The ungated bus stages and the gated sample port registers can land
+       far from the mean clock arrival, while sign-off holds port registers
+       within 30 ps of it on ASAP7.
+     - risk
+     - Port registers sit on clock branches balanced to the mean arrival.
+     - sign-off check ``clocks`` at every corner
+   * - DR-10
+     - Every SRAM input needs 50 ps of hold at every corner. About 1,200
+       such pins at up to five buffers each add several thousand cells to
+       the 37,000-cell estimate.
+     - risk
+     - Room is left at each macro's pin edge, and the cell count after the
+       clock tree is recorded.
+     - sign-off check ``size``, and the clock tree stage in ``runs/``
+       (planned)
+   * - DR-11
+     - A burst ends one sample after a full block is triggered at ``t``.
+       Its padded block starts at about ``t + 4,750``, when the engine is
+       free. A new burst starting at ``t + 52`` triggers its first block at
+       ``t + 6,180``, which waits for the engine until about ``t + 9,800``.
+       Its following samples overwrite that block's oldest ring entries from
+       about ``t + 8,250``, and its first output, due at ``t + 12,003``,
+       cannot be ready before about ``t + 14,350``.
+     - high
+     - A new burst needs a gap of at least ``G_min = 6,250`` cycles. A
+       sample at ``N + 2 <= G < G_min`` is discarded with the sticky bit
+       ``burst_early``.
+     - run ``random_bursts``
+   * - DR-12
+     - A full-rate burst trains the weights, where bin 100 lies at 12.0 MHz
+       (120 kHz bins). The next burst is at half rate, where bin 100 lies at
+       6.0 MHz (60 kHz bins). The weights learnt at 12.0 MHz are used at
+       6.0 MHz, and with forgetting shift 4 the old covariance dominates for
+       about 16 blocks.
+     - medium
+     - The covariance and weight tables are cleared before the first
+       per-bin phase of a burst whose rate differs from the burst before.
+     - run ``settings``, unit test ``test_rate_change_clears_tables``
+   * - DR-13
+     - A half-rate burst ends with its last sample at ``t``, output at
+       ``t + 18,079``. A full-rate burst starting at ``t + 34`` has its
+       first output due at ``t + 11,985``, so the two bursts' outputs
+       interleave and can fall on the same edge.
+     - high
+     - The same ``G_min``, after which the first full-rate output comes at
+       least 122 cycles after the last half-rate one.
+     - run ``settings``
+   * - DR-14
+     - Software writes ``CONFIG.rate_half = 1`` to prepare a half-rate slot
+       but has not applied it when a core reset occurs. Reloading the
+       register file starts the core at half rate while full-rate bursts
+       arrive, and every 16-cycle gap is discarded as short.
+     - medium
+     - An applied copy is kept in the ``pclk`` domain, and the core reloads
+       that copy after its reset.
+     - run ``core_reset``, unit test
+       ``test_core_reset_drops_outputs_and_reloads_applied``
+   * - DR-15
+     - Loading 0, forgetting shift 4, first block after reset,
+       ``X_k = -2899 - 2632j``, ``X_m = -2854 + 2946j`` give ``Pk = 468``,
+       ``Pm = 513`` and ``C = 489 - 31j``, so ``D = 2`` passes a one-LSB
+       floor. With ``Y`` close to ``0.3 X`` the solve saturates ``W1k`` at
+       ``-8 - 8j`` and ``W2k`` at about ``8 + 8j`` instead of giving 0.3 and
+       0.
+     - medium
+     - Floor ``T = (A + B) << floor_shift`` with a default shift of 5, here
+       31,392, which zeroes the slot.
+     - unit tests ``FloorTest`` in ``test_solver.py``, run ``numeric``
+
+2 Items found sound
+===================
+
+The following were worked through and found sound: the workspace bank map
+(one to one, butterfly partners and mirror bins always in different banks,
+four banks reachable by two inverse butterflies a cycle), the pair-slot map
+on the slots of bins 0 and 256, 1, 3, 128 and 255, the widely-linear 2x2
+algebra with one determinant per pair, the staging ring order, the output
+ring and cadence log capacities, the SRAM read timing (about 400 ps of
+1,000), the port budgets against the pin distances, the outline and pin
+counts, the power ratios with an always-on share estimated at 5 to 8%, and
+the static IR drop.
