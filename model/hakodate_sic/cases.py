@@ -117,12 +117,15 @@ class Run:
         with open(os.path.join(folder, "expect.hex"), "w") as handle:
             for cycle, value in self.outputs:
                 handle.write(f"{cycle:08x}{u16(value[0]):04x}{u16(value[1]):04x}\n")
+        with open(os.path.join(folder, "source.hex"), "w") as handle:
+            for cycle, _ in self.outputs:
+                handle.write(f"{self.model.sources[cycle]:08x}\n")
         with open(os.path.join(folder, "events.hex"), "w") as handle:
             for e in self.events:
                 handle.write(f"{e.cycle:08x}{e.op:02x}{e.flags:02x}{e.addr & 0xFFFF:04x}"
                              f"{e.data & ALL:08x}{e.mask & ALL:08x}\n")
         with open(os.path.join(folder, "count.hex"), "w") as handle:
-            for count in (len(self.samples), len(self.outputs), len(self.events)):
+            for count in (len(self.samples), len(self.outputs), len(self.events), len(self.outputs)):
                 handle.write(f"{count:08x}\n")
         with open(os.path.join(folder, "info.txt"), "w") as handle:
             handle.write(self.info())

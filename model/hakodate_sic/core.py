@@ -119,6 +119,7 @@ class Model:
 
         # records
         self.outputs = []
+        self.sources = {}
         self.trigger_times = []
         self.sticky_times = {reg.STATUS_GAP_SHORT: [], reg.STATUS_BURST_EARLY: []}
         self.counts = {"accepted": 0, "ignored": 0, "gap_short": 0,
@@ -255,6 +256,7 @@ class Model:
         for n in range(count):
             due = burst.block[n][0] + burst.latency
             self.outputs.append((due, cleaned_time[HISTORY + n]))
+            self.sources[due] = burst.block[n][0]
 
         self.pointer = run_batch(self.covariance, self.weights, self.pointer,
                                  settings.batch_size, settings.loading, settings.floor_shift)
