@@ -172,7 +172,7 @@ module hakodate_sic_tb;
   // Case files
   // ===========================================================================
 
-  logic [32:0]  counts  [0:2];
+  logic [32:0]  counts  [0:3];
   logic [96:0]  samples [0:SAMPLE_CAPACITY-1];
   logic [64:0]  expects [0:EXPECT_CAPACITY-1];
   logic [128:0] events  [0:EVENT_CAPACITY-1];
@@ -181,7 +181,6 @@ module hakodate_sic_tb;
   int  sample_count;
   int  expect_count;
   int  event_count;
-  bit  have_sources;
   int  last_event_cycle;
 
   function automatic int sample_cycle(input int index);
@@ -202,14 +201,13 @@ module hakodate_sic_tb;
 
   task automatic load_case(output bit loaded);
     string folder;
-    int    source_file;
     folder = {"tests/cases/", test_name, "/"};
     loaded = 1'b0;
     foreach (counts[i])
       counts[i] = ABSENT_COUNT;
 
     $readmemh({folder, "count.hex"}, counts);
-    if (counts[0][32] || counts[1][32] || counts[2][32]) begin
+    if (counts[0][32] || counts[1][32] || counts[2][32] || counts[3][32]) begin
       fail($sformatf("cannot read %scount.hex", folder));
       return;
     end
@@ -240,21 +238,19 @@ module hakodate_sic_tb;
         fail($sformatf("%sexpect.hex has fewer than %0d lines", folder, expect_count));
         return;
       end
-      // source.hex is optional, and a missing file must not reach $readmemh,
-      // whose warning would count against the run
+      if (int'(counts[3][31:0]) != expect_count) begin
+        fail($sformatf("%scount.hex gives %0d sources for %0d outputs", folder,
+                       int'(counts[3][31:0]), expect_count));
+        return;
+      end
       sources[0]                = ABSENT_COUNT;
       sources[expect_count - 1] = ABSENT_COUNT;
-      source_file = $fopen({folder, "source.hex"}, "r");
-      if (source_file != 0) begin
-        $fclose(source_file);
-        $readmemh({folder, "source.hex"}, sources, 0, expect_count - 1);
-        if (sources[0][32] || sources[expect_count - 1][32]) begin
-          fail($sformatf("%ssource.hex has fewer than %0d lines", folder, expect_count));
-          return;
-        end
+      $readmemh({folder, "source.hex"}, sources, 0, expect_count - 1);
+      if (sources[0][32] || sources[expect_count - 1][32]) begin
+        fail($sformatf("%ssource.hex has fewer than %0d lines", folder, expect_count));
+        return;
       end
     end
-    have_sources = expect_count > 0 && !sources[0][32];
     events[0]               = ABSENT_EVENT;
     events[event_count - 1] = ABSENT_EVENT;
     $readmemh({folder, "events.hex"}, events, 0, event_count - 1);
@@ -554,36 +550,14 @@ module hakodate_sic_tb;
   int previous_source;
   int previous_latency;
 
-  // Without source.hex an output is traced to the sample one latency earlier,
-  // preferring a sample that has a neighbour at that rate's cadence.
-  function automatic bit in_cadence(input int source, input int gap);
-    return sample_at(source) && (sample_at(source - gap) || sample_at(source - gap - 1)
-                                 || sample_at(source + gap) || sample_at(source + gap + 1));
-  endfunction
-
   task automatic latency_check(input int record, input int seen_cycle);
     int source;
     int latency;
     int gap;
-    if (have_sources) begin
-      source = int'(sources[record][31:0]);
-      if (!sample_at(source)) begin
-        fail($sformatf("cycle %0d: source.hex names cycle %0d, where no sample was driven",
-                       seen_cycle, source));
-        return;
-      end
-    end
-    else if (in_cadence(seen_cycle - latency_of(FULL_RATE_GAP), FULL_RATE_GAP))
-      source = seen_cycle - latency_of(FULL_RATE_GAP);
-    else if (in_cadence(seen_cycle - latency_of(HALF_RATE_GAP), HALF_RATE_GAP))
-      source = seen_cycle - latency_of(HALF_RATE_GAP);
-    else if (sample_at(seen_cycle - latency_of(FULL_RATE_GAP)))
-      source = seen_cycle - latency_of(FULL_RATE_GAP);
-    else if (sample_at(seen_cycle - latency_of(HALF_RATE_GAP)))
-      source = seen_cycle - latency_of(HALF_RATE_GAP);
-    else begin
-      fail($sformatf("cycle %0d: no sample driven %0d or %0d cycles earlier", seen_cycle,
-                     latency_of(FULL_RATE_GAP), latency_of(HALF_RATE_GAP)));
+    source = int'(sources[record][31:0]);
+    if (!sample_at(source)) begin
+      fail($sformatf("cycle %0d: source.hex names cycle %0d, where no sample was driven",
+                     seen_cycle, source));
       return;
     end
     latency = seen_cycle - source;
@@ -807,8 +781,6 @@ module hakodate_sic_tb;
       finish_run(1'b0);
     $display("case: %0d samples, %0d outputs, %0d events, end at cycle %0d",
              sample_count, expect_count, event_count, last_event_cycle);
-    if (!have_sources && expect_count > 0)
-      $display("no source.hex: each output is traced to the sample one latency earlier");
     polling    = test_name == "workload";
     next_poll  = POLL_INTERVAL;
     if (!$value$plusargs("period_ns=%f", period_ns))

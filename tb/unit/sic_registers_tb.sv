@@ -1,0 +1,495 @@
+// -----------------------------------------------------------------------------
+// sic_registers_tb.sv  Unit testbench of the APB registers and crossings
+// -----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module sic_registers_tb;
+
+  localparam int          REPORT_LIMIT   = 30;
+  localparam int          CLEAR_CYCLES   = 256;
+  localparam int          APPLY_LIMIT    = 100;
+  localparam int          STATUS_LIMIT   = 140;
+  localparam logic [45:0] DEFAULTS       = {1'b0, 3'd4, 3'd5, 1'b0, 9'h01F, 9'h00F, 20'd16};
+
+  // ===========================================================================
+  // Clocks, resets and design under test
+  // ===========================================================================
+
+  logic        clk;
+  logic        pclk;
+  logic        rst_n;
+  logic        presetn;
+  logic        rst;
+  logic        preset;
+  logic        status_reset;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        core_ready;
+  logic        event_gap_short;
+  logic        event_burst_early;
+  logic [15:0] block_total;
+  logic [12:0] block_longest;
+  logic [7:0]  solve_pointer;
+  logic [15:0] solve_batches;
+  logic        settings_loaded;
+  logic [45:0] settings;
+
+  initial begin
+    clk = 1'b0;
+    forever #0.5 clk = ~clk;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #3.217;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  sic_reset_sync u_core_reset_sync (
+    .clk       (clk),
+    .reset_n   (rst_n),
+    .scan_mode (1'b0),
+    .reset     (rst)
+  );
+
+  sic_reset_sync u_apb_reset_sync (
+    .clk       (pclk),
+    .reset_n   (presetn),
+    .scan_mode (1'b0),
+    .reset     (preset)
+  );
+
+  sic_reset_sync u_status_reset_sync (
+    .clk       (clk),
+    .reset_n   (presetn),
+    .scan_mode (1'b0),
+    .reset     (status_reset)
+  );
+
+  sic_registers dut (
+    .pclk                 (pclk),
+    .preset               (preset),
+    .apb_psel             (apb_psel),
+    .apb_penable          (apb_penable),
+    .apb_pwrite           (apb_pwrite),
+    .apb_paddr            (apb_paddr),
+    .apb_pwdata           (apb_pwdata),
+    .apb_prdata           (apb_prdata),
+    .apb_pready           (apb_pready),
+    .apb_pslverr          (apb_pslverr),
+    .clk                  (clk),
+    .rst                  (rst),
+    .status_reset         (status_reset),
+    .core_ready           (core_ready),
+    .event_gap_short      (event_gap_short),
+    .event_burst_early    (event_burst_early),
+    .block_total          (block_total),
+    .block_longest        (block_longest),
+    .solve_pointer        (solve_pointer),
+    .solve_batches        (solve_batches),
+    .settings_loaded      (settings_loaded),
+    .setting_rate_half    (settings[45]),
+    .setting_forget_shift (settings[44:42]),
+    .setting_floor_shift  (settings[41:39]),
+    .setting_batch_half   (settings[38]),
+    .setting_forward_mask (settings[37:29]),
+    .setting_inverse_mask (settings[28:20]),
+    .setting_loading      (settings[19:0])
+  );
+
+  // ===========================================================================
+  // Core-side stand-in: memory clear, readiness, settings watch
+  // ===========================================================================
+
+  int          clk_edges;
+  int          clear_count;
+  int          settings_changes;
+  int          captures;
+  logic [45:0] settings_seen;
+
+  always @(posedge clk) begin
+    clk_edges <= clk_edges + 1;
+    if (rst) begin
+      clear_count <= 0;
+      core_ready  <= 1'b0;
+    end else begin
+      if (clear_count < CLEAR_CYCLES)
+        clear_count <= clear_count + 1;
+      core_ready <= clear_count == CLEAR_CYCLES && settings_loaded;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (dut.config_capture)
+      captures <= captures + 1;
+    settings_seen <= settings;
+    if (settings_seen !== settings)
+      settings_changes <= settings_changes + 1;
+  end
+
+  // ===========================================================================
+  // Error reporting
+  // ===========================================================================
+
+  int errors;
+  int checks;
+
+  task automatic fail(input string message);
+    if (errors < REPORT_LIMIT)
+      $display("ERROR at %0t: %s", $time, message);
+    errors++;
+  endtask
+
+  task automatic expect_equal(input string what, input logic [63:0] seen, input logic [63:0] expected);
+    checks++;
+    if (seen !== expected)
+      fail($sformatf("%s: %h, expected %h", what, seen, expected));
+  endtask
+
+  // ===========================================================================
+  // APB master
+  // ===========================================================================
+
+  int   waits_max;
+  int   access_clk_edge;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output logic slverr, output int waits);
+    @(negedge pclk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = write ? data : $urandom();
+    @(posedge pclk);
+    access_clk_edge = clk_edges;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    while (apb_pready !== 1'b1 && waits < 40) begin
+      @(negedge pclk);
+      waits++;
+    end
+    if (apb_pready !== 1'b1)
+      fail($sformatf("no apb_pready on 0x%03h", address));
+    rdata  = apb_prdata;
+    slverr = apb_pslverr;
+    @(negedge pclk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    if (waits > waits_max && presetn === 1'b1)
+      waits_max = waits;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit error);
+    logic [31:0] rdata;
+    logic        slverr;
+    int          waits;
+    apb_access(1'b1, address, data, rdata, slverr, waits);
+    expect_equal($sformatf("pslverr of write 0x%03h", address), slverr, error);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, input logic [31:0] expected,
+                          input logic [31:0] mask, input bit error);
+    logic [31:0] rdata;
+    logic        slverr;
+    int          waits;
+    apb_access(1'b0, address, 32'd0, rdata, slverr, waits);
+    expect_equal($sformatf("pslverr of read 0x%03h", address), slverr, error);
+    expect_equal($sformatf("read 0x%03h", address), rdata & mask, expected & mask);
+  endtask
+
+  task automatic read_value(input logic [11:0] address, output logic [31:0] rdata);
+    logic slverr;
+    int   waits;
+    apb_access(1'b0, address, 32'd0, rdata, slverr, waits);
+  endtask
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  function automatic logic [45:0] pack(input logic [31:0] config_word, input logic [31:0] scale_word,
+                                       input logic [31:0] loading_word);
+    return {config_word[0], config_word[6:4], config_word[10:8], config_word[12],
+            scale_word[8:0], scale_word[24:16], loading_word[19:0]};
+  endfunction
+
+  // ===========================================================================
+  // Test sequence
+  // ===========================================================================
+
+  initial begin : main
+    logic [31:0] rdata;
+    logic        slverr;
+    int          waits;
+    int          start_edge;
+    int          seen_edge;
+    int          captures_before;
+    logic [45:0] applied_settings;
+
+    errors            = 0;
+    checks            = 0;
+    waits_max         = 0;
+    clk_edges         = 0;
+    captures          = 0;
+    settings_changes  = 0;
+    rst_n             = 1'b0;
+    presetn           = 1'b0;
+    apb_psel          = 1'b0;
+    apb_penable       = 1'b0;
+    apb_pwrite        = 1'b0;
+    apb_paddr         = 12'd0;
+    apb_pwdata        = 32'd0;
+    event_gap_short   = 1'b0;
+    event_burst_early = 1'b0;
+    block_total       = 16'd0;
+    block_longest     = 13'd0;
+    solve_pointer     = 8'd0;
+    solve_batches     = 16'd0;
+
+    // ---- initial reset: pready stays low -------------------------------------
+    repeat (6) @(posedge pclk);
+    expect_equal("pready in reset", apb_pready, 1'b0);
+    @(negedge pclk);
+    presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    // ---- reload after the core reset -----------------------------------------
+    wait_clk(600);
+    expect_equal("settings loaded", settings_loaded, 1'b1);
+    expect_equal("settings after reload", settings, DEFAULTS);
+    expect_equal("core ready", core_ready, 1'b1);
+
+    // ---- register map ---------------------------------------------------------
+    apb_read(12'h000, 32'h5349_4301, 32'hFFFF_FFFF, 1'b0);
+    apb_read(12'h004, 32'h0000_0540, 32'hFFFF_FFFF, 1'b0);
+    apb_read(12'h008, 32'h000F_001F, 32'hFFFF_FFFF, 1'b0);
+    apb_read(12'h00C, 32'h0000_0010, 32'hFFFF_FFFF, 1'b0);
+    apb_read(12'h010, 32'h0000_0000, 32'hFFFF_FFFF, 1'b0);
+    apb_read(12'h014, 32'h0000_0002, 32'hFFFF_FFFF, 1'b0);
+    apb_read(12'h018, 32'h0000_0000, 32'hFFFF_FFFF, 1'b0);
+    apb_read(12'h01C, 32'h0000_0000, 32'hFFFF_FFFF, 1'b0);
+    apb_read(12'h020, 32'h0000_0000, 32'hFFFF_FFFF, 1'b0);
+
+    // unlisted offsets: error, zero, no effect
+    apb_read(12'h024, 32'h0, 32'hFFFF_FFFF, 1'b1);
+    apb_read(12'h005, 32'h0, 32'hFFFF_FFFF, 1'b1);
+    apb_read(12'hFFC, 32'h0, 32'hFFFF_FFFF, 1'b1);
+    apb_write(12'h006, 32'hFFFF_FFFF, 1'b1);
+    apb_write(12'h804, 32'hFFFF_FFFF, 1'b1);
+    apb_read(12'h004, 32'h0000_0540, 32'hFFFF_FFFF, 1'b0);
+
+    // read-only registers ignore writes without an error
+    apb_write(12'h000, 32'h1234_5678, 1'b0);
+    apb_write(12'h018, 32'hFFFF_FFFF, 1'b0);
+    apb_write(12'h020, 32'hFFFF_FFFF, 1'b0);
+    apb_read(12'h000, 32'h5349_4301, 32'hFFFF_FFFF, 1'b0);
+    apb_read(12'h018, 32'h0, 32'hFFFF_FFFF, 1'b0);
+
+    // reserved bits read as zero
+    apb_write(12'h004, 32'hFFFF_FFFF, 1'b0);
+    apb_write(12'h008, 32'hFFFF_FFFF, 1'b0);
+    apb_write(12'h00C, 32'hFFFF_FFFF, 1'b0);
+    apb_read(12'h004, 32'h0000_1771, 32'hFFFF_FFFF, 1'b0);
+    apb_read(12'h008, 32'h01FF_01FF, 32'hFFFF_FFFF, 1'b0);
+    apb_read(12'h00C, 32'h000F_FFFF, 32'hFFFF_FFFF, 1'b0);
+    wait_clk(200);
+    expect_equal("settings unchanged by register writes", settings, DEFAULTS);
+
+    // ---- apply -----------------------------------------------------------------
+    apb_write(12'h004, 32'h0000_1361, 1'b0);
+    apb_write(12'h008, 32'h0155_00AA, 1'b0);
+    apb_write(12'h00C, 32'h0001_2345, 1'b0);
+    applied_settings = pack(32'h0000_1361, 32'h0155_00AA, 32'h0001_2345);
+
+    // a write of 0 to APPLY does nothing
+    apb_write(12'h010, 32'h0000_0000, 1'b0);
+    wait_clk(200);
+    expect_equal("settings after APPLY 0", settings, DEFAULTS);
+
+    fork
+      apb_write(12'h010, 32'h0000_0001, 1'b0);
+      begin
+        @(posedge apb_psel);
+        @(posedge pclk);
+        start_edge = clk_edges;
+        seen_edge  = -1;
+        while (clk_edges < start_edge + 400 && seen_edge < 0) begin
+          @(posedge clk);
+          if (settings === applied_settings)
+            seen_edge = clk_edges;
+        end
+      end
+    join
+    // a second apply while the first is in flight is refused
+    apb_write(12'h010, 32'h0000_0001, 1'b1);
+    wait_clk(400);
+    if (seen_edge < 0 || seen_edge - start_edge > APPLY_LIMIT)
+      fail($sformatf("applied settings took %0d clk cycles", seen_edge - start_edge));
+    else
+      $display("apply reached the core %0d clk cycles after the access started", seen_edge - start_edge);
+    expect_equal("settings applied", settings, applied_settings);
+    apb_read(12'h014, 32'h0000_0002, 32'hFFFF_FFFF, 1'b0);
+
+    // apply_busy reads 1 while the transfer runs
+    apb_write(12'h010, 32'h0000_0001, 1'b0);
+    apb_read(12'h014, 32'h0000_0001, 32'h0000_0001, 1'b0);
+    wait_clk(400);
+    apb_read(12'h014, 32'h0000_0000, 32'h0000_0001, 1'b0);
+
+    // ---- status transfer ------------------------------------------------------
+    @(negedge clk);
+    block_total   = 16'hBEEF;
+    block_longest = 13'h1ABC;
+    solve_pointer = 8'h5A;
+    solve_batches = 16'h1234;
+    start_edge = clk_edges;
+    seen_edge  = -1;
+    while (clk_edges < start_edge + 1000 && seen_edge < 0) begin
+      @(posedge clk);
+      if (dut.status_blocks === 16'hBEEF && dut.status_block_max === 13'h1ABC
+          && dut.status_pointer === 8'h5A && dut.status_batches === 16'h1234)
+        seen_edge = clk_edges;
+    end
+    if (seen_edge < 0 || seen_edge - start_edge > STATUS_LIMIT)
+      fail($sformatf("status took %0d clk cycles", seen_edge - start_edge));
+    else
+      $display("status reached the APB side %0d clk cycles after the change", seen_edge - start_edge);
+    apb_read(12'h018, 32'h0000_BEEF, 32'hFFFF_FFFF, 1'b0);
+    apb_read(12'h01C, 32'h0000_1ABC, 32'hFFFF_FFFF, 1'b0);
+    apb_read(12'h020, 32'h0012_345A, 32'hFFFF_FFFF, 1'b0);
+
+    // sticky events, W1C
+    @(negedge clk);
+    event_gap_short = 1'b1;
+    @(negedge clk);
+    event_gap_short = 1'b0;
+    wait_clk(STATUS_LIMIT);
+    apb_read(12'h014, 32'h0000_0100, 32'h0000_0300, 1'b0);
+    apb_write(12'h014, 32'h0000_0200, 1'b0);
+    apb_read(12'h014, 32'h0000_0100, 32'h0000_0300, 1'b0);
+    apb_write(12'h014, 32'h0000_0100, 1'b0);
+    apb_read(12'h014, 32'h0000_0000, 32'h0000_0300, 1'b0);
+    @(negedge clk);
+    event_burst_early = 1'b1;
+    @(negedge clk);
+    event_burst_early = 1'b0;
+    wait_clk(STATUS_LIMIT);
+    apb_read(12'h014, 32'h0000_0200, 32'h0000_0300, 1'b0);
+
+    // A clear in the cycle of a new event leaves the bit set. A capture with
+    // an event is forced in the cycle in which the write takes effect.
+    apb_write(12'h014, 32'h0000_0200, 1'b0);
+    apb_read(12'h014, 32'h0000_0000, 32'h0000_0300, 1'b0);
+    fork
+      apb_write(12'h014, 32'h0000_0200, 1'b0);
+      begin
+        @(posedge apb_psel);
+        @(posedge pclk);
+        #1;
+        force dut.status_capture = 1'b1;
+        force dut.events_snapshot = 2'b10;
+        @(posedge pclk);
+        #1;
+        release dut.status_capture;
+        release dut.events_snapshot;
+      end
+    join
+    apb_read(12'h014, 32'h0000_0200, 32'h0000_0300, 1'b0);
+    apb_write(12'h014, 32'h0000_0200, 1'b0);
+    apb_read(12'h014, 32'h0000_0000, 32'h0000_0300, 1'b0);
+
+    // ---- core reset alone -----------------------------------------------------
+    // register file written but not applied: the reload must bring the applied copy
+    apb_write(12'h004, 32'h0000_0000, 1'b0);
+    apb_write(12'h00C, 32'h0000_0777, 1'b0);
+
+    // an event shortly before the core reset still reaches the sticky bit
+    @(negedge clk);
+    event_gap_short = 1'b1;
+    @(negedge clk);
+    event_gap_short = 1'b0;
+    wait_clk(10);
+    rst_n = 1'b0;
+    wait_clk(100);
+    expect_equal("settings kept in core reset", settings_loaded, 1'b0);
+    apb_read(12'h014, 32'h0000_0100, 32'h0000_0303, 1'b0);
+    apb_write(12'h010, 32'h0000_0001, 1'b1);
+    apb_read(12'h004, 32'h0000_0000, 32'hFFFF_FFFF, 1'b0);
+    apb_read(12'h018, 32'h0000_BEEF, 32'hFFFF_FFFF, 1'b0);
+    @(negedge clk);
+    rst_n = 1'b1;
+    // an access right after the core reset ends
+    apb_write(12'h010, 32'h0000_0001, 1'b1);
+    wait_clk(600);
+    expect_equal("core ready after reload", core_ready, 1'b1);
+    expect_equal("reload brings the applied copy", settings, applied_settings);
+    apb_read(12'h014, 32'h0000_0102, 32'h0000_0303, 1'b0);
+
+    // ---- APB reset alone --------------------------------------------------------
+    captures_before = captures;
+    @(negedge pclk);
+    presetn = 1'b0;
+    fork
+      begin
+        logic [31:0] ignored;
+        logic        ignored_error;
+        int          ignored_waits;
+        apb_access(1'b0, 12'h000, 32'd0, ignored, ignored_error, ignored_waits);
+      end
+      begin
+        // the synchronized reset takes effect on the fourth edge
+        repeat (4) @(posedge pclk);
+        repeat (6) begin
+          @(posedge pclk);
+          expect_equal("pready in APB reset", apb_pready, 1'b0);
+        end
+        // access in the first cycle after presetn rises
+        @(negedge pclk);
+        presetn = 1'b1;
+      end
+    join
+    apb_access(1'b0, 12'h004, 32'd0, rdata, slverr, waits);
+    expect_equal("CONFIG after APB reset", rdata, 32'h0000_0540);
+    wait_clk(400);
+    expect_equal("no transfer on APB reset", captures, captures_before);
+    expect_equal("core settings kept on APB reset", settings, applied_settings);
+    apb_read(12'h014, 32'h0000_0002, 32'h0000_0303, 1'b0);
+    apb_read(12'h018, 32'h0000_BEEF, 32'hFFFF_FFFF, 1'b0);
+
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (6) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_access(1'b0, 12'h000, 32'd0, rdata, slverr, waits);
+    expect_equal("ID in the first cycle after APB reset", rdata, 32'h5349_4301);
+    if (waits > 3)
+      fail($sformatf("access after APB reset waited %0d cycles", waits));
+    else
+      $display("access in the first cycle after the APB reset waited %0d pclk cycles", waits);
+
+    // applied copy back to defaults: a new apply of the defaults reaches the core
+    apb_write(12'h010, 32'h0000_0001, 1'b0);
+    wait_clk(300);
+    expect_equal("defaults applied after APB reset", settings, DEFAULTS);
+
+    $display("%0d checks, longest normal wait %0d pclk cycles", checks, waits_max);
+    if (errors == 0)
+      $display("TEST PASS");
+    else
+      $display("TEST FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule
