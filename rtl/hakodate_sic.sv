@@ -64,7 +64,8 @@ module hakodate_sic (
     .reset     (preset)
   );
 
-  // The core half of the status transfer belongs to the APB reset
+  // The APB reset taken into the core domain resets the core half of the
+  // status transfer and holds off settings transfers
   sic_reset_sync u_status_reset_sync (
     .clk       (clk),
     .reset_n   (presetn),

@@ -478,8 +478,18 @@ module sic_input (
   // Checks
   // ===========================================================================
 
+  // A simulation may start from any state, so the checks wait until the
+  // reset has acted. Only the checks read the flag, so synthesis removes it
+  // with its initial value.
+  logic reset_applied = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst)
+      reset_applied <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_applied) begin
       assert (!(staging_read && write_valid));
       assert (!(trigger && descriptor_valid && !descriptor_take));
       assert (!(new_burst && burst_count == 3'd4));

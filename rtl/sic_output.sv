@@ -244,8 +244,18 @@ module sic_output (
   // Checks
   // ===========================================================================
 
+  // A simulation may start from any state, so the checks wait until the
+  // reset has acted. Only the checks read the flag, so synthesis removes it
+  // with its initial value.
+  logic reset_applied = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst)
+      reset_applied <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_applied) begin
       assert (!(ram_read && write_valid));
       assert (!(drain_start && drain_active));
     end

@@ -206,6 +206,7 @@ module sic_registers (
   logic config_ack;
   logic config_ack_sync;
   logic config_request_sync;
+  logic config_request_seen_low;
   logic config_capture;
   logic reload_request;
   logic reload_sync;
@@ -250,7 +251,18 @@ module sic_registers (
     .q   (config_request_sync)
   );
 
-  assign config_capture = config_request_sync & ~config_ack;
+  // A request is taken only if it has been seen low since the last core or
+  // APB reset, so neither a request left from before a reset nor a level at
+  // power-up is taken. Such a request is still acknowledged, and after a
+  // core reset the APB side raises it again for the reload.
+  always_ff @(posedge clk) begin
+    if (rst | status_reset)
+      config_request_seen_low <= 1'b0;
+    else if (~config_request_sync)
+      config_request_seen_low <= 1'b1;
+  end
+
+  assign config_capture = config_request_sync & ~config_ack & config_request_seen_low;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -281,6 +293,7 @@ module sic_registers (
   logic                    status_request;
   logic                    status_ack;
   logic                    status_request_sync;
+  logic                    status_request_seen_low;
   logic                    status_ack_sync;
   logic                    status_send;
   logic                    status_capture;
@@ -332,7 +345,17 @@ module sic_registers (
     .q   (status_request_sync)
   );
 
-  assign status_capture = status_request_sync & ~status_ack;
+  // Same rule as for the settings. The core raises its first request before
+  // the APB reset ends, so that request is acknowledged without being taken,
+  // and the next one refreshes the copies.
+  always_ff @(posedge pclk) begin
+    if (preset)
+      status_request_seen_low <= 1'b0;
+    else if (~status_request_sync)
+      status_request_seen_low <= 1'b1;
+  end
+
+  assign status_capture = status_request_sync & ~status_ack & status_request_seen_low;
 
   always_ff @(posedge pclk) begin
     if (preset)

@@ -347,7 +347,15 @@ module sic_spectral (
   // Checks
   // ===========================================================================
 
-  assert property (@(posedge clk) disable iff (rst) !(staging_read && staging_busy));
-  assert property (@(posedge clk) disable iff (rst) !(forward_start && inverse_start));
+  // Checked only once a reset has acted, since the state is random before it
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_applied <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_applied) !(staging_read && staging_busy));
+  assert property (@(posedge clk) disable iff (rst || !reset_applied) !(forward_start && inverse_start));
 
 endmodule

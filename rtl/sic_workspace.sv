@@ -182,10 +182,18 @@ module sic_workspace (
   // Checks
   // ===========================================================================
 
+  // Checked only once a reset has acted, since the state is random before it
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_applied <= 1'b1;
+  end
+
   // Requests of one cycle never share a bank
   for (genvar b = 0; b < 4; b++) begin : g_bank_check
-    assert property (@(posedge clk) disable iff (rst) (read_hit[b] & (read_hit[b] - 4'd1)) == 4'd0);
-    assert property (@(posedge clk) disable iff (rst) (write_hit[b] & (write_hit[b] - 4'd1)) == 4'd0);
+    assert property (@(posedge clk) disable iff (rst || !reset_applied) (read_hit[b] & (read_hit[b] - 4'd1)) == 4'd0);
+    assert property (@(posedge clk) disable iff (rst || !reset_applied) (write_hit[b] & (write_hit[b] - 4'd1)) == 4'd0);
   end
 
 endmodule

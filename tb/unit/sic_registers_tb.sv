@@ -11,6 +11,8 @@ module sic_registers_tb;
   localparam int          APPLY_LIMIT    = 100;
   localparam int          STATUS_LIMIT   = 140;
   localparam logic [45:0] DEFAULTS       = {1'b0, 3'd4, 3'd5, 1'b0, 9'h01F, 9'h00F, 20'd16};
+  localparam logic [45:0] POWER_UP       = 46'h2A5A_5C3C_96E1;
+  localparam logic [52:0] STALE_STATUS   = 53'h0F_0F0F_0F0F_0F0F;
 
   // ===========================================================================
   // Clocks, resets and design under test
@@ -113,6 +115,7 @@ module sic_registers_tb;
   int          settings_changes;
   int          captures;
   logic [45:0] settings_seen;
+  logic [45:0] settings_taken;
 
   always @(posedge clk) begin
     clk_edges <= clk_edges + 1;
@@ -127,8 +130,10 @@ module sic_registers_tb;
   end
 
   always @(posedge clk) begin
-    if (dut.config_capture)
-      captures <= captures + 1;
+    if (dut.config_capture && !rst) begin
+      captures       <= captures + 1;
+      settings_taken <= dut.applied;
+    end
     settings_seen <= settings;
     if (settings_seen !== settings)
       settings_changes <= settings_changes + 1;
@@ -234,6 +239,8 @@ module sic_registers_tb;
     int          seen_edge;
     int          captures_before;
     logic [45:0] applied_settings;
+    int          release_edge;
+    bit          stale;
 
     errors            = 0;
     checks            = 0;
@@ -483,6 +490,156 @@ module sic_registers_tb;
     apb_write(12'h010, 32'h0000_0001, 1'b0);
     wait_clk(300);
     expect_equal("defaults applied after APB reset", settings, DEFAULTS);
+
+    // ---- status after an APB reset ----------------------------------------------
+    // A request left high across the reset, with a stale snapshot, must not be
+    // taken. The copies must then follow the core within the bound.
+    @(negedge pclk);
+    presetn = 1'b0;
+    @(posedge preset);
+    force dut.status_request  = 1'b1;
+    force dut.status_snapshot = STALE_STATUS;
+    repeat (6) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    start_edge = clk_edges;
+    @(negedge preset);
+    release_edge = clk_edges + 80;
+    seen_edge    = -1;
+    stale        = 1'b0;
+    while (clk_edges < start_edge + 1000 && seen_edge < 0) begin
+      @(posedge clk);
+      if (clk_edges == release_edge) begin
+        release dut.status_request;
+        release dut.status_snapshot;
+      end
+      if ({dut.status_blocks, dut.status_block_max, dut.status_pointer, dut.status_batches}
+          === STALE_STATUS)
+        stale = 1'b1;
+      if (dut.status_blocks === 16'hBEEF && dut.status_block_max === 13'h1ABC
+          && dut.status_pointer === 8'h5A && dut.status_batches === 16'h1234)
+        seen_edge = clk_edges;
+    end
+    if (stale)
+      fail("stale status taken after the APB reset");
+    if (seen_edge < 0)
+      fail("status did not follow the core after the APB reset");
+    else
+      $display("status after a stale request followed %0d clk cycles after presetn rose",
+               seen_edge - start_edge);
+
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (6) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    start_edge = clk_edges;
+    seen_edge  = -1;
+    wait (preset === 1'b0);
+    while (clk_edges < start_edge + 1000 && seen_edge < 0) begin
+      @(posedge clk);
+      if (dut.status_blocks === 16'hBEEF && dut.status_block_max === 13'h1ABC
+          && dut.status_pointer === 8'h5A && dut.status_batches === 16'h1234)
+        seen_edge = clk_edges;
+    end
+    if (seen_edge < 0 || seen_edge - start_edge > STATUS_LIMIT)
+      fail($sformatf("status after an APB reset took %0d clk cycles", seen_edge - start_edge));
+    else
+      $display("status after an APB reset followed %0d clk cycles after presetn rose",
+               seen_edge - start_edge);
+
+    // ---- apply racing a core reset ----------------------------------------------
+    // An apply accepted just as the core reset starts is left in flight. The
+    // core acknowledges it without taking it and then loads the applied copy.
+    apb_write(12'h004, 32'h0000_0451, 1'b0);
+    apb_write(12'h008, 32'h00F0_000F, 1'b0);
+    apb_write(12'h00C, 32'h0000_0300, 1'b0);
+    applied_settings = pack(32'h0000_0451, 32'h00F0_000F, 32'h0000_0300);
+    captures_before  = captures;
+    fork
+      apb_access(1'b1, 12'h010, 32'h0000_0001, rdata, slverr, waits);
+      begin
+        @(posedge apb_psel);
+        rst_n = 1'b0;
+        wait_clk(8);
+        rst_n = 1'b1;
+      end
+    join
+    wait_clk(600);
+    if (slverr === 1'b0) begin
+      $display("apply racing a core reset: accepted");
+      expect_equal("raced apply reaches the core", settings, applied_settings);
+    end
+    else begin
+      $display("apply racing a core reset: refused");
+      expect_equal("refused apply leaves the defaults", settings, DEFAULTS);
+    end
+    expect_equal("one capture after the raced apply", captures - captures_before, 1);
+    expect_equal("core ready after the raced apply", core_ready, 1'b1);
+
+    // ---- power-up order -----------------------------------------------------------
+    // The core reset ends while the APB side is not yet reset and holds a
+    // request with settings of its own. Nothing may be taken before the APB
+    // reset, and the core must then load the defaults of the applied copy.
+    captures_before = captures;
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait (rst === 1'b1);
+    force dut.config_request = 1'b1;
+    force dut.applied        = POWER_UP;
+    wait_clk(8);
+    rst_n = 1'b1;
+    wait_clk(400);
+    expect_equal("no capture before the APB reset", captures - captures_before, 0);
+    expect_equal("nothing loaded before the APB reset", settings_loaded, 1'b0);
+    @(negedge pclk);
+    presetn = 1'b0;
+    @(posedge preset);
+    release dut.config_request;
+    release dut.applied;
+    expect_equal("no capture before the APB reset acts", captures - captures_before, 0);
+    repeat (6) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    wait_clk(600);
+    expect_equal("one capture after the APB reset", captures - captures_before, 1);
+    expect_equal("defaults taken after the APB reset", settings_taken, DEFAULTS);
+    expect_equal("defaults in use after the APB reset", settings, DEFAULTS);
+    expect_equal("core ready after the APB reset", core_ready, 1'b1);
+
+    // Both resets from the same moment, with the APB side's request at a
+    // random level until its synchronized reset acts: low, then high.
+    apb_write(12'h004, 32'h0000_1361, 1'b0);
+    apb_write(12'h010, 32'h0000_0001, 1'b0);
+    wait_clk(300);
+    captures_before = captures;
+    @(negedge pclk);
+    force dut.config_request = 1'b0;
+    force dut.applied        = ~POWER_UP;
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    fork
+      begin
+        wait_clk(8);
+        rst_n = 1'b1;
+        wait (rst === 1'b0);
+        wait_clk(4);
+        force dut.config_request = 1'b1;
+      end
+      begin
+        @(posedge preset);
+        expect_equal("no capture before the synchronized APB reset", captures - captures_before, 0);
+        release dut.config_request;
+        release dut.applied;
+        repeat (6) @(posedge pclk);
+        @(negedge pclk);
+        presetn = 1'b1;
+      end
+    join
+    wait_clk(600);
+    expect_equal("one capture after both resets", captures - captures_before, 1);
+    expect_equal("defaults taken after both resets", settings_taken, DEFAULTS);
+    expect_equal("core ready after both resets", core_ready, 1'b1);
 
     $display("%0d checks, longest normal wait %0d pclk cycles", checks, waits_max);
     if (errors == 0)
