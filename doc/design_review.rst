@@ -99,9 +99,9 @@ testbench (``+test=NAME``) and a unit test is one of the reference model.
        issued, against a pipeline of about 10 stages, so no pass boundary
        stalls. Staging stalls reach 18 cycles, not 16.
      - low
-     - Budget restated with drains at the three phase changes only, 4,753
-       cycles at three multipliers, which leaves room for a third multiply
-       stage.
+     - Budget restated with drains at the three phase changes only, 4,995
+       cycles at two multipliers (4,741 at three), which leaves room for a
+       third multiply stage.
      - run ``workload`` (figure ``block_cycles``, at most 5,400)
    * - DR-9
      - The ungated bus stages and the gated sample port registers can land

@@ -243,12 +243,12 @@ Phase                  Work                                            Cycles
 =====================  ==============================================  =======
 forward                9 passes, one lane a stream, 256 a pass         2,304
 staging stalls         input writes take the staging port first        18
-per-bin                256 slots, one every 4 cycles (M = 3)           1,050
+per-bin                256 slots, one every 5 cycles (M = 2)           1,292
 inverse                9 passes, two lanes, 128 a pass                 1,152
 output drain           384 samples, two a cycle                        192
 drain stalls           the output streamer reads first                 7
 phase drains           pipeline fill at three phase changes            30
-total                                                                  4,753
+total                                                                  4,995
 budget                 forward start to last output word written       5,400
 =====================  ==============================================  =======
 
@@ -705,15 +705,16 @@ grid is sized for about 40 mW of standard cells and 15 mW of SRAMs, taken as
 -----------------
 
 The lines of the table in section 4.1 come from the following counts, at
-full rate with three per-bin multipliers (``M = 3``):
+full rate with two per-bin multipliers (``M = 2``), the count that brings the
+cell count nearest the planned 50,000 (section 14.8):
 
 * forward: 9 passes of 256 butterflies, one lane a stream, 2,304 cycles;
 * staging stalls: pass 0 lasts 256 cycles plus stalls, in which at most
   ``ceil(274 / 16) = 18`` sample writes fall;
 * per-bin: each slot needs 10 complex products (4 for the cancellation, 4
   cross-spectra, the pair cross term and the two bin powers on one
-  multiplier), so a slot takes ``ceil(10 / M)`` cycles, 256 x 4 plus about
-  26 of fill gives 1,050;
+  multiplier), so a slot takes ``ceil(10 / M)`` cycles, 256 x 5 plus 12 of
+  fill gives 1,292;
 * inverse: 9 passes with both lanes at 128 cycles a pass, 1,152 cycles;
 * output drain: 384 samples at one word of two samples a cycle, 192 cycles;
 * drain stalls: the streamer reads a word every 32 cycles, so at most
@@ -725,12 +726,13 @@ cycles (forward) or 64 cycles (inverse) after the butterfly that writes it
 was issued. No pass boundary stalls, and a pipeline stage added to the lanes
 costs about 3 cycles a block.
 
-The total of 4,753 cycles leaves 647 of the 5,400-cycle budget. With
-``M = 2`` it is 5,009 and with ``M = 4`` 4,497. Two cases add to it. The table
-clear before the first block of a burst at a new rate adds 256 cycles (5,009
-at ``M = 3``). A padded block that closely follows a full block may wait up to
-about 315 cycles for the solver (section 14.4) and takes about 5,050 cycles.
-Both stay within the budget. The budget is also below the shortest block
+The total of 4,995 cycles leaves 405 of the 5,400-cycle budget. With
+``M = 3`` it is 4,741 and with ``M = 4`` 4,485. Two cases add to it, and never
+together, since a burst at a new rate starts at least ``G_min`` after the last
+solver batch. The table clear before the first block of a burst at a new rate
+adds 257 cycles (5,252). A padded block that closely follows a full block may
+wait up to about 315 cycles for the solver (section 14.4) and takes about
+5,310 cycles. Both stay within the budget. The budget is also below the shortest block
 period, 384 x 16 = 6,144 cycles, so a full block never waits for the block
 before it.
 
@@ -774,9 +776,9 @@ cycles. It serves three purposes:
 A batch runs after the per-bin phase of its block and must end before the
 per-bin phase of the next block. Full blocks are at least 6,144 cycles apart
 (6,250 on average), so the gap between per-bin phases is at least
-6,144 - 1,050 = 5,094 cycles, about 5,200 on average. The solver is planned
-at about 30 cycles a slot, pipelined across slots, so that a 128-slot batch
-takes at most 4,000 cycles. When a padded block closely follows a full block
+6,144 - 1,292 = 4,852 cycles, about 4,960 on average. The solver takes
+24 cycles a slot, pipelined across slots, so that a 128-slot batch takes
+about 3,100 cycles, against a planned ceiling of 4,000. When a padded block closely follows a full block
 the gap falls to about 3,700 cycles, and its per-bin phase waits up to about
 315 cycles for the batch (section 14.1). With 128 slots a batch every bin is
 re-solved every 2 blocks, and with 64 every 4 blocks, which is the limit for
@@ -840,3 +842,14 @@ The always-on share ``a`` (clock root, synchronizers, APB side, counters)
 stays when the engines stop. Idle power is about ``a``, and half-rate power
 about ``a + (1 - a) / 2`` because the engines run one block in 12,500 cycles
 instead of 6,250, which gives 52.5 to 54% for ``a`` of 5 to 8%.
+
+14.8 Size
+---------
+
+The per-bin multiplier count ``M`` sets the size. The first synthesis of the
+full design with ``M = 3`` gave about 62,700 cells, against the planned
+50,000, and the pair engine alone takes about 34,600 cells at ``M = 3`` and
+29,600 at ``M = 2``. ``M = 2`` therefore comes nearest the plan, and its
+per-bin phase of 1,292 cycles keeps the block within its budget
+(section 14.1). The counts of each synthesis are recorded in ``runs/``.
+

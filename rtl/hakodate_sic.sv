@@ -347,7 +347,11 @@ module hakodate_sic (
     .drain_data        (drain_data)
   );
 
-  sic_pair_engine u_pairs (
+  // Two complex multipliers: the nearest size to the planned 50,000 cells,
+  // with a slot every five cycles inside the block budget
+  sic_pair_engine #(
+    .MULTIPLIERS (2)
+  ) u_pairs (
     .clk               (pairs_clk),
     .rst               (rst),
     .scan_mode         (scan_mode),

@@ -59,31 +59,32 @@ module sic_bins #(
   // Multipliers 0 and 1 carry the covariance products. The two products of
   // each cancelled bin follow each other on one multiplier.
   function automatic logic [3:0] product_of(input int unit, input logic [2:0] step);
-    logic [3:0] row [5];
-    row = '{PRODUCT_NONE, PRODUCT_NONE, PRODUCT_NONE, PRODUCT_NONE, PRODUCT_NONE};
+    logic [4:0][3:0] row;
+    row = {5{PRODUCT_NONE}};
     if (MULTIPLIERS == 2) begin
       if (unit == 0)
-        row = '{PRODUCT_P, PRODUCT_C, PRODUCT_S1, PRODUCT_K1, PRODUCT_K2};
+        row = {PRODUCT_P, PRODUCT_C, PRODUCT_S1, PRODUCT_K1, PRODUCT_K2};
       else if (unit == 1)
-        row = '{PRODUCT_S2, PRODUCT_S3, PRODUCT_S4, PRODUCT_M1, PRODUCT_M2};
+        row = {PRODUCT_S2, PRODUCT_S3, PRODUCT_S4, PRODUCT_M1, PRODUCT_M2};
     end else if (MULTIPLIERS == 3) begin
       if (unit == 0)
-        row = '{PRODUCT_P, PRODUCT_C, PRODUCT_S1, PRODUCT_NONE, PRODUCT_NONE};
+        row = {PRODUCT_P, PRODUCT_C, PRODUCT_S1, PRODUCT_NONE, PRODUCT_NONE};
       else if (unit == 1)
-        row = '{PRODUCT_S2, PRODUCT_S3, PRODUCT_S4, PRODUCT_NONE, PRODUCT_NONE};
+        row = {PRODUCT_S2, PRODUCT_S3, PRODUCT_S4, PRODUCT_NONE, PRODUCT_NONE};
       else if (unit == 2)
-        row = '{PRODUCT_K1, PRODUCT_K2, PRODUCT_M1, PRODUCT_M2, PRODUCT_NONE};
+        row = {PRODUCT_K1, PRODUCT_K2, PRODUCT_M1, PRODUCT_M2, PRODUCT_NONE};
     end else begin
       if (unit == 0)
-        row = '{PRODUCT_P, PRODUCT_C, PRODUCT_S1, PRODUCT_NONE, PRODUCT_NONE};
+        row = {PRODUCT_P, PRODUCT_C, PRODUCT_S1, PRODUCT_NONE, PRODUCT_NONE};
       else if (unit == 1)
-        row = '{PRODUCT_S2, PRODUCT_S3, PRODUCT_S4, PRODUCT_NONE, PRODUCT_NONE};
+        row = {PRODUCT_S2, PRODUCT_S3, PRODUCT_S4, PRODUCT_NONE, PRODUCT_NONE};
       else if (unit == 2)
-        row = '{PRODUCT_K1, PRODUCT_K2, PRODUCT_NONE, PRODUCT_NONE, PRODUCT_NONE};
+        row = {PRODUCT_K1, PRODUCT_K2, PRODUCT_NONE, PRODUCT_NONE, PRODUCT_NONE};
       else if (unit == 3)
-        row = '{PRODUCT_M1, PRODUCT_M2, PRODUCT_NONE, PRODUCT_NONE, PRODUCT_NONE};
+        row = {PRODUCT_M1, PRODUCT_M2, PRODUCT_NONE, PRODUCT_NONE, PRODUCT_NONE};
     end
-    return (step < 3'(PERIOD)) ? row[step] : PRODUCT_NONE;
+    // rows list phase 0 first
+    return (step < 3'(PERIOD)) ? row[3'd4 - step] : PRODUCT_NONE;
   endfunction
 
   function automatic logic is_covariance(input logic [3:0] code);
@@ -175,19 +176,21 @@ module sic_bins #(
       forget <= forget_shift;
   end
 
-  function automatic logic stage_active(input int offset);
-    return (offset == 0) ? issue_valid : active_history[offset];
-  endfunction
+  // Issue valid at every stage offset, bit 0 being the issue cycle itself
+  logic [HISTORY:0] active;
+
+  assign active = {active_history, issue_valid};
 
   // Phase of the product that sits at a stage offset this cycle
-  function automatic logic [2:0] stage_phase(input int offset);
+  function automatic logic [2:0] phase_at(input logic [2:0] now, input int offset);
     logic [2:0] back;
     back = 3'(offset % PERIOD);
-    return (phase >= back) ? phase - back : phase + 3'(PERIOD) - back;
+    return (now >= back) ? now - back : now + 3'(PERIOD) - back;
   endfunction
 
-  function automatic logic stage_at(input int offset, input int product_phase);
-    return stage_active(offset) && stage_phase(offset) == 3'(product_phase);
+  function automatic logic stage_at(input logic [HISTORY:0] valid, input logic [2:0] now,
+                                    input int offset, input int product_phase);
+    return valid[offset] && phase_at(now, offset) == 3'(product_phase);
   endfunction
 
   // Product of each multiplier at every stage from the issue on, carried
@@ -197,7 +200,7 @@ module sic_bins #(
   for (genvar unit = 0; unit < MULTIPLIERS; unit++) begin : g_code
     always_ff @(posedge clk) begin
       if (engine_active) begin
-        stage_product[unit][ISSUE] <= product_of(unit, stage_phase(ISSUE - 1));
+        stage_product[unit][ISSUE] <= product_of(unit, phase_at(phase, ISSUE - 1));
         for (int offset = ISSUE + 1; offset <= UPDATE; offset++)
           stage_product[unit][offset] <= stage_product[unit][offset-1];
       end
@@ -244,16 +247,16 @@ module sic_bins #(
     if (rst)
       weight_read <= 1'b0;
     else
-      weight_read <= stage_at(ISSUE - 3, 0);
+      weight_read <= stage_at(active, phase, ISSUE - 3, 0);
   end
 
   always_ff @(posedge clk) begin
-    if (stage_at(ISSUE - 3, 0))
+    if (stage_at(active, phase, ISSUE - 3, 0))
       weight_address <= issue_slot;
   end
 
   always_ff @(posedge clk) begin
-    if (stage_at(DATA, 0)) begin
+    if (stage_at(active, phase, DATA, 0)) begin
       {yk_i, yk_q, xk_i, xk_q} <= pair_data_k;
       {ym_i, ym_q, xm_i, xm_q} <= pair_data_m;
       weights                  <= weight_read_data;
@@ -262,7 +265,7 @@ module sic_bins #(
 
   // The cancellation takes Y a slot period later, after the next pair lands
   always_ff @(posedge clk) begin
-    if (stage_at(ISSUE, PERIOD - 1)) begin
+    if (stage_at(active, phase, ISSUE, PERIOD - 1)) begin
       held_yk_i <= yk_i;
       held_yk_q <= yk_q;
       held_ym_i <= ym_i;
@@ -274,11 +277,11 @@ module sic_bins #(
   // Complex multipliers
   // ===========================================================================
 
-  logic signed [32:0] product_i [MULTIPLIERS];
-  logic signed [32:0] product_q [MULTIPLIERS];
+  // Real and imaginary parts of each product
+  logic signed [32:0] product [MULTIPLIERS][2];
 
   for (genvar unit = 0; unit < MULTIPLIERS; unit++) begin : g_multiplier
-    logic [3:0]         product;
+    logic [3:0]         code;
     logic               valid;
     logic               conjugate;
     logic               power;
@@ -288,8 +291,8 @@ module sic_bins #(
     logic signed [15:0] b_i;
     logic signed [15:0] b_q;
 
-    assign product = stage_product[unit][ISSUE];
-    assign valid   = stage_active(ISSUE) && product != PRODUCT_NONE;
+    assign code  = stage_product[unit][ISSUE];
+    assign valid = active[ISSUE] && code != PRODUCT_NONE;
 
     always_comb begin
       conjugate = 1'b0;
@@ -297,7 +300,7 @@ module sic_bins #(
       negate    = 1'b0;
       {a_i, a_q} = {xk_i, xk_q};
       {b_i, b_q} = {xm_i, xm_q};
-      case (product)
+      case (code)
         PRODUCT_P:
           power = 1'b1;
         PRODUCT_S1: begin
@@ -350,8 +353,8 @@ module sic_bins #(
       .a_q       (a_q),
       .b_i       (b_i),
       .b_q       (b_q),
-      .product_i (product_i[unit]),
-      .product_q (product_q[unit])
+      .product_i (product[unit][0]),
+      .product_q (product[unit][1])
     );
   end
 
@@ -371,7 +374,7 @@ module sic_bins #(
       return 23'($signed(word[field_top(field) -: 21]));
   endfunction
 
-  logic [255:0] covariance_next;
+  logic [255:2] covariance_next;
 
   for (genvar unit = 0; unit < 2; unit++) begin : g_covariance
     logic [3:0] instant_code;
@@ -387,7 +390,7 @@ module sic_bins #(
       logic signed [22:0] stored;
       logic signed [22:0] updated;
 
-      // slot 0 pairs bins 0 and 256, which are solved strictly linearly
+      // Slot 0 pairs bins 0 and 256, which are solved strictly linearly
       assign instant_zero = zero_history[PRODUCT]
                             && (instant_code == PRODUCT_C || instant_code == PRODUCT_S2
                                 || instant_code == PRODUCT_S4);
@@ -401,14 +404,14 @@ module sic_bins #(
 
       sic_covariance_update u_update (
         .clk             (clk),
-        .instant_load    (stage_active(PRODUCT) && is_covariance(instant_code)),
+        .instant_load    (active[PRODUCT] && is_covariance(instant_code)),
         .instant_power   (instant_code == PRODUCT_P),
         .instant_zero    (instant_zero),
-        .product         (part == 0 ? product_i[unit] : product_q[unit]),
-        .select_load     (stage_active(SELECT) && is_covariance(select_code)),
+        .product         (product[unit][part]),
+        .select_load     (active[SELECT] && is_covariance(select_code)),
         .stored          (stored),
-        .difference_load (stage_active(DIFFERENCE) && is_covariance(stage_product[unit][DIFFERENCE])),
-        .shift_load      (stage_active(SHIFT) && is_covariance(stage_product[unit][SHIFT])),
+        .difference_load (active[DIFFERENCE] && is_covariance(stage_product[unit][DIFFERENCE])),
+        .shift_load      (active[SHIFT] && is_covariance(stage_product[unit][SHIFT])),
         .forget_shift    (forget),
         .updated         (updated)
       );
@@ -419,7 +422,7 @@ module sic_bins #(
 
         if (produces(unit, 4'(code))) begin : g_write
           always_ff @(posedge clk) begin
-            if (stage_active(UPDATE) && update_code == 4'(code))
+            if (active[UPDATE] && update_code == 4'(code))
               covariance_next[field_top(FIELD) -: WIDTH] <= updated[WIDTH-1:0];
           end
         end
@@ -427,9 +430,7 @@ module sic_bins #(
     end
   end
 
-  assign covariance_next[1:0] = 2'b00;
-
-  assign covariance_write_data = covariance_next;
+  assign covariance_write_data = {covariance_next, 2'b00};
 
   // ===========================================================================
   // Covariance reads and writes
@@ -440,8 +441,8 @@ module sic_bins #(
   logic       read_due;
   logic       write_due;
 
-  assign read_due  = stage_at(READ - 1, 0);
-  assign write_due = stage_at(WRITE - 1, 0);
+  assign read_due  = stage_at(active, phase, READ - 1, 0);
+  assign write_due = stage_at(active, phase, WRITE - 1, 0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -489,33 +490,43 @@ module sic_bins #(
   logic [MULTIPLIERS-1:0] unit_m_load;
 
   for (genvar unit = 0; unit < MULTIPLIERS; unit++) begin : g_cancel
-    logic [3:0] first_code;
-    logic [3:0] finish_code;
-
-    assign first_code  = stage_product[unit][PRODUCT];
-    assign finish_code = stage_product[unit][PRODUCT + 1];
-
     if (produces(unit, PRODUCT_K2) || produces(unit, PRODUCT_M2)) begin : g_unit
-      logic first_load;
-      logic second_load;
+      logic [3:0] first_code;
+      logic [3:0] finish_code;
+      logic       first_load;
+      logic       second_load;
+      logic       received_k;
 
-      assign first_load  = stage_active(PRODUCT) && (first_code == PRODUCT_K1 || first_code == PRODUCT_M1);
-      assign second_load = stage_active(PRODUCT) && (first_code == PRODUCT_K2 || first_code == PRODUCT_M2);
+      assign first_code  = stage_product[unit][PRODUCT];
+      assign finish_code = stage_product[unit][PRODUCT + 1];
+
+      assign first_load  = active[PRODUCT] && (first_code == PRODUCT_K1 || first_code == PRODUCT_M1);
+      assign second_load = active[PRODUCT] && (first_code == PRODUCT_K2 || first_code == PRODUCT_M2);
+
+      // Y select registered a stage ahead, off the path into the adder
+      if (produces(unit, PRODUCT_K1) && produces(unit, PRODUCT_M1)) begin : g_select
+        always_ff @(posedge clk) begin
+          if (engine_active)
+            received_k <= stage_product[unit][PRODUCT-1] == PRODUCT_K1;
+        end
+      end else begin : g_fixed
+        assign received_k = produces(unit, PRODUCT_K1);
+      end
 
       sic_cancellation u_cancellation (
         .clk         (clk),
         .first_load  (first_load),
         .second_load (second_load),
-        .received_i  (first_code == PRODUCT_K1 ? held_yk_i : held_ym_i),
-        .received_q  (first_code == PRODUCT_K1 ? held_yk_q : held_ym_q),
-        .product_i   (product_i[unit]),
-        .product_q   (product_q[unit]),
+        .received_i  (received_k ? held_yk_i : held_ym_i),
+        .received_q  (received_k ? held_yk_q : held_ym_q),
+        .product_i   (product[unit][0]),
+        .product_q   (product[unit][1]),
         .cleaned_i   (cleaned_i[unit]),
         .cleaned_q   (cleaned_q[unit])
       );
 
-      assign unit_k_load[unit] = stage_active(PRODUCT + 1) && finish_code == PRODUCT_K2;
-      assign unit_m_load[unit] = stage_active(PRODUCT + 1) && finish_code == PRODUCT_M2;
+      assign unit_k_load[unit] = active[PRODUCT + 1] && finish_code == PRODUCT_K2;
+      assign unit_m_load[unit] = active[PRODUCT + 1] && finish_code == PRODUCT_M2;
     end else begin : g_none
       assign cleaned_i[unit]   = '0;
       assign cleaned_q[unit]   = '0;

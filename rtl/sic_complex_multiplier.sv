@@ -31,20 +31,19 @@ module sic_complex_multiplier (
   // Row j holds the 18-bit partial product at weight 4**j with its sign bit
   // inverted, which replaces sign extension by the constant -2**17 a row. The
   // +1 of a negative row is carried in the next row two bits below its base,
-  // and the last one in bit 14 of a spare row.
-  function automatic void booth_rows(input  logic signed [15:0] x,
-                                     input  logic signed [15:0] y,
-                                     input  logic               invert,
-                                     output row_t               rows [8],
-                                     output logic               last_negative);
-    logic        negative [8];
-    logic [16:0] selected;
-    logic [17:0] partial;
-    logic        high;
-    logic        middle;
-    logic        low;
-    logic        one;
-    logic        two;
+  // and the last one in bit 14 of row 8.
+  function automatic logic [9*WIDTH-1:0] booth_rows(input logic signed [15:0] x,
+                                                    input logic signed [15:0] y,
+                                                    input logic               invert);
+    logic [9*WIDTH-1:0] rows;
+    logic [7:0]         negative;
+    logic [16:0]        selected;
+    logic [17:0]        partial;
+    logic               high;
+    logic               middle;
+    logic               low;
+    logic               one;
+    logic               two;
     for (int j = 0; j < 8; j++) begin
       high        = y[2*j+1];
       middle      = y[2*j];
@@ -54,11 +53,12 @@ module sic_complex_multiplier (
       negative[j] = high ^ invert;
       selected    = one ? {x[15], x} : (two ? {x, 1'b0} : 17'd0);
       partial     = {selected[16], selected} ^ {18{negative[j]}};
-      rows[j]     = row_t'({!partial[17], partial[16:0]}) << (2 * j);
+      rows[j*WIDTH +: WIDTH] = row_t'({!partial[17], partial[16:0]}) << (2 * j);
       if (j > 0)
-        rows[j][2*j-2] = negative[j-1];
+        rows[j*WIDTH + 2*j - 2] = negative[j-1];
     end
-    last_negative = negative[7];
+    rows[8*WIDTH +: WIDTH] = row_t'(negative[7]) << 14;
+    return rows;
   endfunction
 
   function automatic row_t carry_save_sum(input row_t a, input row_t b, input row_t c);
@@ -122,20 +122,17 @@ module sic_complex_multiplier (
   row_t partial [2][4];
 
   always_comb begin
-    row_t first_rows [8];
-    row_t second_rows [8];
-    logic first_last;
-    logic second_last;
+    logic [9*WIDTH-1:0] first_rows;
+    logic [9*WIDTH-1:0] second_rows;
     for (int part = 0; part < 2; part++) begin
-      booth_rows(left[2*part], right[2*part], invert[2*part], first_rows, first_last);
-      booth_rows(left[2*part+1], right[2*part+1], invert[2*part+1], second_rows, second_last);
+      first_rows  = booth_rows(left[2*part], right[2*part], invert[2*part]);
+      second_rows = booth_rows(left[2*part+1], right[2*part+1], invert[2*part+1]);
       for (int j = 0; j < 8; j++) begin
-        rows[part][j]     = first_rows[j];
-        rows[part][8 + j] = second_rows[j];
+        rows[part][j]     = first_rows[j*WIDTH +: WIDTH];
+        rows[part][8 + j] = second_rows[j*WIDTH +: WIDTH];
       end
-      rows[part][16]     = SIGN_CONSTANT;
-      rows[part][16][14] = first_last;
-      rows[part][17]     = row_t'(second_last) << 14;
+      rows[part][16] = SIGN_CONSTANT | first_rows[8*WIDTH +: WIDTH];
+      rows[part][17] = second_rows[8*WIDTH +: WIDTH];
 
       for (int g = 0; g < 6; g++) begin
         level1[part][2*g]   = carry_save_sum(rows[part][3*g], rows[part][3*g+1], rows[part][3*g+2]);
@@ -163,7 +160,9 @@ module sic_complex_multiplier (
 
   always_ff @(posedge clk) begin
     if (operand_valid)
-      partial <= level4;
+      for (int part = 0; part < 2; part++)
+        for (int n = 0; n < 4; n++)
+          partial[part][n] <= level4[part][n];
   end
 
   // ===========================================================================
@@ -186,7 +185,9 @@ module sic_complex_multiplier (
 
   always_ff @(posedge clk) begin
     if (reduce_valid)
-      reduced <= level6;
+      for (int part = 0; part < 2; part++)
+        for (int n = 0; n < 2; n++)
+          reduced[part][n] <= level6[part][n];
   end
 
   // ===========================================================================

@@ -65,29 +65,29 @@ module sic_solver (
   // reciprocal steps, unit 1 the weights and then parts 6 and 7.
   function automatic operation_t operation_of(input int unit, input logic [4:0] cycle);
     operation_t op;
-    op = '{kind: OP_NONE, part: 3'd0, term: 2'd0};
+    op = {OP_NONE, 3'd0, 2'd0};
     if (unit == 0) begin
       case (cycle)
-        5'd0, 5'd1, 5'd2:   op = '{kind: OP_DETERMINANT, part: 3'd0, term: 2'(cycle)};
-        5'd3, 5'd4, 5'd5:   op = '{kind: OP_NUMERATOR, part: 3'd0, term: 2'(cycle - 5'd3)};
-        5'd6, 5'd7, 5'd8:   op = '{kind: OP_NUMERATOR, part: 3'd1, term: 2'(cycle - 5'd6)};
-        5'd9:               op = '{kind: OP_NUMERATOR, part: 3'd2, term: 2'd0};
-        5'(MANTISSA_ISSUE): op = '{kind: OP_MANTISSA, part: 3'd0, term: 2'd0};
-        5'd11, 5'd12:       op = '{kind: OP_NUMERATOR, part: 3'd2, term: 2'(cycle - 5'd10)};
-        5'd13, 5'd14:       op = '{kind: OP_NUMERATOR, part: 3'd3, term: 2'(cycle - 5'd13)};
-        5'(ERROR_ISSUE):    op = '{kind: OP_ERROR, part: 3'd0, term: 2'd0};
-        5'd16:              op = '{kind: OP_NUMERATOR, part: 3'd3, term: 2'd2};
-        5'd17, 5'd18, 5'd19:op = '{kind: OP_NUMERATOR, part: 3'd4, term: 2'(cycle - 5'd17)};
-        5'd20, 5'd21, 5'd22:op = '{kind: OP_NUMERATOR, part: 3'd5, term: 2'(cycle - 5'd20)};
+        5'd0, 5'd1, 5'd2:   op = {OP_DETERMINANT, 3'd0, 2'(cycle)};
+        5'd3, 5'd4, 5'd5:   op = {OP_NUMERATOR, 3'd0, 2'(cycle - 5'd3)};
+        5'd6, 5'd7, 5'd8:   op = {OP_NUMERATOR, 3'd1, 2'(cycle - 5'd6)};
+        5'd9:               op = {OP_NUMERATOR, 3'd2, 2'd0};
+        5'(MANTISSA_ISSUE): op = {OP_MANTISSA, 3'd0, 2'd0};
+        5'd11, 5'd12:       op = {OP_NUMERATOR, 3'd2, 2'(cycle - 5'd10)};
+        5'd13, 5'd14:       op = {OP_NUMERATOR, 3'd3, 2'(cycle - 5'd13)};
+        5'(ERROR_ISSUE):    op = {OP_ERROR, 3'd0, 2'd0};
+        5'd16:              op = {OP_NUMERATOR, 3'd3, 2'd2};
+        5'd17, 5'd18, 5'd19:op = {OP_NUMERATOR, 3'd4, 2'(cycle - 5'd17)};
+        5'd20, 5'd21, 5'd22:op = {OP_NUMERATOR, 3'd5, 2'(cycle - 5'd20)};
         default: ;
       endcase
     end else begin
       if (cycle < 5'd16)
-        op = '{kind: OP_WEIGHT, part: cycle[3:1], term: {1'b0, cycle[0]}};
+        op = {OP_WEIGHT, cycle[3:1], {1'b0, cycle[0]}};
       else if (cycle < 5'd19)
-        op = '{kind: OP_NUMERATOR, part: 3'd6, term: 2'(cycle - 5'd16)};
+        op = {OP_NUMERATOR, 3'd6, 2'(cycle - 5'd16)};
       else if (cycle < 5'd22)
-        op = '{kind: OP_NUMERATOR, part: 3'd7, term: 2'(cycle - 5'd19)};
+        op = {OP_NUMERATOR, 3'd7, 2'(cycle - 5'd19)};
     end
     return op;
   endfunction
@@ -95,19 +95,20 @@ module sic_solver (
   // Cross-spectrum part (I and Q of S1, S2, S3, S4) that is the right operand
   // of each numerator term, and whether the term is subtracted
   function automatic logic [2:0] numerator_operand(input logic [2:0] part, input logic [1:0] term);
-    logic [2:0] first [8];
-    logic [2:0] second [8];
-    logic [2:0] third [8];
-    first  = '{3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7};
-    second = '{3'd2, 3'd3, 3'd0, 3'd1, 3'd6, 3'd7, 3'd4, 3'd5};
-    third  = '{3'd3, 3'd2, 3'd1, 3'd0, 3'd7, 3'd6, 3'd5, 3'd4};
-    return (term == 2'd0) ? first[part] : ((term == 2'd1) ? second[part] : third[part]);
+    logic [7:0][2:0] first;
+    logic [7:0][2:0] second;
+    logic [7:0][2:0] third;
+    first  = {3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7};
+    second = {3'd2, 3'd3, 3'd0, 3'd1, 3'd6, 3'd7, 3'd4, 3'd5};
+    third  = {3'd3, 3'd2, 3'd1, 3'd0, 3'd7, 3'd6, 3'd5, 3'd4};
+    // tables list part 0 first
+    return (term == 2'd0) ? first[3'd7 - part] : ((term == 2'd1) ? second[3'd7 - part] : third[3'd7 - part]);
   endfunction
 
   function automatic logic numerator_negative(input logic [2:0] part, input logic [1:0] term);
-    logic third [8];
-    third = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1};
-    return (term == 2'd1) || (term == 2'd2 && third[part]);
+    logic [7:0] third;
+    third = {1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1};
+    return (term == 2'd1) || (term == 2'd2 && third[3'd7 - part]);
   endfunction
 
   function automatic int field_top(input int field);

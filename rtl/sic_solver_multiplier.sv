@@ -28,18 +28,18 @@ module sic_solver_multiplier (
   // inverted, which replaces sign extension by the constant -2**25 a row. The
   // +1 of a negative row is carried in the next row two bits below its base,
   // and the last one in bit 22 of the constant row.
-  function automatic void booth_rows(input  logic signed [23:0] x,
-                                     input  logic signed [23:0] y,
-                                     input  logic               invert,
-                                     output row_t               rows [13]);
-    logic        negative [12];
-    logic [24:0] selected;
-    logic [25:0] partial;
-    logic        high;
-    logic        middle;
-    logic        low;
-    logic        one;
-    logic        two;
+  function automatic logic [13*WIDTH-1:0] booth_rows(input logic signed [23:0] x,
+                                                     input logic signed [23:0] y,
+                                                     input logic               invert);
+    logic [13*WIDTH-1:0] rows;
+    logic [11:0]         negative;
+    logic [24:0]         selected;
+    logic [25:0]         partial;
+    logic                high;
+    logic                middle;
+    logic                low;
+    logic                one;
+    logic                two;
     for (int j = 0; j < 12; j++) begin
       high        = y[2*j+1];
       middle      = y[2*j];
@@ -49,12 +49,12 @@ module sic_solver_multiplier (
       negative[j] = high ^ invert;
       selected    = one ? {x[23], x} : (two ? {x, 1'b0} : 25'd0);
       partial     = {selected[24], selected} ^ {26{negative[j]}};
-      rows[j]     = row_t'({!partial[25], partial[24:0]}) << (2 * j);
+      rows[j*WIDTH +: WIDTH] = row_t'({!partial[25], partial[24:0]}) << (2 * j);
       if (j > 0)
-        rows[j][2*j-2] = negative[j-1];
+        rows[j*WIDTH + 2*j - 2] = negative[j-1];
     end
-    rows[12]     = SIGN_CONSTANT;
-    rows[12][22] = negative[11];
+    rows[12*WIDTH +: WIDTH] = SIGN_CONSTANT | (row_t'(negative[11]) << 22);
+    return rows;
   endfunction
 
   function automatic row_t carry_save_sum(input row_t a, input row_t b, input row_t c);
@@ -107,7 +107,10 @@ module sic_solver_multiplier (
   row_t partial [4];
 
   always_comb begin
-    booth_rows(left_operand, right_operand, invert, rows);
+    logic [13*WIDTH-1:0] booth;
+    booth = booth_rows(left_operand, right_operand, invert);
+    for (int j = 0; j < 13; j++)
+      rows[j] = booth[j*WIDTH +: WIDTH];
 
     for (int g = 0; g < 4; g++) begin
       level1[2*g]   = carry_save_sum(rows[3*g], rows[3*g+1], rows[3*g+2]);
@@ -128,7 +131,8 @@ module sic_solver_multiplier (
 
   always_ff @(posedge clk) begin
     if (operand_valid)
-      partial <= level3;
+      for (int n = 0; n < 4; n++)
+        partial[n] <= level3[n];
   end
 
   // ===========================================================================
@@ -149,7 +153,8 @@ module sic_solver_multiplier (
 
   always_ff @(posedge clk) begin
     if (reduce_valid)
-      reduced <= level5;
+      for (int n = 0; n < 2; n++)
+        reduced[n] <= level5[n];
   end
 
   // ===========================================================================

@@ -36,4 +36,17 @@ for count in ${MULTIPLIERS:-2 3 4}; do
     grep -q " 0 failed" "$build/engine_m${count}_$name.log" || status=1
   done
 done
+
+# four-state run of the subsystem bench (Icarus)
+for count in ${MULTIPLIERS:-2 3 4}; do
+  iverilog -g2012 -P sic_pair_engine_tb.MULTIPLIERS=$count -s sic_pair_engine_tb \
+    -o "$build/icarus_m$count.vvp" tb/unit/sic_pair_engine_tb.sv $rtl > "$build/icarus_m$count.build.log" 2>&1
+  for vectors in "$build"/vectors/*.txt; do
+    name=$(basename "$vectors" .txt)
+    echo "MULTIPLIERS=$count $name (Icarus)"
+    vvp -n "$build/icarus_m$count.vvp" +vectors="$vectors" > "$build/icarus_m${count}_$name.log" 2>&1 || true
+    grep -E "passed|FAIL" "$build/icarus_m${count}_$name.log" | head -25 || true
+    grep -q " 0 failed" "$build/icarus_m${count}_$name.log" || status=1
+  done
+done
 exit $status

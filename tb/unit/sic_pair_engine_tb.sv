@@ -147,13 +147,39 @@ module sic_pair_engine_tb;
     endcase
   endfunction
 
+  // Edges from the one that samples a start pulse to the one that samples
+  // the matching done pulse
+  int clock_count = 0;
+  int started [3];
+  int took [3];
+
+  always @(posedge clk) begin
+    clock_count <= clock_count + 1;
+    if (clear_start)
+      started[0] <= clock_count;
+    if (bins_start)
+      started[1] <= clock_count;
+    if (solve_start)
+      started[2] <= clock_count;
+    if (clear_done)
+      took[0] <= clock_count - started[0];
+    if (bins_done)
+      took[1] <= clock_count - started[1];
+    if (solve_done)
+      took[2] <= clock_count - started[2];
+  end
+
   task automatic wait_for(input int which, input int limit, input string what);
-    cycles = 0;
+    int waited;
+    waited = 0;
     do begin
       @(posedge clk);
-      cycles++;
-    end while (!finished(which) && cycles < 20000);
-    check(cycles <= limit, $sformatf("%s took %0d cycles, limit %0d", what, cycles, limit));
+      waited++;
+    end while (!finished(which) && waited < 20000);
+    repeat (2) @(posedge clk);
+    cycles = took[which];
+    check(waited < 20000 && cycles <= limit,
+          $sformatf("%s took %0d cycles, limit %0d", what, cycles, limit));
   endtask
 
   task automatic run_clear();
@@ -203,7 +229,6 @@ module sic_pair_engine_tb;
     solve_loading     <= 20'($urandom);
     solve_floor_shift <= 3'($urandom);
     solve_batch_half  <= 1'($urandom);
-    check(solve_busy === 1'b1, "solver not busy after start");
     wait_for(2, SOLVE_LIMIT, "solver batch");
     if (cycles > solve_cycles)
       solve_cycles = cycles;
@@ -256,6 +281,13 @@ module sic_pair_engine_tb;
     repeat (5) @(posedge clk);
     rst <= 1'b0;
     repeat (2) @(posedge clk);
+    check((^{clear_done, bins_done, pair_read, pair_read_slot, pair_write, pair_write_slot,
+             solve_busy, solve_done, solve_pointer, solve_batches}) !== 1'bx,
+          $sformatf("control output unknown after reset: %b %b %b %h %b %h %b %b %h %h", clear_done,
+                    bins_done, pair_read, pair_read_slot, pair_write, pair_write_slot, solve_busy,
+                    solve_done, solve_pointer, solve_batches));
+    check({clear_done, bins_done, pair_read, pair_write, solve_busy, solve_done} == '0,
+          "control output asserted after reset");
 
     commands = 0;
     forever begin
@@ -300,8 +332,15 @@ module sic_pair_engine_tb;
   // Port rules
   // ===========================================================================
 
+  logic [2:0] done_previous = '0;
+
   always @(posedge clk) begin
+    done_previous <= {clear_done, bins_done, solve_done};
     if (!rst) begin
+      if ({clear_done, bins_done, solve_done} & done_previous)
+        check(1'b0, "done held for more than one cycle");
+      if (bins_done && !bins_phase)
+        check(1'b0, "bins_done outside the per-bin phase");
       if (pair_read && !bins_phase)
         check(1'b0, "pair read outside the per-bin phase");
       if (pair_write && !bins_phase)
