@@ -52,3 +52,13 @@ scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "asynchronous resets of both domains, synchronized in three stages"
+
+# ==============================================================================
+# Inserted by the flow
+# ==============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and take scan_en, the inferred clock gates take scan_mode as test enable, and the chains are stitched after placement"

@@ -1,0 +1,158 @@
+# ------------------------------------------------------------------------------
+# Makefile  Implementation flow of hakodate_sic
+# ------------------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME ?= $(CURDIR)/build/flow
+NUM_CORES ?= 8
+
+VERILOG_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+export VERILOG_FILES
+
+RESULTS = $(WORK_HOME)/results/asap7/hakodate_sic/base
+STAMPS  = $(WORK_HOME)/stamps
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
+
+comma := ,
+
+.PHONY: synth floorplan place cts route final check timing early clean-flow FORCE
+
+# ==============================================================================
+# Stage keys
+# ==============================================================================
+
+# A stage runs again only when the content of its inputs changes. Its key
+# file is rewritten only then, so make's time stamps follow the content,
+# and a stage that ends with the same result leaves the next one alone.
+# The design configuration counts up to the section of the next stage.
+define key
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1) && $(if $(2),sed '/^# $(2)$$/$(comma)$$d',cat) flow/config.mk | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SYNTH_INPUTS     = $(VERILOG_FILES) flow/synth.tcl
+FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v constraints/func.sdc flow/flow.sdc \
+                   flow/pins.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
+PLACE_INPUTS     = $(RESULTS)/2_floorplan.odb flow/bus.tcl flow/place.tcl
+CTS_INPUTS       = $(RESULTS)/3_place.odb flow/cts.tcl
+ROUTE_INPUTS     = $(RESULTS)/4_cts.odb
+FINAL_INPUTS     = $(RESULTS)/5_route.odb
+
+$(STAMPS)/synth.key: FORCE
+	$(call key,$(SYNTH_INPUTS),Floorplan)
+
+$(STAMPS)/floorplan.key: $(STAMPS)/synth.done FORCE
+	$(call key,$(FLOORPLAN_INPUTS),Placement)
+
+$(STAMPS)/place.key: $(STAMPS)/floorplan.done FORCE
+	$(call key,$(PLACE_INPUTS),Clock tree)
+
+$(STAMPS)/cts.key: $(STAMPS)/place.done FORCE
+	$(call key,$(CTS_INPUTS),Routing)
+
+$(STAMPS)/route.key: $(STAMPS)/cts.done FORCE
+	$(call key,$(ROUTE_INPUTS),Finishing)
+
+$(STAMPS)/final.key: $(STAMPS)/route.done FORCE
+	$(call key,$(FINAL_INPUTS))
+
+# ==============================================================================
+# Stages
+# ==============================================================================
+
+# Each stage leaves its database in $(RESULTS) and starts from the one
+# before it.
+$(STAMPS)/synth.done: $(STAMPS)/synth.key
+	$(ORFS) do-yosys-canonicalize do-yosys
+	touch $@
+
+# Yosys takes only the clock period from the constraints, so they join at
+# the netlist database, which the floorplan stage builds from a fresh copy.
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key
+	cp flow/flow.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.key
+	$(ORFS) do-place
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.key
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.key
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.key
+	$(ORFS) do-finish
+	touch $@
+
+synth floorplan place cts route final: %: $(STAMPS)/%.done
+
+# ==============================================================================
+# Checks and reports
+# ==============================================================================
+
+check: place
+	openroad -no_splash -exit -python scripts/check_floorplan.py \
+	  --results $(RESULTS) --config flow/config.mk
+
+timing: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing
+
+early: place
+	signoff run signoff/hakodate_sic.toml --early $(RESULTS)/3_place.odb --out $(WORK_HOME)/early
+
+clean-flow:
+	rm -rf $(WORK_HOME)
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+# The bench, coverage and mutants run beside the flow through placement;
+# the early sign-off run and the project's own checks follow on the placed
+# database. Each step's verdict is counted for the closing line.
+CI_OUT = build/ci
+
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-checks
+
+ci:
+	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/*.verdict
+	-@$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	-@$(MAKE) --no-print-directory ci-model ci-early ci-checks
+	@python3 scripts/ci_summary.py $(CI_OUT)
+
+ci-model:
+	@scripts/ci_step.sh $(CI_OUT) model \
+	  sh -c 'cd model && python3 -m unittest discover -s tests'
+
+ci-function:
+	@scripts/ci_step.sh $(CI_OUT) function \
+	  signoff run signoff/hakodate_sic.toml --only lock,design,bench,coverage,mutants \
+	  -j 6 --out $(CI_OUT)/function
+
+ci-flow:
+	@scripts/ci_step.sh $(CI_OUT) flow $(MAKE) --no-print-directory place
+
+ci-early:
+	@scripts/ci_step.sh $(CI_OUT) early \
+	  signoff run signoff/hakodate_sic.toml --early $(RESULTS)/3_place.odb --out $(CI_OUT)/early
+	@scripts/ci_step.sh $(CI_OUT) floorplan \
+	  openroad -no_splash -exit -python scripts/check_floorplan.py \
+	  --results $(RESULTS) --config flow/config.mk
+
+ci-checks:
+	@scripts/ci_step.sh $(CI_OUT) gating python3 scripts/check_gating.py $(RESULTS)/3_place.odb
+	@scripts/ci_step.sh $(CI_OUT) vt python3 scripts/check_vt.py $(RESULTS)/3_place.odb
+	@scripts/ci_step.sh $(CI_OUT) isolation python3 scripts/check_isolation.py
+	@scripts/ci_step.sh $(CI_OUT) reset_rtl python3 scripts/reset_xcheck.py
+	@scripts/ci_step.sh $(CI_OUT) reset_netlist \
+	  python3 scripts/reset_xcheck.py --netlist $(RESULTS)/1_2_yosys.v
