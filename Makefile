@@ -74,7 +74,8 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.key
 # the netlist database, which the floorplan stage builds from a fresh copy.
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key
 	cp flow/flow.sdc $(RESULTS)/1_2_yosys.sdc
-	$(ORFS) do-1_synth do-floorplan
+	$(ORFS) do-1_synth
+	$(ORFS) do-floorplan
 	touch $@
 
 $(STAMPS)/place.done: $(STAMPS)/place.key
