@@ -62,8 +62,10 @@ testbench (``+test=NAME``) and a unit test is one of the reference model.
      - high
      - The synchronized reset is ORed into every clock-gate enable and
        lasts at least three cycles.
-     - sign-off check ``gatesim`` (random and all-ones starts), and the
-       four-state reset simulation (planned)
+     - the four-state reset simulation ``scripts/reset_xcheck.py`` on the
+       RTL and the synthesized netlist (passes), and the sign-off check
+       ``gatesim`` from random and all-ones starts (planned, needs the final
+       netlist)
    * - DR-5
      - A 128-slot batch at about 30 cycles a slot lasts about 3,840 cycles.
        With solver settings taken at the next block boundary, a boundary 80

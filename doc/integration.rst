@@ -125,8 +125,8 @@ are recorded with the runs.
 ================
 
 The views handed to chip integration are listed in the following table.
-``make handoff`` builds them from a clean checkout into ``build/handoff/``.
-Timing through the SRAMs rests on their typical-only Liberty with a 10%
+They are built from the final database, which the flow does not reach yet,
+so none of them exists at this stage of the work. Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate and is an estimate.
 
 ===============  ============================================================
@@ -144,5 +144,8 @@ power report     power at full load, half rate and idle from the testbench
 9 Status
 ========
 
-The block is not signed off. The views above come from the best routed
-database until a sign-off run passes, and ``runs/`` records its figures.
+The block is not signed off. The RTL passes its testbench bit-exact against
+the reference model, and the flow reaches placement at 1.0 GHz with positive
+setup slack at the SS corner. The clock tree, routing, the scan chains and
+the hand-off views are still open, and ``runs/`` records the figures of each
+run.

@@ -1,0 +1,29 @@
+======================
+Hakodate-SIC run table
+======================
+
+The following table lists the runs that decided something, newest last. All
+timing is at the SS corner (0.63 V, 100 C) with 5% derates on cells and nets,
+10% on the SRAMs (typical view only, so every figure through them is an
+estimate), 30 ps of setup and 8 ps of hold uncertainty. Hold is at the FF
+corner. Before the clock tree the clocks are ideal.
+
+===  ==========================  ========  ========  ========  ========  ========  =====  ============================
+Run  Stage reached               WNS (ps)  TNS (ps)  Hold      Overflow  DRC       Cells  Area
+===  ==========================  ========  ========  ========  ========  ========  =====  ============================
+1    placement, M = 3            -21.5     -296      -15.4     n/a       n/a       62.7k  247.3 x 123.7 um
+2    placement, M = 2            +115.1    0         -15.7     n/a       n/a       56.6k  242.5 x 121.2 um, 56.9%
+===  ==========================  ========  ========  ========  ========  ========  =====  ============================
+
+Hold before the clock tree is reported for reference only; it is repaired
+after the tree is built. Overflow and DRC counts need global and detailed
+routing, which neither run reached. The cell count is that of synthesis; the
+area is the die, and the percentage the placed utilization with taps and
+repair buffers.
+
+Records
+=======
+
+* ``sizing.rst``: runs 1 and 2, the per-bin multiplier count.
+* ``function.rst``: the testbench, coverage and mutants through the sign-off
+  command.

@@ -1,0 +1,49 @@
+# ------------------------------------------------------------------------------
+# layout_picture.py  Writes a PNG of a DEF for the run records
+# ------------------------------------------------------------------------------
+
+# Run as: klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd png=FILE
+#         [-rd width=PIXELS]
+# The LEF views are the platform's, read in place.
+
+import glob
+import os
+
+import pya
+
+def_path = globals().get("def")
+png_path = globals().get("png")
+width = int(globals().get("width", 1600))
+
+platform = os.path.expandvars("$FLOW_HOME/platforms/asap7/lef")
+lefs = [os.path.join(platform, "asap7_tech_1x_201209.lef")]
+lefs += sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")))
+lefs += sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_DFF*.lef")))
+lefs += [os.path.join(platform, name + ".lef")
+         for name in ("fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64")]
+
+options = pya.LoadLayoutOptions()
+options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.produce_cell_outlines = True
+options.lefdef_config.cell_outline_layer = "OUTLINE"
+options.lefdef_config.produce_routing = False
+options.lefdef_config.produce_special_routing = False
+
+view = pya.LayoutView()
+view.load_layout(def_path, options, True)
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+
+# Cell and macro outlines only
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    properties.visible = properties.source_name == "OUTLINE" or "OUTLINE" in properties.name
+    view.set_layer_properties(layer, properties)
+    layer.next()
+view.zoom_fit()
+view.save_image(png_path, width, width // 2)
