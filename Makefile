@@ -157,3 +157,19 @@ ci-checks:
 	@scripts/ci_step.sh $(CI_OUT) reset_rtl python3 scripts/reset_xcheck.py
 	@scripts/ci_step.sh $(CI_OUT) reset_netlist \
 	  python3 scripts/reset_xcheck.py --netlist $(RESULTS)/1_2_yosys.v
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# The whole sign-off run on the final database, then the project's own
+# checks of the targets that the command does not measure.
+.PHONY: signoff
+
+signoff: final
+	signoff run signoff/hakodate_sic.toml -j $(NUM_CORES)
+	python3 scripts/check_gating.py $(RESULTS)/6_final.odb
+	python3 scripts/check_vt.py $(RESULTS)/6_final.odb
+	python3 scripts/check_isolation.py
+	python3 scripts/reset_xcheck.py
+	python3 scripts/reset_xcheck.py --netlist $(RESULTS)/1_2_yosys.v

@@ -354,38 +354,14 @@ normally.
 7.1 Register map
 ----------------
 
-The APB slave decodes ``apb_paddr[11:0]`` as byte addresses of 32-bit
-registers. The map is given in the following table. Reserved bits read as
-zero, and writes to them are ignored.
-
-======  ==========  ======  ========================================  ===========
-Offset  Name        Access  Fields                                    Default
-======  ==========  ======  ========================================  ===========
-0x000   ID          RO      [31:0] identifier                         0x53494301
-0x004   CONFIG      RW      [0] rate_half, [6:4] forget_shift,        0x00000540
-                            [10:8] floor_shift, [12] batch_half
-0x008   SCALE       RW      [8:0] fwd_mask, [24:16] inv_mask          0x000F001F
-0x00C   LOADING     RW      [19:0] loading                            0x00000010
-0x010   APPLY       WO      [0] apply                                 0
-0x014   STATUS      RO,W1C  [0] apply_busy, [1] core_ready,           0
-                            [8] gap_short, [9] burst_early
-0x018   BLOCKS      RO      [15:0] blocks triggered since core reset  0
-0x01C   BLOCK_MAX   RO      [12:0] longest block, in cycles           0
-0x020   SOLVER      RO      [7:0] slot pointer, [23:8] batches done   0
-======  ==========  ======  ========================================  ===========
-
-The defaults are: full rate, forgetting shift 4, floor shift 5, batch of 128,
-forward passes 0 to 4 and inverse passes 0 to 3 halved, loading 16. The nine
-halvings restore unit gain from input to output. With every forward pass
-halved, a reference at an rms level of 2**12 gives bin powers of a few LSB,
-which the determinant floor rejects, so the defaults split the halving
-between the two transforms. A floor shift
-of 0 is taken as 1.
-
-An access to an offset that the table does not list, which includes every
-offset that is not a multiple of four, completes with ``apb_pslverr`` high,
-reads zero and has no effect. A write to a read-only register is ignored
-without an error. APPLY reads as zero without an error.
+The registers, their fields, reset values and access rules are given in
+*Hakodate-SIC interface*, section 5. The defaults are full rate, forgetting
+shift 4, floor shift 5, a batch of 128, forward passes 0 to 4 and inverse
+passes 0 to 3 halved, and loading 16. The nine halvings restore unit gain
+from input to output. With every forward pass halved, a reference at an rms
+level of 2**12 gives bin powers of a few LSB, which the determinant floor
+rejects, so the defaults split the halving between the two transforms. A
+floor shift of 0 is taken as 1.
 
 7.2 Applying settings
 ---------------------
@@ -439,34 +415,9 @@ modulo 65,536.
 8 Ports
 =======
 
-The ports are listed in the following table. Every input and output except
-the clocks and resets is sampled or driven by a register on the clock of its
-row.
-
-===============  =====  ===  =====  ==============================================
-Port             Width  Dir  Clock  Use
-===============  =====  ===  =====  ==============================================
-clk              1      in   --     core clock, 1.0 GHz
-rst_n            1      in   --     core reset, active low
-pclk             1      in   --     APB clock, 100 MHz
-presetn          1      in   --     APB reset, active low
-in_valid         1      in   clk    sample valid
-in_rx_i, in_rx_q 16     in   clk    received uplink sample (Y)
-in_ref_i,        16     in   clk    DPD observation reference (X)
-in_ref_q
-out_valid        1      out  clk    cleaned sample valid
-out_i, out_q     16     out  clk    cleaned sample
-dl_in            160    in   clk    downlink bus from the fronthaul block
-dl_out           160    out  clk    downlink bus to the DPD, two cycles later
-apb_*            --     --   pclk   APB slave (AMBA APB, no PSTRB or PPROT)
-scan_en          1      in   --     scan shift enable
-scan_mode        1      in   --     test mode: gates open, resets bypassed
-scan_in          16     in   --     scan chain inputs
-scan_out         16     out  --     scan chain outputs, tied low in the RTL
-===============  =====  ===  =====  ==============================================
-
-``dl_out`` equals ``dl_in`` of two ``clk`` cycles before, in every cycle, in
-idle too, and is not affected by either reset.
+The ports, their clocks, budgets and reset values are given in
+*Hakodate-SIC interface*, section 2. Every input and output except the clocks
+and resets is sampled or driven by a register on its own clock.
 
 9 Memories
 ==========

@@ -1,6 +1,6 @@
-=====================================
+======================================
 Runs 1 and 2: per-bin multiplier count
-=====================================
+======================================
 
 1 Cause
 =======
