@@ -13,11 +13,13 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold      Overflow  DRC    
 ===  ==========================  ========  ========  ========  ========  ========  =====  ============================
 1    placement, M = 3            -21.5     -296      -15.4     n/a       n/a       62.7k  247.3 x 123.7 um
 2    placement, M = 2            +115.1    0         -15.7     n/a       n/a       56.6k  242.5 x 121.2 um, 56.9%
+3    clock tree (trial)          +10.4     0         -16.4     n/a       n/a       56.6k  242.5 x 121.2 um, 62%
 ===  ==========================  ========  ========  ========  ========  ========  =====  ============================
 
 Hold before the clock tree is reported for reference only; it is repaired
 after the tree is built. Overflow and DRC counts need global and detailed
-routing, which neither run reached. The cell count is that of synthesis; the
+routing, which no run has reached yet. Run 3's timing uses placement
+parasitics and the propagated clock. The cell count is that of synthesis; the
 area is the die, and the percentage the placed utilization with taps and
 repair buffers.
 
@@ -27,3 +29,4 @@ Records
 * ``sizing.rst``: runs 1 and 2, the per-bin multiplier count.
 * ``function.rst``: the testbench, coverage and mutants through the sign-off
   command.
+* ``cts_trial.rst``: run 3, the stock clock tree on run 2's placement.
