@@ -37,7 +37,8 @@ endef
 SYNTH_INPUTS     = $(VERILOG_FILES) flow/synth.tcl
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v constraints/func.sdc flow/flow.sdc \
                    flow/pins.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
-PLACE_INPUTS     = $(RESULTS)/2_floorplan.odb flow/bus.tcl flow/place.tcl
+PLACE_INPUTS     = $(RESULTS)/2_floorplan.odb flow/bus.tcl flow/place.tcl \
+                   flow/scan_stitch.tcl
 CTS_INPUTS       = $(RESULTS)/3_place.odb flow/cts.tcl
 ROUTE_INPUTS     = $(RESULTS)/4_cts.odb
 FINAL_INPUTS     = $(RESULTS)/5_route.odb
@@ -154,6 +155,8 @@ ci-checks:
 	@scripts/ci_step.sh $(CI_OUT) gating python3 scripts/check_gating.py $(RESULTS)/3_place.odb
 	@scripts/ci_step.sh $(CI_OUT) vt python3 scripts/check_vt.py $(RESULTS)/3_place.odb
 	@scripts/ci_step.sh $(CI_OUT) isolation python3 scripts/check_isolation.py
+	@scripts/ci_step.sh $(CI_OUT) scan_shift \
+	  python3 scripts/scan_shift.py --odb $(RESULTS)/3_place.odb --chains $(RESULTS)/scan_chains.tsv
 	@scripts/ci_step.sh $(CI_OUT) reset_rtl python3 scripts/reset_xcheck.py
 	@scripts/ci_step.sh $(CI_OUT) reset_netlist \
 	  python3 scripts/reset_xcheck.py --netlist $(RESULTS)/1_2_yosys.v
@@ -171,5 +174,6 @@ signoff: final
 	python3 scripts/check_gating.py $(RESULTS)/6_final.odb
 	python3 scripts/check_vt.py $(RESULTS)/6_final.odb
 	python3 scripts/check_isolation.py
+	python3 scripts/scan_shift.py --odb $(RESULTS)/6_final.odb --chains $(RESULTS)/scan_chains.tsv
 	python3 scripts/reset_xcheck.py
 	python3 scripts/reset_xcheck.py --netlist $(RESULTS)/1_2_yosys.v

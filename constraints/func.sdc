@@ -83,6 +83,17 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # ==============================================================================
+# Scan ports
+# ==============================================================================
+
+# scan_in reaches only scan inputs, which scan_en holds off, and scan_out is
+# not read in functional operation, so both only keep a bound.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
+
+# ==============================================================================
 # Clock domain crossings
 # ==============================================================================
 

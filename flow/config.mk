@@ -92,6 +92,11 @@ export PLACE_DENSITY         = 0.55
 export PRE_GLOBAL_PLACE_TCL  = $(HSIC_HOME)/flow/bus.tcl
 export POST_GLOBAL_PLACE_TCL = $(HSIC_HOME)/flow/place.tcl
 
+# Chains are stitched by location once the cells have places and before
+# repair, so that the scan nets are buffered with the rest. The stage
+# without pins is skipped here, because every pin is placed at the floorplan.
+export PRE_RESIZE_TCL        = $(HSIC_HOME)/flow/scan_stitch.tcl
+
 # ==============================================================================
 # Clock tree
 # ==============================================================================

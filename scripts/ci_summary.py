@@ -6,7 +6,7 @@ import pathlib
 import sys
 
 STEPS = ["function", "flow", "model", "early", "floorplan",
-         "gating", "vt", "isolation", "reset_rtl", "reset_netlist"]
+         "gating", "vt", "isolation", "scan_shift", "reset_rtl", "reset_netlist"]
 
 folder = pathlib.Path(sys.argv[1])
 passed = 0
