@@ -553,8 +553,11 @@ drive and threshold (``SDFH``), with its scan enable on ``scan_en``, and joins
 the test enable of every clock gate, those of the RTL and those inferred by
 synthesis, to ``scan_mode``. After placement the scan flops are stitched by
 location into 16 chains. Chains 0 to 14 hold the ``clk`` flops and chain 15
-the ``pclk`` flops, so no chain crosses a clock domain. The SRAMs are outside
-the chains.
+the ``pclk`` flops, so no chain crosses a clock domain. The ``clk`` flops are
+cut into 15 strips of equal count from west to east, each fed from the scan
+input above it on the north edge. The stages of each synchronizer follow
+each other in the chain in their functional order, so that only a last stage
+drives the scan input of another flop. The SRAMs are outside the chains.
 
 In the shift mode ``scan_mode`` opens every clock gate and takes the resets
 straight from ``rst_n`` and ``presetn``, past their synchronizers, and both
