@@ -14,6 +14,7 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold      Overflow  DRC    
 1    placement, M = 3            -21.5     -296      -15.4     n/a       n/a       62.7k  247.3 x 123.7 um
 2    placement, M = 2            +115.1    0         -15.7     n/a       n/a       56.6k  242.5 x 121.2 um, 56.9%
 3    clock tree (trial)          +10.4     0         -16.4     n/a       n/a       56.6k  242.5 x 121.2 um, 62%
+4    placement, chains stitched  +111.5    0         -11.6     n/a       n/a       56.6k  242.5 x 121.2 um, 56.9%
 ===  ==========================  ========  ========  ========  ========  ========  =====  ============================
 
 Hold before the clock tree is reported for reference only; it is repaired
@@ -30,3 +31,11 @@ Records
 * ``function.rst``: the testbench, coverage and mutants through the sign-off
   command.
 * ``cts_trial.rst``: run 3, the stock clock tree on run 2's placement.
+
+Run 4 is run 2 with the 16 scan chains stitched after global placement
+(lengths 621 or 622 on ``clk`` and 224 on ``pclk``). It passed every step of
+``make ci`` from a fresh clone of commit 62c5a6e: the bench, coverage and
+mutants, the early sign-off run, the floorplan and scan check (16 of 16
+items), gating (96.0%), SLVT share (7.1%), operand isolation, the shift simulation
+of every chain, and the four-state reset simulation of the RTL and the
+netlist. Its worst setup paths by unit stay within 4 ps of run 2's.
