@@ -36,6 +36,6 @@ Run 4 is run 2 with the 16 scan chains stitched after global placement
 (lengths 621 or 622 on ``clk`` and 224 on ``pclk``). It passed every step of
 ``make ci`` from a fresh clone of commit 62c5a6e: the bench, coverage and
 mutants, the early sign-off run, the floorplan and scan check (16 of 16
-items), gating (96.0%), SLVT share (7.1%), operand isolation, the shift simulation
+items), gating (96.0%), SLVT share (7.0%), operand isolation, the shift simulation
 of every chain, and the four-state reset simulation of the RTL and the
 netlist. Its worst setup paths by unit stay within 4 ps of run 2's.
