@@ -39,9 +39,9 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v constraints/func.sdc flow/flow.sdc \
                    flow/pins.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(RESULTS)/2_floorplan.odb flow/bus.tcl flow/place.tcl \
                    flow/scan_stitch.tcl
-CTS_INPUTS       = $(RESULTS)/3_place.odb flow/cts.tcl
+CTS_INPUTS       = $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/cts.tcl
 ROUTE_INPUTS     = $(RESULTS)/4_cts.odb
-FINAL_INPUTS     = $(RESULTS)/5_route.odb
+FINAL_INPUTS     = $(RESULTS)/5_route.odb flow/final_rc.tcl
 
 $(STAMPS)/synth.key: FORCE
 	$(call key,$(SYNTH_INPUTS),Floorplan)

@@ -104,5 +104,27 @@ export PRE_RESIZE_TCL        = $(HSIC_HOME)/flow/scan_stitch.tcl
 # Port budgets follow the built tree, so timing repair waits for the hook,
 # which reads the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(HSIC_HOME)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(HSIC_HOME)/flow/cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# BUFx12 in place of the builder's BUFx24: the ICGs and the trunk drive its
+# smaller input, and a leaf of 16 sinks within 40 um keeps the clock-pin
+# slew under the 60 ps of sign-off.
+export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     = 16
+export CTS_CLUSTER_DIAMETER = 40
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+# Signals route on M2 to M7 (set above); M8 and M9 carry the supply mesh.
+
+# ==============================================================================
+# Finishing
+# ==============================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis; the values are the extraction rules'.
+export PRE_FINAL_REPORT_TCL = $(HSIC_HOME)/flow/final_rc.tcl
