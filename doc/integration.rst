@@ -124,22 +124,88 @@ are recorded with the runs.
 8 Hand-off views
 ================
 
-The views handed to chip integration are listed in the following table.
-They are built from the final database, which the flow does not reach yet,
-so none of them exists at this stage of the work. Timing through the SRAMs rests on their typical-only Liberty with a 10%
-derate and is an estimate.
+The views handed to chip integration are written by ``make views`` from the
+final database into ``build/views``, with the files of the following table.
 
-===============  ============================================================
-View             Content
-===============  ============================================================
-GDS              final layout of the macro
-LEF              abstract with pins, obstructions and the M8 and M9 straps
-Liberty          timing model at the SS corner (0.63 V, 100 C)
-netlist          final Verilog netlist with the scan chains
-SPEF             parasitics extracted from the final layout
-SDC              one file for each mode, functional and shift
-power report     power at full load, half rate and idle from the testbench
-===============  ============================================================
+==========================  ====================================================
+File                        Content
+==========================  ====================================================
+``hakodate_sic.gds``        final layout, a copy of the flow's final GDS
+``hakodate_sic.lef``        abstract with the pins, M1 to M7 blocked over the
+                            whole die and the supply pins on M8 and M9
+``hakodate_sic.v``          final netlist with the scan chains, without fill
+                            and tap cells
+``hakodate_sic_pg.v``       the same netlist with every cell and the supply
+                            connections, for LVS
+``hakodate_sic.spef``       parasitics extracted from the routed layout
+``hakodate_sic.sdc``        functional constraints
+``hakodate_sic_shift.sdc``  shift constraints
+``hakodate_sic_slow.lib``   timing model at SS, 0.63 V and 100 C
+``hakodate_sic_typ.lib``    timing model at TT, 0.70 V and 25 C
+``hakodate_sic_fast.lib``   timing model at FF, 0.77 V and 0 C
+``MANIFEST``                SHA-256 of each file and of the database, and the
+                            commit the views were written from
+==========================  ====================================================
+
+The power report at full load, half rate and idle from the testbench is
+handed over beside them and is not written by ``make views``.
+
+Each view is written by OpenROAD in a session of its own, one for the layout
+views, one for each mode's constraints and one for each corner's timing model.
+A timing model is written with the Liberty of its own corner alone, because
+with the other corner loaded the fast model takes the slow clock-to-output and
+hides hold misses at the top. On the clock tree database such a fast model
+came out 105 to 269 ps slower than the one written alone, close to the SS
+values. SS, TT and FF use the platform's standard-cell libraries of that
+corner. The SRAMs have a typical Liberty view only, which stands in at every
+corner, so timing through the SRAMs rests on it with a 10% derate and is an
+estimate.
+
+The timing models are written from the functional constraints without the
+input drivers, because the model would otherwise count the driving cell of the
+clock port into every arc. On the clock tree database the driver added 38 to
+54 ps to each clock-to-output arc of the SS model. The top applies its own
+drivers. The models carry the clock insertion delay to the port registers and
+the derates of the functional mode.
+
+The constraints are read against the built tree with the SS and FF corners
+loaded, as in the flow, and written out again by OpenROAD. Each port budget
+therefore refers by name to the clock pin of the register nearest the mean
+clock arrival, which is a pin of the netlist, and the files source no other
+file.
+
+The parasitics are extracted with the platform's extraction rules, because
+its RC settings give M8 and M9 no resistance. ASAP7 has one RC set, so the one
+SPEF serves every corner.
+
+The abstract is written with every occupied layer blocked. The tool blocks
+the bounding box of the macro's shapes, which leaves the south margin open and
+covers the supply straps, so the obstructions on M1 to M7 are widened to the
+whole die and M8 and M9 are left to the supply pins.
+
+``make views`` ends with a check of the views against the database, as the
+following table gives. ``make views-fault`` shows the check failing on an
+abstract with one pin removed.
+
+==========  ====================================================================
+View        Agreement checked
+==========  ====================================================================
+all         present and not empty, SHA-256 as in the manifest
+GDS         stream header and the ``hakodate_sic`` structure
+LEF         size equal to the die, one pin for each port with its direction,
+            M1 to M7 blocked over the die, supply pins on M8 and M9 only
+netlist     module ports equal to the LEF pins, without and with supplies
+Liberty     one pin for each port with its direction, ``clk`` and ``pclk``
+            marked as clocks, nominal voltage and temperature of the corner,
+            clock-to-output ordered FF, TT, SS
+SPEF        design name, nets, one port for each signal port
+SDC         both clocks, only ports and pins of the netlist, no sourced file
+==========  ====================================================================
+
+The flow has not reached a routed database yet. The target has been run on the
+clock tree database without extraction and without GDS, and the check passed
+on those views. Extraction on that database found no routed wire, so no SPEF
+has been written, and the hand-off set itself does not exist yet.
 
 9 Status
 ========
