@@ -510,15 +510,34 @@ toggles while its result is unused.
 10.3 Clock tree
 ---------------
 
-Both clocks enter at the middle of the north edge. The ``clk`` trunk runs
-south down the crossbar channel between the workspace columns and branches
-west and east from there, and the unit gates sit near the trunk. The SRAM
-clock pins hang on the register tree, with the flops that drive and capture
-them. The bus stages in the south strip get their own ungated branches.
+Both clocks enter at the middle of the north edge. The tree is built by the
+flow's tree builder under the project's clock script, which prepares the
+netlist before the tree and finishes it afterwards:
 
-The port registers (samples, downlink bus and APB) sit on branches balanced
-to the mean clock arrival, because sign-off holds registers on port paths
-within 30 ps of it at every corner and the port budgets count from it.
+* Clock wires are estimated on M5, and the tree is built from
+  ``BUFx12_ASAP7_75t_L`` with leaf clusters of at most 16 sinks within
+  40 um, so that every clock pin meets the 60 ps slew limit.
+* Each clock gate is sized by the number of sinks that it drives (more than 4,
+  16 and 64 sinks take ICGx2, ICGx3 and ICGx4), because the ICGx1 that
+  synthesis maps drives the root buffer of its subtree too weakly.
+* The SRAM clock pins are taken off the net before the tree, so that the
+  builder does not put them on a macro tree of their own. Afterwards each
+  pin gets a leaf buffer of its own beside it, fed from the net that feeds
+  the nearest register leaf of the same gated or free branch, so that the
+  SRAM is clocked at the depth of the flops that drive and capture it.
+* The port registers of ``clk`` (samples, outputs and both downlink bus
+  stages) are balanced to the mean arrival in groups that share a leaf net.
+  An early group gets a delay buffer in front of it, and a late group takes
+  its clock one or more levels higher in the tree. Sign-off holds registers
+  on port paths near the mean at every corner, and the port budgets count
+  from it.
+
+The bus stages in the south strip hang on the free branch of ``clk``, so
+their clock runs in idle too. The tree builder places the trunk itself from
+the clock port, and the placer places the unit gates, so neither the trunk
+route down the crossbar channel nor the position of the unit gates near it is
+imposed by the script. Hold is repaired after the tree with both corners
+loaded and a margin of 10 ps.
 
 11 Modes and scan
 =================
