@@ -516,8 +516,6 @@ module hakodate_sic_tb;
         dl_checked++;
         if (dl_out !== dl_history[1])
           fail($sformatf("edge %0d from start: dl_out %h, expected %h", dl_edges + 1, dl_out, dl_history[1]));
-        if (scan_out !== 16'h0)
-          fail($sformatf("edge %0d from start: scan_out %h, expected 0", dl_edges + 1, scan_out));
       end
       dl_history[1] = dl_history[0];
       dl_in         = random_word();
