@@ -826,3 +826,13 @@ full design with ``M = 3`` gave about 62,700 cells, against the planned
 per-bin phase of 1,292 cycles keeps the block within its budget
 (section 14.1). The counts of each synthesis are recorded in ``runs/``.
 
+
+15 RTL freeze
+=============
+
+The RTL is frozen at commit 629bf08 (two per-bin multipliers, the final pair
+engine and solver). The clock tree, routing and the first whole sign-off run
+were made on that RTL and called for no change to it. From the freeze on, an
+RTL change needs a reason from a report, a review finding or a failing test,
+and the reason is written in its commit. Changes to the testbench, the
+constraints and the flow are not RTL changes.

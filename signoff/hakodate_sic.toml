@@ -10,9 +10,13 @@ patience = 4
 # Built files
 # ==============================================================================
 
+# The final database by default; -D stage=4_cts judges an earlier one.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/hakodate_sic/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/hakodate_sic/base/6_final.odb"
+odb   = "build/flow/results/asap7/hakodate_sic/base/$stage.odb"
 gds   = "build/flow/results/asap7/hakodate_sic/base/6_final.gds"
 
 # ==============================================================================
@@ -53,6 +57,25 @@ from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "asynchronous resets of both domains, synchronized in three stages"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.config_request", "u_registers.config_ack", "u_registers.reload_request",
+          "u_registers.status_request", "u_registers.status_ack", "u_sequencer.core_ready"]
+modes  = ["func"]
+reason = "request and acknowledge levels of the settings and status handshakes, and the core-ready level, each through a three-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.applied"]
+modes  = ["func"]
+reason = "the applied settings are held on pclk from the request until its acknowledge, and clk copies them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.status_snapshot", "u_registers.events_snapshot"]
+modes  = ["func"]
+reason = "the status snapshot is held on clk from the request until its acknowledge, and pclk copies it only on the synchronized request"
+
 # ==============================================================================
 # Inserted by the flow
 # ==============================================================================
@@ -62,3 +85,18 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and take scan_en, the inferred clock gates take scan_mode as test enable, and the chains are stitched after placement"
+
+# ==============================================================================
+# Structure
+# ==============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[26]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "reserved in every register and in the identifier, so read data bits 26, 27, 29 and 31 are always zero (Hakodate-SIC interface, section 5.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+          "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a writable field above bit 24, so write data bits 25 to 31 are ignored (Hakodate-SIC interface, section 5.1)"
