@@ -179,6 +179,30 @@ views-fault:
 	grep -q '^FAIL  lef pins .*missing: dl_out\[17\],' $(VIEWS_FAULT)/check.log
 
 # ==============================================================================
+# Power ratios
+# ==============================================================================
+
+# Idle and half-rate power of the standard cells against full load, from a
+# gate-level simulation of the bench runs. A SPEF beside the database is used
+# when there is one, else placement parasitics.
+ODB         ?= $(RESULTS)/6_final.odb
+POWER_FAULT  = build/power/fault
+
+.PHONY: power power-fault
+
+power:
+	python3 scripts/power_ratio.py --odb $(ODB) --work build/power/run
+
+# The check must fail on an idle run whose clock gates are all held open.
+power-fault:
+	mkdir -p $(POWER_FAULT)
+	if python3 scripts/power_ratio.py --odb $(ODB) --work $(POWER_FAULT) \
+	  --stimulus tests/faults/power_idle_ungated.sv > $(POWER_FAULT)/check.log; then \
+	  cat $(POWER_FAULT)/check.log; echo "power_ratio passed an ungated idle run"; exit 1; fi
+	cat $(POWER_FAULT)/check.log
+	grep -q '^POWER RATIO FAIL: .*idle [0-9.]*% > 15%' $(POWER_FAULT)/check.log
+
+# ==============================================================================
 # Continuous integration
 # ==============================================================================
 
