@@ -248,6 +248,8 @@ ci-checks:
 	@scripts/ci_step.sh $(CI_OUT) reset_rtl python3 scripts/reset_xcheck.py
 	@scripts/ci_step.sh $(CI_OUT) reset_netlist \
 	  python3 scripts/reset_xcheck.py --netlist $(RESULTS)/1_2_yosys.v
+	@scripts/ci_step.sh $(CI_OUT) power \
+	  python3 scripts/power_ratio.py --odb $(RESULTS)/3_place.odb --work $(CI_OUT)/power
 
 # ==============================================================================
 # Sign-off
@@ -265,3 +267,5 @@ signoff: final
 	python3 scripts/scan_shift.py --odb $(RESULTS)/6_final.odb --chains $(RESULTS)/scan_chains.tsv
 	python3 scripts/reset_xcheck.py
 	python3 scripts/reset_xcheck.py --netlist $(RESULTS)/1_2_yosys.v
+	python3 scripts/power_ratio.py --odb $(RESULTS)/6_final.odb --work build/power/final
+	$(MAKE) --no-print-directory views
