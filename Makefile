@@ -203,6 +203,38 @@ power-fault:
 	grep -q '^POWER RATIO FAIL: .*idle [0-9.]*% > 15%' $(POWER_FAULT)/check.log
 
 # ==============================================================================
+# Clock tree check
+# ==============================================================================
+
+# Insertion delay and skew of the built tree, one OpenROAD session per
+# corner. A SPEF beside the database is used when there is one, else
+# placement parasitics.
+ODB         ?= $(RESULTS)/6_final.odb
+CLOCK_FAULT  = build/clock/fault
+
+.PHONY: clock clock-fault
+
+clock:
+	python3 scripts/check_clock.py --odb $(ODB) --work build/clock/run
+
+# The check must fail on a copy of the database whose largest clk leaf sits
+# behind a chain of buffers, and must name one of those flops as the latest.
+# The copy has no SPEF beside it, so it is timed with placement parasitics.
+clock-fault:
+	rm -rf $(CLOCK_FAULT)
+	mkdir -p $(CLOCK_FAULT)
+	HSIC_FAULT_ODB=$(abspath $(ODB)) HSIC_FAULT_OUT=$(abspath $(CLOCK_FAULT))/late_leaf.odb \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(abspath $(CLOCK_FAULT))/work NUM_CORES=4 \
+	  run RUN_SCRIPT=$(CURDIR)/tests/faults/clock_late_leaf.tcl RUN_LOG_NAME_STEM=clock_late_leaf
+	if python3 scripts/check_clock.py --odb $(CLOCK_FAULT)/late_leaf.odb \
+	  --work $(CLOCK_FAULT)/run > $(CLOCK_FAULT)/check.log; then \
+	  cat $(CLOCK_FAULT)/check.log; echo "check_clock passed a late clock leaf"; exit 1; fi
+	cat $(CLOCK_FAULT)/check.log
+	grep -q '^CLOCK FAIL: clk skew at SS' $(CLOCK_FAULT)/check.log
+	grep -E '^clk +SS +latest ' $(CLOCK_FAULT)/check.log | grep -qF -f $(CLOCK_FAULT)/late_leaf.pins
+
+# ==============================================================================
 # Continuous integration
 # ==============================================================================
 
@@ -268,4 +300,5 @@ signoff: final
 	python3 scripts/reset_xcheck.py
 	python3 scripts/reset_xcheck.py --netlist $(RESULTS)/1_2_yosys.v
 	python3 scripts/power_ratio.py --odb $(RESULTS)/6_final.odb --work build/power/final
+	python3 scripts/check_clock.py --odb $(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory views

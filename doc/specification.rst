@@ -809,12 +809,21 @@ idle power                  at most 15% of      always-on share about 5 to 8%
 half-rate power             at most 60% of      about 52 to 54% (estimate)
                             full load
 scan chains                 16                  section 11.2
+clk insertion delay at SS   at most 600 ps      the 5% OCV derate on the tree
+                                                costs about 60 ps of setup at
+                                                that depth
+clk skew at SS              at most 200 ps      hold repair
 ==========================  ==================  =================================
 
 The always-on share ``a`` (clock root, synchronizers, APB side, counters)
 stays when the engines stop. Idle power is about ``a``, and half-rate power
 about ``a + (1 - a) / 2`` because the engines run one block in 12,500 cycles
 instead of 6,250, which gives 52.5 to 54% for ``a`` of 5 to 8%.
+
+Insertion delay is the mean clock arrival at the flip-flop clock pins, and
+skew is the latest of these arrivals less the earliest. Both are taken midway
+between the early and the late latency, so without the OCV derate, and the
+clock gates and SRAM clock pins do not count.
 
 14.8 Size
 ---------
