@@ -235,6 +235,20 @@ clock-fault:
 	grep -E '^clk +SS +latest ' $(CLOCK_FAULT)/check.log | grep -qF -f $(CLOCK_FAULT)/late_leaf.pins
 
 # ==============================================================================
+# Checks on bad inputs
+# ==============================================================================
+
+# Each own check must fail on its bad input under tests/faults/. A check
+# that passes there fails this target.
+.PHONY: faults
+
+faults:
+	! python3 scripts/check_gating.py tests/faults/gating_ungated.v
+	! python3 scripts/check_vt.py tests/faults/vt_slvt_heavy.v
+	! python3 scripts/check_isolation.py tests/faults/isolation_free_running.sv --top isolation_free_running
+	! python3 scripts/reset_xcheck.py --netlist tests/faults/reset_unreset.v --top reset_unreset
+
+# ==============================================================================
 # Continuous integration
 # ==============================================================================
 
@@ -280,6 +294,7 @@ ci-checks:
 	@scripts/ci_step.sh $(CI_OUT) reset_rtl python3 scripts/reset_xcheck.py
 	@scripts/ci_step.sh $(CI_OUT) reset_netlist \
 	  python3 scripts/reset_xcheck.py --netlist $(RESULTS)/1_2_yosys.v
+	@scripts/ci_step.sh $(CI_OUT) faults $(MAKE) --no-print-directory faults
 	@scripts/ci_step.sh $(CI_OUT) power \
 	  python3 scripts/power_ratio.py --odb $(RESULTS)/3_place.odb --work $(CI_OUT)/power
 
