@@ -92,7 +92,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.key
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 	touch $@
 
 synth floorplan place cts route final: %: $(STAMPS)/%.done

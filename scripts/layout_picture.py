@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 # Run as: klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd png=FILE
-#         [-rd width=PIXELS]
+#         [-rd width=PIXELS] [-rd routing=1]
 # The LEF views are the platform's, read in place.
 
 import glob
@@ -14,6 +14,7 @@ import pya
 def_path = globals().get("def")
 png_path = globals().get("png")
 width = int(globals().get("width", 1600))
+routing = globals().get("routing", "0") == "1"
 
 platform = os.path.expandvars("$FLOW_HOME/platforms/asap7/lef")
 lefs = [os.path.join(platform, "asap7_tech_1x_201209.lef")]
@@ -28,7 +29,7 @@ options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.cell_outline_layer = "OUTLINE"
-options.lefdef_config.produce_routing = False
+options.lefdef_config.produce_routing = routing
 options.lefdef_config.produce_special_routing = False
 
 view = pya.LayoutView()
@@ -38,11 +39,21 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# Cell and macro outlines only
+# Cell and macro outlines, or the signal wires on M4 to M7
+colors = {"M4": 0x2060c0, "M5": 0x20a040, "M6": 0xd08020, "M7": 0xc02040}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
-    properties.visible = properties.source_name == "OUTLINE" or "OUTLINE" in properties.name
+    name = properties.source_name + " " + properties.name
+    if routing:
+        metal = next((m for m in colors if name.startswith(m + " ") or name.startswith(m + ".") or (" " + m) in name), None)
+        properties.visible = metal is not None and "PIN" not in name and "LEFOBS" not in name
+        if metal:
+            properties.fill_color = colors[metal]
+            properties.frame_color = colors[metal]
+            properties.dither_pattern = 0
+    else:
+        properties.visible = properties.source_name == "OUTLINE" or "OUTLINE" in properties.name
     view.set_layer_properties(layer, properties)
     layer.next()
 view.zoom_fit()
