@@ -202,16 +202,20 @@ SPEF        design name, nets, one port for each signal port
 SDC         both clocks, only ports and pins of the netlist, no sourced file
 ==========  ====================================================================
 
-The flow has not reached a routed database yet. The target has been run on the
-clock tree database without extraction and without GDS, and the check passed
-on those views. Extraction on that database found no routed wire, so no SPEF
-has been written, and the hand-off set itself does not exist yet.
+The target has been run on run 5's final database (commit 202859b) with
+extraction, and all 19 checks of the table passed. That database is not
+signed off (section 9), so the views describe a block with open items.
 
 9 Status
 ========
 
 The block is not signed off. The RTL passes its testbench bit-exact against
-the reference model, and the flow reaches placement at 1.0 GHz with positive
-setup slack at the SS corner. The clock tree, routing, the scan chains and
-the hand-off views are still open, and ``runs/`` records the figures of each
+the reference model and is frozen at commit 629bf08. Run 5 took it through
+the clock tree, routing and the finishing stage, and the whole sign-off run
+on that database failed on five checks, which ``signoff/pending`` lists with
+their figures: hold in shift mode at the scan inputs, which have no port
+buffer, 39 signal and 12 clock-pin slew misses, one M4 spacing miss at a
+staging SRAM pin, and the RTL comparison, whose register names differ in the
+multiplier pipelines. The idle and half-rate power ratios of the project's
+own check are also over their limits. ``runs/`` records the figures of each
 run.

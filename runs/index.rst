@@ -15,11 +15,14 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold      Overflow  DRC    
 2    placement, M = 2            +115.1    0         -15.7     n/a       n/a       56.6k  242.5 x 121.2 um, 56.9%
 3    clock tree (trial)          +10.4     0         -16.4     n/a       n/a       56.6k  242.5 x 121.2 um, 62%
 4    placement, chains stitched  +111.5    0         -11.6     n/a       n/a       56.6k  242.5 x 121.2 um, 56.9%
+5    routed, final, sign-off     +13.3   0         +4.5    0         1         56.6k  242.5 x 121.2 um, 61%
 ===  ==========================  ========  ========  ========  ========  ========  =====  ============================
 
 Hold before the clock tree is reported for reference only; it is repaired
-after the tree is built. Overflow and DRC counts need global and detailed
-routing, which no run has reached yet. Run 3's timing uses placement
+after the tree is built. Run 5's timing is the sign-off command's, with
+extracted parasitics, in the functional mode (hold in shift mode is listed in
+``signoff.rst``); its overflow is that of global routing and its DRC count
+the detailed router's. Run 3's timing uses placement
 parasitics and the propagated clock. The cell count is that of synthesis; the
 area is the die, and the percentage the placed utilization with taps and
 repair buffers.
@@ -31,6 +34,9 @@ Records
 * ``function.rst``: the testbench, coverage and mutants through the sign-off
   command.
 * ``cts_trial.rst``: run 3, the stock clock tree on run 2's placement.
+* ``route.rst``: run 5, the clock script, routing and the final database.
+* ``signoff.rst``: run 5, the whole sign-off run and the project's own
+  checks on the final database.
 
 Run 4 is run 2 with the 16 scan chains stitched after global placement
 (lengths 621 or 622 on ``clk`` and 224 on ``pclk``). It passed every step of
