@@ -99,3 +99,17 @@ max    = 12000
 [[goal]]
 figure = "bench_resolve_blocks"    # longest interval between solves of one bin
 max    = 4
+
+# ==============================================================================
+# Frozen outline
+# ==============================================================================
+
+[[goal]]
+figure = "die_area_um2"            # 242.46 x 121.23 um, 54% starting utilization
+max    = 29400
+
+[[goal]]
+figure = "die_aspect"              # 2:1, long axis west-east
+value  = "die_width_um / die_height_um"
+min    = 1.99
+max    = 2.01
