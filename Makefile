@@ -105,8 +105,13 @@ check: place
 	openroad -no_splash -exit -python scripts/check_floorplan.py \
 	  --results $(RESULTS) --config flow/config.mk
 
+# Worst setup path of each unit at the slow corner. TIMING_STAGE=6_final
+# times the final database with its SPEF.
+TIMING_STAGE ?= 3_place
+
 timing: place
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing
+	$(ORFS) HSIC_TIMING_STAGE=$(TIMING_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=$(TIMING_STAGE)_timing
 
 early: place
 	signoff run signoff/hakodate_sic.toml --early $(RESULTS)/3_place.odb --out $(WORK_HOME)/early

@@ -1,10 +1,20 @@
 # ------------------------------------------------------------------------------
-# report_timing.tcl  Placement timing summary by unit
+# report_timing.tcl  Timing summary and worst path by unit
 # ------------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+set stage [expr {[info exists ::env(HSIC_TIMING_STAGE)] ? $::env(HSIC_TIMING_STAGE) : "3_place"}]
+load_design $stage.odb $stage.sdc
+
+# Routed parasitics where the stage has them, else placement estimates
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 # ==============================================================================
 # Totals
@@ -33,7 +43,7 @@ proc unit_of {pin} {
 
 set units {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
-                    -endpoint_path_count 1] {
+                    -endpoint_path_count 1 -corner slow] {
   set end   [$path_end pin]
   set start [[[$path_end path] start_path] pin]
   set unit  [unit_of $end]
@@ -60,5 +70,6 @@ dict for {unit figures} $units {
 }
 
 dict for {unit figures} $units {
-  report_checks -path_delay max -to [lindex $figures 4] -format full_clock_expanded -fields {fanout cap slew}
+  report_checks -path_delay max -corner slow -to [lindex $figures 4] \
+    -format full_clock_expanded -fields {fanout cap slew}
 }
