@@ -794,7 +794,8 @@ which the hold buffers at the pin edges provide.
 
 The sign-off command does not measure the targets in the following table, so
 a short script of the project checks each one. Power is that of the standard
-cells from testbench activity, with the downlink bus stages excluded.
+cells from testbench activity, with the downlink bus stages excluded
+(section 14.9).
 
 ==========================  ==================  =================================
 Target                      Limit               Basis
@@ -834,6 +835,35 @@ full design with ``M = 3`` gave about 62,700 cells, against the planned
 29,600 at ``M = 2``. ``M = 2`` therefore comes nearest the plan, and its
 per-bin phase of 1,292 cycles keeps the block within its budget
 (section 14.1). The counts of each synthesis are recorded in ``runs/``.
+
+14.9 Bus stages in the power figures
+------------------------------------
+
+The downlink bus is active in every mode, idle included, so its stages are
+left out of the full-load, half-rate and idle figures of section 14.7. The
+bus stages are exactly the cells in the following table and no others.
+
+============  ================================================================
+Part          Cells
+============  ================================================================
+registers     the two register stages of the bus, which are the ``dl_in``
+              capture and the ``dl_out`` launch registers (160 each)
+bus buffers   every buffer and inverter on a path from a ``dl_in`` port
+              through both registers to a ``dl_out`` port, whether placed
+              by the bus script or by later repair
+clock branch  every clock buffer, inverter or clock gate whose fan-out
+              through the tree is only those registers
+============  ================================================================
+
+The set is found on the placed or routed database by connectivity, not by
+name. A buffer or inverter belongs to it when it can be reached both forward
+from a ``dl_in`` port and backward from a ``dl_out`` port, passing only
+through buffers, inverters and the data pins of the two registers. The clock
+branch is traced up from the register clock pins and stops below the first
+cell that also feeds any other sink. A buffer that leads only to the scan
+input of a bus register, or a clock buffer shared with other registers,
+therefore stays in the figures. The check fails when it does not find 160
+registers in each stage.
 
 
 15 RTL freeze

@@ -4,7 +4,9 @@
 # ------------------------------------------------------------------------------
 
 import argparse
+import collections
 import concurrent.futures
+import csv
 import dataclasses
 import gzip
 import hashlib
@@ -25,7 +27,6 @@ BENCH = ROOT / "tb/hakodate_sic_tb.sv"
 CASES = ROOT / "tests/cases"
 DESIGN = json.loads((ROOT / "design.json").read_text())
 
-DOWNLINK = "u_downlink."
 SRAM_ESTIMATE_W = 1.5e-3
 ANNOTATION_MIN = 0.90
 THREADS = 4
@@ -320,35 +321,385 @@ def read_connections(netlist_text, masters):
     return Connections(list(index), ports, pins)
 
 
-def bus_buffers(connections, masters):
-    """Buffers and inverters between the bus ports and the downlink stages."""
-    loads = {}
-    drivers = {}
-    for instance, entries in connections.pins.items():
-        for pin, index in entries:
-            if pin == "Y":
-                drivers[index] = instance
-            else:
-                loads.setdefault(index, []).append(instance)
-    pins = {instance: dict(entries) for instance, entries in connections.pins.items()}
-    ports = dict(connections.ports)
-    repeater = re.compile(r"^(BUF|INV)")
-    found = set()
+# ==============================================================================
+# Cell groups
+# ==============================================================================
 
-    # Forward from dl_in, backward from dl_out
-    frontier = [index for name, index in ports.items() if name.startswith("dl_in[")]
-    while frontier:
-        for instance in loads.get(frontier.pop(), []):
-            if repeater.match(masters[instance][0]) and instance not in found:
-                found.add(instance)
-                frontier.append(pins[instance]["Y"])
-    frontier = [index for name, index in ports.items() if name.startswith("dl_out[")]
-    while frontier:
-        instance = drivers.get(frontier.pop())
-        if instance and repeater.match(masters[instance][0]) and instance not in found:
-            found.add(instance)
-            frontier.append(pins[instance]["A"])
-    return found
+# The bus stages are found from the dl_in and dl_out ports by connectivity, so
+# that repeaters added by any repair step are included and no other cell is.
+# The kit's flops take functional data on D and scan data on SI. Hold repair
+# names its buffers hold<N>, which is the only way to tell them from other
+# repeaters.
+GROUPS_TCL = r"""
+# Cell kinds
+set block [ord::get_db_block]
+set registers {}
+foreach cell [all_registers -cells] {
+  dict set registers [get_property $cell ref_name] 1
+}
+set kinds {}
+set clock_pins {}
+foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+  set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+  if {$lib_cell eq ""} {
+    dict set kinds $master physical
+    dict set clock_pins $master {}
+    continue
+  }
+  set clocked {}
+  foreach lib_pin [get_lib_pins -of_objects $lib_cell] {
+    if {[get_property $lib_pin is_clock]} {
+      lappend clocked [get_name $lib_pin]
+    }
+  }
+  dict set clock_pins $master $clocked
+  if {[[[ord::get_db] findMaster $master] isBlock]} {
+    dict set kinds $master macro
+  } elseif {[dict exists $registers $master]} {
+    dict set kinds $master register
+  } elseif {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+    dict set kinds $master repeater
+  } elseif {[llength $clocked]} {
+    dict set kinds $master gate
+  } else {
+    dict set kinds $master logic
+  }
+}
+
+proc kind {inst} {
+  dict get $::kinds [[$inst getMaster] getName]
+}
+
+proc clock_nets {inst} {
+  set nets {}
+  foreach pin [dict get $::clock_pins [[$inst getMaster] getName]] {
+    lappend nets [pin_net $inst $pin]
+  }
+  return $nets
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc loads {net} {
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+# Clock network, marked gated below the first clock gate
+set clock_cells {}
+set sink_gated {}
+set sink_root {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set root [get_full_name $source]
+    set queue [list [list [[$block findBTerm $root] getNet] 0]]
+    set seen {}
+    while {[llength $queue]} {
+      set queue [lassign $queue entry]
+      lassign $entry net gated
+      if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
+      foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        set on_clock [expr {[[$iterm getMTerm] getName] in [dict get $clock_pins [[$inst getMaster] getName]]}]
+        switch [kind $inst] {
+          repeater {
+            dict set clock_cells $name [expr {$gated ? "clock_tree_gated" : "clock_tree_free"}]
+            foreach next [output_nets $inst] {
+              lappend queue [list $next $gated]
+            }
+          }
+          gate {
+            if {!$on_clock} continue
+            dict set clock_cells $name clock_gate
+            foreach next [output_nets $inst] {
+              lappend queue [list $next 1]
+            }
+          }
+          register {
+            if {!$on_clock} continue
+            dict set sink_gated $name $gated
+            dict set sink_root $name $root
+          }
+        }
+      }
+    }
+  }
+}
+
+# Bus data path
+proc walk_forward {nets} {
+  set marks {}
+  set queue [lmap net $nets {list $net 0}]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net stage
+    if {$net eq "NULL" || [dict exists $seen [list [$net getId] $stage]]} continue
+    dict set seen [list [$net getId] $stage] 1
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      switch [kind $inst] {
+        repeater {
+          set next $stage
+        }
+        register {
+          if {[[$iterm getMTerm] getName] ne "D" || $stage >= 2} continue
+          set next [expr {$stage + 1}]
+        }
+        default continue
+      }
+      dict set marks [list [$inst getName] $next] 1
+      foreach out [output_nets $inst] {
+        lappend queue [list $out $next]
+      }
+    }
+  }
+  return $marks
+}
+
+proc walk_backward {nets} {
+  set marks {}
+  set queue [lmap net $nets {list $net 0}]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net stage
+    if {$net eq "NULL" || [dict exists $seen [list [$net getId] $stage]]} continue
+    dict set seen [list [$net getId] $stage] 1
+    set inst [driver $net]
+    if {$inst eq "NULL"} continue
+    switch [kind $inst] {
+      repeater {
+        dict set marks [list [$inst getName] $stage] 1
+        lappend queue [list [input_net $inst] $stage]
+      }
+      register {
+        if {$stage >= 2} continue
+        dict set marks [list [$inst getName] [expr {$stage + 1}]] 1
+        lappend queue [list [pin_net $inst D] [expr {$stage + 1}]]
+      }
+    }
+  }
+  return $marks
+}
+
+set bus_inputs {}
+set bus_outputs {}
+foreach bterm [$block getBTerms] {
+  if {[string match {dl_in\[*\]} [$bterm getName]]} {
+    lappend bus_inputs [$bterm getNet]
+  } elseif {[string match {dl_out\[*\]} [$bterm getName]]} {
+    lappend bus_outputs [$bterm getNet]
+  }
+}
+set forward [walk_forward $bus_inputs]
+set backward [walk_backward $bus_outputs]
+
+# A cell is on the bus when both walks reach it with the two registers of
+# the path between them, a register counting itself in both
+set bus {}
+foreach key [dict keys $forward] {
+  lassign $key name stage
+  set inst [$block findInst $name]
+  if {[kind $inst] eq "register"} {
+    if {[dict exists $backward [list $name [expr {3 - $stage}]]]} {
+      dict set bus $name bus_register_$stage
+    }
+  } elseif {[dict exists $backward [list $name [expr {2 - $stage}]]]} {
+    dict set bus $name bus_buffer
+  }
+}
+set stage_counts {}
+dict for {name group} $bus {
+  dict incr stage_counts $group
+}
+foreach group {bus_register_1 bus_register_2} {
+  set found [expr {[dict exists $stage_counts $group] ? [dict get $stage_counts $group] : 0}]
+  if {$found != [llength $bus_inputs] || $found != [llength $bus_outputs]} {
+    puts "BUS MISMATCH [llength $bus_inputs] dl_in and [llength $bus_outputs] dl_out ports, $found registers in $group"
+    exit 1
+  }
+}
+
+# Bus clock branch, from the bus registers up to the first clock cell that
+# also feeds another cell
+set queue {}
+dict for {name group} $bus {
+  if {[string match bus_register_* $group]} {
+    lappend queue {*}[clock_nets [$block findInst $name]]
+  }
+}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  set inst [driver $net]
+  if {$inst eq "NULL" || [dict exists $bus [$inst getName]] || ![dict exists $clock_cells [$inst getName]]} continue
+  set inside 1
+  foreach iterm [loads $net] {
+    if {![dict exists $bus [[$iterm getInst] getName]]} {
+      set inside 0
+      break
+    }
+  }
+  if {!$inside} continue
+  dict set bus [$inst getName] bus_clock
+  if {[kind $inst] eq "repeater"} {
+    lappend queue [input_net $inst]
+  } else {
+    lappend queue {*}[clock_nets $inst]
+  }
+}
+
+# Synchronizers: free-running registers whose D comes through repeaters alone
+# from a reset port or from a register on the other clock, and the registers
+# that follow them in the same way, up to three stages
+proc source_of {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [list port [$bterm getName]]
+    }
+    set inst [driver $net]
+    if {$inst eq "NULL"} break
+    switch [kind $inst] {
+      repeater { set net [input_net $inst] }
+      register { return [list register [$inst getName]] }
+      default break
+    }
+  }
+  return {}
+}
+
+set synchronizers {}
+for {set stage 0} {$stage < 3} {incr stage} {
+  dict for {name gated} $sink_gated {
+    if {$gated || [dict exists $bus $name] || [dict exists $synchronizers $name]} continue
+    lassign [source_of [pin_net [$block findInst $name] D]] type from
+    set root [dict get $sink_root $name]
+    if {$stage == 0} {
+      set first [expr {($type eq "port" && $from in $asynchronous_ports)
+                       || ($type eq "register" && [dict exists $sink_root $from]
+                           && [dict get $sink_root $from] ne $root)}]
+    } else {
+      set first [expr {$type eq "register" && [dict exists $synchronizers $from]
+                       && [dict get $synchronizers $from] == $stage - 1
+                       && [dict get $sink_root $from] eq $root}]
+    }
+    if {$first} {
+      dict set synchronizers $name $stage
+    }
+  }
+}
+
+# Groups
+set out [open $groups_file w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set kind [kind $inst]
+  if {[dict exists $bus $name]} {
+    set group [dict get $bus $name]
+  } elseif {$kind in {physical macro}} {
+    set group $kind
+  } elseif {[dict exists $clock_cells $name]} {
+    set group [dict get $clock_cells $name]
+  } elseif {[dict exists $synchronizers $name]} {
+    set group synchronizer
+  } elseif {$kind eq "register"} {
+    if {![dict exists $sink_gated $name]} {
+      set group flop_unclocked
+    } else {
+      set group [expr {[dict get $sink_gated $name] ? "flop_gated" : "flop_free"}]
+    }
+  } elseif {$kind eq "repeater"} {
+    set group [expr {[string match hold* $name] ? "hold_buffer" : "other_buffer"}]
+  } else {
+    set group logic
+  }
+  puts $out "$group\t$name"
+}
+close $out
+"""
+
+# Breakdown rows, with the bus stages apart
+GROUPS = [
+    ("clock_tree_free",  "clock tree, free-running"),
+    ("clock_tree_gated", "clock tree, behind gates"),
+    ("clock_gate",       "clock gates"),
+    ("flop_gated",       "flops behind gates"),
+    ("flop_free",        "flops on free branches"),
+    ("flop_unclocked",   "flops without a clock"),
+    ("synchronizer",     "synchronizers"),
+    ("hold_buffer",      "hold buffers"),
+    ("other_buffer",     "other buffers and inverters"),
+    ("logic",            "other logic"),
+]
+BUS_GROUPS = {"bus_register_1": "registers", "bus_register_2": "registers", "bus_buffer": "buffers",
+              "bus_clock": "clock"}
+
+
+def classify_cells(args, work):
+    """Group of every instance, from connectivity on the database."""
+    target = work / "groups.txt"
+    target.unlink(missing_ok=True)
+    resets = [DESIGN["reset"]["port"]] + [reset["port"] for reset in DESIGN.get("more_resets", [])]
+    lines = design_lines(args, database=True)
+    lines += [f"set groups_file {{{target}}}", f"set asynchronous_ports {{{' '.join(resets)}}}", GROUPS_TCL]
+    script = work / "groups.tcl"
+    script.write_text("\n".join(lines) + "\n")
+    log = work / "groups.log"
+    with open(log, "w") as handle:
+        done = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)],
+                              stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
+    failure = re.search(r"^BUS MISMATCH (.*)", log.read_text(), re.M)
+    if failure:
+        raise RuntimeError(f"the bus stages are not two registers a bit: {failure.group(1)}")
+    if done.returncode != 0 or not target.exists():
+        raise RuntimeError(f"the cell groups could not be found (see {log})")
+    groups = {}
+    for line in target.read_text().splitlines():
+        group, name = line.split("\t")
+        groups[name.replace("\\", "")] = group
+    return groups
 
 
 # ==============================================================================
@@ -549,11 +900,26 @@ def write_saif(connections, counts, duration_ps, target):
 # Power analysis
 # ==============================================================================
 
-def power_script(args, run, activity, work):
+def physical_libraries():
+    folder = PLATFORM / "lef"
+    files = sorted(folder.glob("asap7_tech_*.lef"))[-1:]
+    for vt in ("R", "L", "SL"):
+        files += sorted(folder.glob(f"asap7sc7p5t_28_{vt}_1x_*.lef"))[-1:]
+    files += [folder / f"{macro}.lef" for macro in DESIGN["macros"]]
+    missing = [str(path) for path in files if not path.exists()]
+    if len(files) != 4 + len(DESIGN["macros"]) or missing:
+        raise RuntimeError(f"LEF files missing under {folder}: {', '.join(missing) or 'technology or cells'}")
+    return files
+
+
+def design_lines(args, database=False):
+    """Liberty, design and clocks. A netlist gets LEF views when the database is queried."""
     lines = [f"read_liberty {{{path}}}" for path in std_libraries() + macro_libraries()]
     if args.odb:
         lines.append(f"read_db {{{args.odb}}}")
     else:
+        if database:
+            lines += [f"read_lef {{{path}}}" for path in physical_libraries()]
         lines += [f"read_verilog {{{args.netlist}}}", "link_design hakodate_sic"]
     if args.sdc:
         lines.append(f"read_sdc {{{args.sdc}}}")
@@ -561,6 +927,11 @@ def power_script(args, run, activity, work):
         for clock in DESIGN["clocks"]:
             lines.append(f"create_clock -name {clock['port']} -period {clock['period_ns'] * 1000:g} "
                          f"[get_ports {clock['port']}]")
+    return lines
+
+
+def power_script(args, run, activity, work):
+    lines = design_lines(args)
     if args.spef:
         lines.append(f"read_spef {{{args.spef}}}")
     elif args.odb:
@@ -597,7 +968,7 @@ def parse_annotation(text):
     return annotated, unannotated
 
 
-def analyse(args, run, activity, masters, buffers, work):
+def analyse(args, run, activity, masters, cell_groups, work):
     script = power_script(args, run, activity, work)
     log = work / f"{run.test}_power.log"
     with open(log, "w") as handle:
@@ -612,26 +983,29 @@ def analyse(args, run, activity, masters, buffers, work):
         raise RuntimeError(f"{run.test}: the power analysis did not complete (see {log})")
     clocks = re.search(r"^CLOCKS (\d)", text, re.M)
 
-    # Instances by class
-    totals = {"std": [0.0] * 4, "downlink": [0.0] * 4, "sram": [0.0] * 4}
-    counts = {"std": 0, "downlink": 0, "sram": 0}
-    bus = 0.0
+    # Instances by class and group
+    totals = {"std": [0.0] * 4, "bus": [0.0] * 4, "sram": [0.0] * 4}
+    counts = {"std": 0, "bus": 0, "sram": 0}
+    by_group = {}
     for line in instances.read_text().splitlines():
         fields = line.split()
         if len(fields) != 5 or not re.match(r"[-\d.]+e[-+]\d+$", fields[0]):
             continue
         name = fields[4].replace("\\", "")
-        if name not in masters:
-            raise RuntimeError(f"{run.test}: the power report names {name}, which is not in the netlist")
+        if name not in masters or name not in cell_groups:
+            raise RuntimeError(f"{run.test}: the power report names {name}, which is not in the netlist "
+                               f"or has no group")
+        group = cell_groups[name]
         if masters[name][0] in DESIGN["macros"]:
             kind = "sram"
-        elif name.startswith(DOWNLINK):
-            kind = "downlink"
+        elif group in BUS_GROUPS:
+            kind = "bus"
         else:
             kind = "std"
+        power = [float(value) for value in fields[:4]]
         counts[kind] += 1
-        totals[kind] = [sum(pair) for pair in zip(totals[kind], map(float, fields[:4]))]
-        bus += float(fields[3]) if name in buffers else 0.0
+        totals[kind] = [sum(pair) for pair in zip(totals[kind], power)]
+        by_group[group] = [sum(pair) for pair in zip(by_group.get(group, [0.0] * 4), power)]
 
     listed = sum(counts.values())
     summed = sum(total[3] for total in totals.values())
@@ -641,7 +1015,7 @@ def analyse(args, run, activity, masters, buffers, work):
     return {
         "totals": totals,
         "counts": counts,
-        "bus_buffers": bus,
+        "groups": by_group,
         "clock_network": groups["Clock"][3],
         "annotated": annotated,
         "pins": annotated + unannotated,
@@ -662,13 +1036,13 @@ def write_netlist(odb, target):
         raise RuntimeError(f"openroad could not write the netlist: {(done.stdout + done.stderr)[-300:]}")
 
 
-def measure(args, run, binary, masters, connections, buffers, work):
+def measure(args, run, binary, masters, connections, cell_groups, work):
     begun = time.time()
     counts, duration_ps, outputs, mismatches = simulate(binary, run, work)
     activity = work / f"{run.test}.saif"
     write_saif(connections, counts, duration_ps, activity)
     simulated = time.time() - begun
-    result = analyse(args, run, activity, masters, buffers, work)
+    result = analyse(args, run, activity, masters, cell_groups, work)
     result.update(span_ns=duration_ps / 1000.0, outputs=outputs, mismatches=mismatches,
                   seconds=(simulated, time.time() - begun - simulated))
     return result
@@ -721,7 +1095,7 @@ def main():
         text = netlist.read_text()
         masters = instance_masters(text)
         connections = read_connections(text, masters)
-        buffers = bus_buffers(connections, masters)
+        cell_groups = classify_cells(args, work)
         models = write_cell_models(masters, work / "cells.v")
     except (OSError, RuntimeError, ValueError, KeyError, subprocess.TimeoutExpired) as error:
         return verdict(False, str(error))
@@ -730,6 +1104,10 @@ def main():
     print(f"design     {shown(args.odb or args.netlist)}")
     print(f"netlist    {len(masters)} instances of {models} cell masters, {srams} SRAMs, "
           f"{len(connections.signals)} nets")
+    bus_counts = collections.Counter(BUS_GROUPS[group] for group in cell_groups.values() if group in BUS_GROUPS)
+    print(f"bus stages {sum(bus_counts.values()):,} cells: {bus_counts['registers']} registers, "
+          f"{bus_counts['buffers']:,} buffers and inverters from dl_in to dl_out, "
+          f"{bus_counts['clock']} clock cells that feed only the registers")
     print(f"analysis   TT Liberty, parasitics {parasitics}, "
           f"constraints {shown(args.sdc) if args.sdc else 'clocks of design.json'}")
     print("windows    one block period of 384 samples in steady processing for full load and half "
@@ -743,7 +1121,7 @@ def main():
         binary, reused = build_simulation(work, netlist, connections, args.stimulus)
         print(f"build      Verilator, {'earlier build reused' if reused else f'{time.time() - begun:.0f} s'}")
         with concurrent.futures.ThreadPoolExecutor(max_workers=len(RUNS)) as pool:
-            futures = {run.test: pool.submit(measure, args, run, binary, masters, connections, buffers, work)
+            futures = {run.test: pool.submit(measure, args, run, binary, masters, connections, cell_groups, work)
                        for run in RUNS}
             results = {test: future.result() for test, future in futures.items()}
     except Exception as error:  # any crash of a run must end in the verdict line
@@ -775,7 +1153,7 @@ def main():
     full = results[RUNS[0].test]["totals"]["std"][3]
     if full <= 0:
         return verdict(False, "full-load power is zero")
-    print(f"\nStandard cells without the {DOWNLINK}* stages, mW")
+    print("\nStandard cells without the bus stages, mW")
     print(f"{'run':<10} {'total':>9} {'internal':>9} {'switching':>9} {'leakage':>9} {'clock':>9} "
           f"{'ratio':>7} {'limit':>6}")
     ratios = {}
@@ -788,23 +1166,62 @@ def main():
               f"{1e3 * result['clock_network']:>9.3f} {100 * ratios[run.test]:>6.1f}% {limit:>6}")
     print("The clock column is the clock-network group of the analysis, which the total includes.")
 
-    first = results[RUNS[0].test]
-    print("\nDownlink bus and SRAMs, mW")
-    print(f"{'run':<10} {'stages':>9} {'buffers':>9} {'SRAM (Liberty)':>15} {'SRAM (estimate)':>16}")
+    # Bus stages
+    print(f"\nBus stages, left out of the ratios ({sum(bus_counts.values()):,} cells), mW")
+    print(f"{'run':<10} {'registers':>10} {'buffers':>9} {'clock':>9} {'total':>9}")
+    for run in RUNS:
+        groups = results[run.test]["groups"]
+        parts = {part: 0.0 for part in ("registers", "buffers", "clock")}
+        for group, part in BUS_GROUPS.items():
+            parts[part] += 1e3 * groups.get(group, [0.0] * 4)[3]
+        print(f"{run.label:<10} {parts['registers']:>10.3f} {parts['buffers']:>9.3f} {parts['clock']:>9.3f} "
+              f"{1e3 * results[run.test]['totals']['bus'][3]:>9.3f}")
+
+    # SRAMs
+    print("\nSRAMs, mW")
+    print(f"{'run':<10} {'Liberty':>9} {'estimate':>9}")
     for run in RUNS:
         result = results[run.test]
-        stages = 1e3 * result["totals"]["downlink"][3]
-        sram = 1e3 * result["totals"]["sram"][3]
         estimate = 1e3 * SRAM_ESTIMATE_W * result["counts"]["sram"]
-        print(f"{run.label:<10} {stages:>9.3f} {1e3 * result['bus_buffers']:>9.3f} {sram:>15.3f} {estimate:>16.3f}")
-    print(f"Stages are the {first['counts']['downlink']} {DOWNLINK}* cells, which the ratios leave out. "
-          f"Buffers are the {len(buffers)} repeaters between the bus ports and the stages, which the "
-          f"ratios include.")
+        print(f"{run.label:<10} {1e3 * result['totals']['sram'][3]:>9.3f} {estimate:>9.3f}")
     print(f"SRAM figures are estimates: the SRAM Liberty has placeholder power data, and sign-off takes "
           f"{1e3 * SRAM_ESTIMATE_W:.1f} mW for each instance.")
 
+    # Breakdown by group
+    cells = collections.Counter(cell_groups.values())
+    rows = []
+    for group, label in GROUPS:
+        if cells[group]:
+            rows.append((group, label, cells[group],
+                         [1e3 * sum(results[run.test]["groups"].get(group, [0.0] * 4)[:2]) for run in RUNS]))
+    leakage = [1e3 * sum(results[run.test]["groups"].get(group, [0.0] * 4)[2] for group, _ in GROUPS)
+               for run in RUNS]
+    rows.append(("leakage", "leakage of the groups above", None, leakage))
+    counted = [1e3 * results[run.test]["totals"]["std"][3] for run in RUNS]
+    for index, run in enumerate(RUNS):
+        row_sum = sum(row[3][index] for row in rows)
+        if abs(row_sum - counted[index]) > 1e-3 * max(counted[index], 1e-3):
+            return verdict(False, f"{run.test}: the groups add up to {row_sum:.3f} mW, the standard cells "
+                                  f"without the bus stages to {counted[index]:.3f} mW")
+    rows.append(("total", "total without the bus stages", sum(cells[group] for group, _ in GROUPS), counted))
+    rows.append(("bus", "bus stages", sum(bus_counts.values()),
+                 [1e3 * results[run.test]["totals"]["bus"][3] for run in RUNS]))
+    print("\nStandard cells by group, mW. Each group is its internal and switching power, and the "
+          "leakage of all groups has its own line.")
+    print(f"{'group':<30} {'cells':>7} " + " ".join(f"{run.label:>10}" for run in RUNS))
+    for _, label, count, values in rows:
+        shown_count = f"{count:,}" if count is not None else ""
+        print(f"{label:<30} {shown_count:>7} " + " ".join(f"{value:>10.3f}" for value in values))
+    table = work / "power_groups.csv"
+    with open(table, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["group", "cells"] + [f"{run.test}_mW" for run in RUNS])
+        for group, _, count, values in rows:
+            writer.writerow([group, "" if count is None else count] + [f"{value:.4f}" for value in values])
+    print(f"Written to {shown(table)}.")
+
     # Verdict
-    basis = f"of {1e3 * full:.2f} mW full load, standard cells without the downlink stages"
+    basis = f"of {1e3 * full:.2f} mW full load, standard cells without the bus stages"
     over = [f"{run.label} {100 * ratios[run.test]:.1f}% > {100 * run.limit:.0f}%"
             for run in RUNS if run.limit is not None and ratios[run.test] > run.limit]
     if over:
