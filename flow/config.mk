@@ -57,10 +57,6 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 
-# The twiddle ROM (256 x 32) is a case table that Yosys extracts as a ROM
-# before mapping it to logic; the default ceiling of 4096 bits stops it.
-export SYNTH_MEMORY_MAX_BITS  = 8192
-
 # ==============================================================================
 # Floorplan
 # ==============================================================================
