@@ -7,14 +7,14 @@
 #   - clock wires are estimated on M5 rather than the platform's default,
 #     so that the builder sizes its buffers for the layer the trunk uses;
 #   - the SRAM clock pins are taken off the tree here, so that the builder
-#     does not put them on a macro tree of their own, and post_cts.tcl hangs
-#     each on the register leaf nearest to it;
+#     does not put them on a macro tree of their own, and cts.tcl hangs
+#     each on its branch at the arrival of the flops around it;
 #   - clock gates are sized by the load they drive, since the ICGx1 that
 #     synthesis maps drives the root buffer of its subtree poorly.
 # Procedures and variables that cts.tcl shares are global ('::'), because
 # the flow sources hooks inside a procedure.
 
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(HSIC_CLOCK_LAYER)
 
 # ==============================================================================
 # SRAM clock pins off the tree
