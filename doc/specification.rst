@@ -516,15 +516,25 @@ netlist before the tree and finishes it afterwards:
 
 * Clock wires are estimated on M5, and the tree is built from
   ``BUFx12_ASAP7_75t_L`` with leaf clusters of at most 16 sinks within
-  40 um, so that every clock pin meets the 60 ps slew limit.
+  40 um, so that every clock pin meets the 60 ps slew limit. The builder's
+  own repair of long clock nets is left out, because it puts a repeater in
+  series on a single leaf net.
 * Each clock gate is sized by the number of sinks that it drives (more than 4,
   16 and 64 sinks take ICGx2, ICGx3 and ICGx4), because the ICGx1 that
   synthesis maps drives the root buffer of its subtree too weakly.
+* The builder balances the gated branches against the free one with chains
+  of delay buffers. A chain whose flops arrive later than the mean of all
+  flops is shortened from its end.
+* A leaf net with a clock pin more than 40 um from its driver gets a copy of
+  the leaf buffer beside the far pins, fed from the same net, so that those
+  pins keep the leaf's depth and edge rate.
 * The SRAM clock pins are taken off the net before the tree, so that the
   builder does not put them on a macro tree of their own. Afterwards each
-  pin gets a leaf buffer of its own beside it, fed from the net that feeds
-  the nearest register leaf of the same gated or free branch, so that the
-  SRAM is clocked at the depth of the flops that drive and capture it.
+  pin gets a leaf buffer of its own beside it, fed from the net of its own
+  gated or free branch whose arrival best matches the mean arrival of the
+  flops that drive and capture that SRAM. The arrival is measured again
+  after the buffers are placed, and a pin moves to a better feed in up to
+  four rounds.
 * The port registers of ``clk`` (samples, outputs and both downlink bus
   stages) are balanced to the mean arrival in groups that share a leaf net.
   An early group gets a delay buffer in front of it, and a late group takes
@@ -536,7 +546,8 @@ The bus stages in the south strip hang on the free branch of ``clk``, so
 their clock runs in idle too. The tree builder places the trunk itself from
 the clock port, and the placer places the unit gates, so neither the trunk
 route down the crossbar channel nor the position of the unit gates near it is
-imposed by the script. Hold is repaired after the tree with both corners
+imposed by the script. Once the tree is built the scan chains are reordered
+by clock leaf (section 11.2), and hold is then repaired with both corners
 loaded and a margin of 10 ps.
 
 11 Modes and scan
@@ -577,6 +588,14 @@ cut into 15 strips of equal count from west to east, each fed from the scan
 input above it on the north edge. The stages of each synchronizer follow
 each other in the chain in their functional order, so that only a last stage
 drives the scan input of another flop. The SRAMs are outside the chains.
+
+Once the clock tree is built, each chain is reordered by clock leaf: its
+flops are taken leaf by leaf, each leaf's flops in nearest-neighbour order,
+and the next leaf is the nearest one, with a penalty of 1 um for each
+picosecond of later clock arrival. The chain keeps its flops, its length,
+its first and last flop and the order of the synchronizer stages. Consecutive flops on one leaf see no
+clock skew between them, so the shift paths need few hold buffers. The
+chain listing is written again after the reorder.
 
 In the shift mode ``scan_mode`` opens every clock gate and takes the resets
 straight from ``rst_n`` and ``presetn``, past their synchronizers, and both
