@@ -10,6 +10,7 @@ VERILOG_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 export VERILOG_FILES
 
 RESULTS = $(WORK_HOME)/results/asap7/hakodate_sic/base
+FINAL   = $(WORK_HOME)/results/asap7/hakodate_sic/eco
 STAMPS  = $(WORK_HOME)/stamps
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -18,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 comma := ,
 
-.PHONY: synth floorplan place cts route final check timing early clean-flow FORCE
+.PHONY: synth floorplan place cts route eco final check timing early clean-flow FORCE
 
 # ==============================================================================
 # Stage keys
@@ -41,7 +42,9 @@ PLACE_INPUTS     = $(RESULTS)/2_floorplan.odb flow/bus.tcl flow/place.tcl \
                    flow/scan_stitch.tcl
 CTS_INPUTS       = $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/cts.tcl
 ROUTE_INPUTS     = $(RESULTS)/4_cts.odb
-FINAL_INPUTS     = $(RESULTS)/5_route.odb flow/final_rc.tcl
+ECO_INPUTS       = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco.tcl \
+                   constraints/func.sdc constraints/shift.sdc
+FINAL_INPUTS     = $(FINAL)/5_route.odb flow/final_rc.tcl
 
 $(STAMPS)/synth.key: FORCE
 	$(call key,$(SYNTH_INPUTS),Floorplan)
@@ -58,14 +61,18 @@ $(STAMPS)/cts.key: $(STAMPS)/place.done FORCE
 $(STAMPS)/route.key: $(STAMPS)/cts.done FORCE
 	$(call key,$(ROUTE_INPUTS),Finishing)
 
-$(STAMPS)/final.key: $(STAMPS)/route.done FORCE
+$(STAMPS)/eco.key: $(STAMPS)/route.done FORCE
+	$(call key,$(ECO_INPUTS),Finishing)
+
+$(STAMPS)/final.key: $(STAMPS)/eco.done FORCE
 	$(call key,$(FINAL_INPUTS))
 
 # ==============================================================================
 # Stages
 # ==============================================================================
 
-# Each stage leaves its database in $(RESULTS) and starts from the one
+# Each stage leaves its database in $(RESULTS), the ECO and the finishing
+# stage theirs in $(FINAL), and each starts from the one
 # before it.
 $(STAMPS)/synth.done: $(STAMPS)/synth.key
 	$(ORFS) do-yosys-canonicalize do-yosys
@@ -91,11 +98,19 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 	$(ORFS) do-route
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.key
-	$(ORFS) do-finish do-gds
+# The ECO repairs the routed database of the base variant on its extracted
+# parasitics and leaves its own in the eco variant, which the finishing
+# stage turns into the final database and GDS.
+$(STAMPS)/eco.done: $(STAMPS)/eco.key
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	touch $@
 
-synth floorplan place cts route final: %: $(STAMPS)/%.done
+$(STAMPS)/final.done: $(STAMPS)/final.key
+	rm -f $(FINAL)/6_*
+	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
+	touch $@
+
+synth floorplan place cts route eco final: %: $(STAMPS)/%.done
 
 # ==============================================================================
 # Checks and reports
@@ -107,11 +122,12 @@ check: place
 
 # Worst setup path of each unit at the slow corner. TIMING_STAGE=6_final
 # times the final database with its SPEF.
-TIMING_STAGE ?= 3_place
+TIMING_STAGE   ?= 3_place
+TIMING_VARIANT ?= $(if $(filter 6_%,$(TIMING_STAGE)),eco,base)
 
 timing: place
-	$(ORFS) HSIC_TIMING_STAGE=$(TIMING_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl \
-	  RUN_LOG_NAME_STEM=$(TIMING_STAGE)_timing
+	$(ORFS) FLOW_VARIANT=$(TIMING_VARIANT) HSIC_TIMING_STAGE=$(TIMING_STAGE) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=$(TIMING_STAGE)_timing
 
 early: place
 	signoff run signoff/hakodate_sic.toml --early $(RESULTS)/3_place.odb --out $(WORK_HOME)/early
@@ -127,8 +143,8 @@ clean-flow:
 # own: the layout views, one per mode for the constraints and one per corner
 # for the timing models. A database before routing or before the tree is
 # taken with EXTRACT=0 or CLOCK_TREE=0, and GDS= when it has no layout.
-ODB        ?= $(RESULTS)/6_final.odb
-GDS        ?= $(RESULTS)/6_final.gds
+ODB        ?= $(FINAL)/6_final.odb
+GDS        ?= $(FINAL)/6_final.gds
 VIEWS      ?= build/views
 EXTRACT    ?= 1
 CLOCK_TREE ?= 1
@@ -146,7 +162,7 @@ view = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: views views-fault
 
-$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds: $(STAMPS)/final.done ;
+$(FINAL)/6_final.odb $(FINAL)/6_final.gds: $(STAMPS)/final.done ;
 
 views: $(ODB) $(GDS)
 	rm -rf $(VIEWS)/work
@@ -190,7 +206,7 @@ views-fault:
 # Idle and half-rate power of the standard cells against full load, from a
 # gate-level simulation of the bench runs. A SPEF beside the database is used
 # when there is one, else placement parasitics.
-ODB         ?= $(RESULTS)/6_final.odb
+ODB         ?= $(FINAL)/6_final.odb
 POWER_FAULT  = build/power/fault
 
 .PHONY: power power-fault
@@ -214,7 +230,7 @@ power-fault:
 # Insertion delay and skew of the built tree, one OpenROAD session per
 # corner. A SPEF beside the database is used when there is one, else
 # placement parasitics.
-ODB         ?= $(RESULTS)/6_final.odb
+ODB         ?= $(FINAL)/6_final.odb
 CLOCK_FAULT  = build/clock/fault
 
 .PHONY: clock clock-fault
@@ -344,12 +360,12 @@ ci-reset-netlist:
 
 signoff: final
 	signoff run signoff/hakodate_sic.toml -j $(NUM_CORES)
-	python3 scripts/check_gating.py $(RESULTS)/6_final.odb
-	python3 scripts/check_vt.py $(RESULTS)/6_final.odb
+	python3 scripts/check_gating.py $(FINAL)/6_final.odb
+	python3 scripts/check_vt.py $(FINAL)/6_final.odb
 	python3 scripts/check_isolation.py
-	python3 scripts/scan_shift.py --odb $(RESULTS)/6_final.odb --chains $(RESULTS)/scan_chains.tsv
+	python3 scripts/scan_shift.py --odb $(FINAL)/6_final.odb --chains $(RESULTS)/scan_chains.tsv
 	python3 scripts/reset_xcheck.py
 	python3 scripts/reset_xcheck.py --netlist $(RESULTS)/1_2_yosys.v
-	python3 scripts/power_ratio.py --odb $(RESULTS)/6_final.odb --work build/power/final
-	python3 scripts/check_clock.py --odb $(RESULTS)/6_final.odb
+	python3 scripts/power_ratio.py --odb $(FINAL)/6_final.odb --work build/power/final
+	python3 scripts/check_clock.py --odb $(FINAL)/6_final.odb
 	$(MAKE) --no-print-directory views

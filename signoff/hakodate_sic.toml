@@ -10,14 +10,23 @@ patience = 4
 # Built files
 # ==============================================================================
 
-# The final database by default; -D stage=4_cts judges an earlier one.
+# The final database by default, which the ECO stage leaves in the eco
+# variant; -D variant=base -D stage=4_cts judges an earlier one.
 [vars]
-stage = "6_final"
+stage   = "6_final"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/hakodate_sic/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/hakodate_sic/base/$stage.odb"
-gds   = "build/flow/results/asap7/hakodate_sic/base/6_final.gds"
+odb   = "build/flow/results/asap7/hakodate_sic/$variant/$stage.odb"
+gds   = "build/flow/results/asap7/hakodate_sic/eco/6_final.gds"
+
+# The ECO stage adds buffers, resizes and reroutes, and changes nothing else
+# of the routed database.
+[frozen]
+start  = "build/flow/results/asap7/hakodate_sic/base/5_route.odb"
+keep   = ["logic", "ports", "pins", "pin_order", "outline"]
+reason = "the ECO only buffers, resizes and reroutes on the routed database"
 
 # ==============================================================================
 # Modes
