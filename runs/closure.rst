@@ -1,0 +1,281 @@
+=========================================
+Run 6 and the ECO stage: closure by class
+=========================================
+
+1 Runs
+======
+
+Run 5's whole sign-off run failed five checks (``slack`` in shift mode,
+``electrical``, ``clocks``, ``routing``, ``rtl``) and the project's power-ratio
+check. Each class was traced to its cause and fixed in the script that
+causes it. Two builds carry the fixes:
+
+* Run 6 is the whole flow again from the frozen RTL, with the synthesis that
+  keeps every RTL register and the revised clock script (commit cca521d for
+  synthesis, placement and the clock tree). It reached detailed routing in
+  this session.
+* The ECO stage (``flow/eco.tcl``, ``make eco``) was developed on run 5's
+  routed database, which was built before both changes. Its results on that
+  database are in section 4.
+
+Figures of run 5 come from ``route.rst`` and ``signoff.rst``. Figures of
+run 6 come from the flow's logs and the project's checks on its databases.
+
+2 Register matching
+===================
+
+The sign-off comparison of the final netlist with the RTL failed on 1,071 of
+9,870 registers. Three Yosys steps inside the stock synthesis command caused
+it:
+
+* ``opt_mem_widen`` folded arrays that are written whole into one wide word
+  and renamed its bits (``high_sum[1][18]`` became ``high_sum[0][37]``).
+* ``opt_dff`` and ``opt_merge`` took the start state of a register without
+  reset as free, so they removed registers whose next state is constant
+  (``seed[15]``, the sign bits ``partial[n][33]`` and ``reduced[*][65]``) and
+  merged registers with equal next states. The comparison starts both sides
+  from the same state, so every register downstream of those then differed.
+* FSM recoding renamed the state bits of ``u_sequencer.workspace_owner``.
+
+The synthesis script (``flow/synth.tcl``) now maps register arrays to flops
+right after ``proc``, leaves out FSM recoding, and runs every flop
+optimization with ``-keepdc``. A register with a synchronous reset that can
+only hold its reset value is still removed, as before (the four constant bits
+of ``apb_prdata``). The sign-off command's ``equiv``, ``rtl``, ``structure``
+and ``size`` checks were run on the new synthesized netlist and its
+floorplan database. The following table compares the two syntheses.
+
+================================  ==================  ====================
+Figure                            Run 5               Run 6
+================================  ==================  ====================
+cells at synthesis                56,561              58,387
+cell area                         15,321.5 um2        15,605.6 um2
+flops / clock gates               9,550 / 259         9,858 / 265
+flops behind clock gates          95.99%              96.14%
+RTL register bits without a flop  1,083               4 (constant outputs)
+``equiv``                         pass                pass (9,861 of 9,861)
+``rtl`` registers                 1,071 differ        9,865 of 9,865 proved
+================================  ==================  ====================
+
+The tool's line on the new netlist::
+
+    registers  9865 of 9865 registers' next states proved equal to the RTL
+
+The extra area raises the starting utilization to 55.1% of the frozen core,
+against the 54% +-1 of the floorplan check, which is listed in
+``signoff/pending``.
+
+3 Clock tree and hold
+=====================
+
+Four causes were found in run 5's tree, each in the clock script:
+
+* The long-wire repeater on a leaf net (``wire6944``, 161 ps) came from the
+  tree builder's own ``-repair_clock_nets``, which the stock flow passes. The
+  flow now gives the builder its arguments without it, and the clock script
+  splits a leaf net whose clock pins lie more than 40 um from the driver by a
+  copy of the leaf buffer beside them.
+* The staging SRAMs were clocked 122 to 125 ps late at SS because the script
+  took the feed net nearest to the SRAM, which was that repeater's output.
+  Each SRAM clock pin now takes the feed whose arrival best matches the mean
+  arrival of its own flops, measured again after placement of its buffer.
+* The tree builder balanced the free branch against the gated ones with a
+  chain of 14 buffers that overshot the mean by 60 ps. Chains whose flops
+  arrive after the mean are shortened from their ends.
+* Scan chains stitched by location crossed clock leaves 5,254 times, and
+  each crossing needs hold buffers in shift mode. The chains are now
+  reordered by clock leaf after the tree (*Hakodate-SIC specification*,
+  section 11.2).
+
+The 17 ps between the clock script's mean arrival (468.5 ps) and the clock
+check's (485.9 ps) on run 5's database came from the clock wires: the script
+estimates them on M5, while the check took the platform's default, which has
+about 2.7 times the resistance. Both now read the clock layer from
+``HSIC_CLOCK_LAYER`` in the flow configuration, and the check gives 468.5 ps
+on that database. The following table compares the clock-tree stage of the
+two runs.
+
+=====================================  ==================  ==================
+Figure                                 Run 5               Run 6
+=====================================  ==================  ==================
+clk mean arrival at SS / FF            468.5 / 273.2 ps    485.3 / 283.1 ps
+clk skew at SS / FF (clock check)      194.1 / 122.1 ps    166.1 / 101.8 ps
+delay buffers (builder, kept)          166 / 166           152 / 125
+repeaters on clock nets                1                   0
+port registers beyond 25 ps            192                 0 (worst -11.2 ps)
+scan leaf changes along the chains     5,254               1,528
+hold endpoints before repair           3,795               1,936
+hold buffers after the tree            10,891              4,520
+hold buffers added at global route     339                 337
+setup WNS after global-route repair    +1.0 ps             +1.2 ps
+global-route overflow                  0                   0
+detailed route, first-pass violations  17,508 (46 min)     18,225 (54 min)
+=====================================  ==================  ==================
+
+The clock check's figures are with placement parasitics and clock wires on
+M5 (run 5's re-measured with the corrected check). The tool's lines of
+run 6::
+
+    [INFO FLW-0957] Removed 27 of 152 delay buffers from 24 of 45 chains.
+    [INFO FLW-0956] Split 21 long leaf nets with 27 leaf buffers.
+    [INFO FLW-0953] After balancing: clk mean arrival slow 485.3 ps, fast 283.1 ps; 418 port registers, worst offset -11.2 ps, 0 beyond 25 ps.
+    [INFO FLW-0966] Scan chains reordered by clock leaf (642, ..., 232 flops): 8045 scan inputs rewired, leaf changes 5254 before, 1528 after
+    [INFO RSZ-0046] Found 1936 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4520 hold buffers.
+
+The hold buffers fell by 59%, but the detailed router's first pass found as
+many violations as in run 5, so the hold buffers were not the main cause of
+the long detailed route. The remaining skew of 166 ps lies within
+``u_input`` (``staging_busy`` at 414 ps against ``write_address[8]`` at
+581 ps at SS). The tree that the specification describes, a trunk from the
+north middle with branches by macro column, is not built yet: the builder
+still places the trunk.
+
+4 ECO stage on run 5
+====================
+
+The ECO stage repairs the routed database on its extracted parasitics. It
+was developed on run 5's routed database and judged by the sign-off command
+with ``--only`` on the resulting final database (``slack``, ``electrical``,
+``lvs``, ``placement`` and ``frozen`` in one run, ``clocks`` and ``routing``
+in another). That database was made by scratch scripts that do the same steps
+as ``flow/eco.tcl``. The script itself, in its final form, had not run end to
+end on a routed database when this record was written. The following table
+compares run 5's whole sign-off run with the ECO result.
+
+========================  ===============================  ===============================
+Item                      Run 5                            Run 5 with the ECO
+========================  ===============================  ===============================
+port buffers              32 scan ports without one        0
+signal slew SS/TT/FF      39 / 17 / 26 pins, 347.6 ps      0 pins, worst 308.5 ps at SS
+hold, shift SS / TT       -110.1 / -82.7 ps                +7.4 / +3.9 ps
+hold, shift FF            -67.4 ps, 15 endpoints           -1.7 ps, 2 endpoints
+hold, func SS/TT/FF       +7.8 / +6.1 / +4.5 ps            +7.4 / +5.8 / +3.0 ps
+setup, func SS            +13.3 ps                         +13.3 ps
+clock-pin slew at TT      78.8 ps, 12 pins                 59.2 ps, 0 pins
+routing                   1 M4 spacing                     the same, and 13 corner spacings
+lvs, placement, frozen    pass, pass, n/a                  pass, pass, pass
+========================  ===============================  ===============================
+
+The tool's lines on the ECO result::
+
+    PASS  frozen       5 of 5 items passed, 413 s
+    PASS  lvs          7 of 7 items passed, 505 s
+    FAIL  electrical   13 of 15 items passed, 1107 s
+            fail pending/slew/*: nothing fails under the pending row hakodate_sic:electrical:slew/*: remove the row
+            fail pending/port_buffers: nothing fails under the pending row hakodate_sic:electrical:port_buffers: remove the row
+    OPEN  slack        35 of 36 items passed, 1110 s
+            fail hold/shift/FF: -0.001727 ns (at least 0), scan_in[8] to u_input.log_bytes[91][3]$_DFFE_PP_/SI; 2 of 20064 endpoints miss
+    FAIL  clocks       16 of 17 items passed, 2463 s
+            fail pending/slew/*: nothing fails under the pending row hakodate_sic:clocks:slew/*: remove the row
+    FAIL  routing      5 of 9 items passed, 2565 s
+
+The causes, one class at a time:
+
+* Scan ports. Global placement buffers the ports before the scan stitch
+  connects the scan ports, so those ports had no buffer. The ECO puts a
+  ``BUFx2_ASAP7_75t_R`` inside the core next to each of the 32 scan ports.
+* Shift-mode hold. The flow never saw these paths: the functional
+  constraints take the scan inputs out of hold checks, and OpenSTA passes no
+  clock edge through a clock gate whose test enable is held at 1, so in the
+  shift mode every register behind a gate is untimed in the flow. The ECO
+  repairs functional hold first, then reads the shift constraints on top with
+  ``scan_mode`` released and repairs only the paths from the scan inputs. The
+  2 endpoints left at FF missed by 1.7 ps because the new scan-input wires
+  were estimated, not extracted, during the repair, and because with both
+  corners loaded the mean-arrival reference differs from that of sign-off's
+  one-corner session. The final script repairs with a margin of 25 ps
+  instead of 10.
+* Signal slew. All 39 pins were on one net (``net5538``), driven by a
+  ``BUFx6f`` placed by placement repair and routed over 146 um to 64 loads.
+  The routing stage repaired on estimated parasitics without margin and saw
+  it within the limit. ``repair_design`` with a slew margin of 10% on the
+  extracted parasitics added one buffer.
+* Clock-pin slew. The 12 pins sat on three leaf nets whose sinks lie up to
+  90 um from their buffer (the output drain control and the solver and bin
+  sequencing of the pairs), not behind the repeater ``wire6944``, which
+  drives only a leaf buffer and two SRAM clock buffers. The ECO gives each
+  leaf with sinks slower than 55 ps at SS one ``BUFx12`` at their centre
+  (four leaves). The worst pin then read 59.2 ps at TT, 0.8 ps under the
+  limit, because the typical corner is up to 6 ps slower than the slow one
+  on these leaves. The clock script of run 6 splits such leaves before hold
+  repair (section 3).
+* M4 spacing. The two staging SRAMs are stacked with no gap and meet at
+  y = 78.144 um. The upper SRAM's ``rd_out[0]`` pin lies 0.048 um above its
+  bottom edge, and the M4 obstruction of that SRAM covers its whole outline,
+  so any wire that reaches the pin comes within less than the 0.072 um that
+  M4 needs from the lower SRAM's obstruction. No route can clear it. The
+  register files pass because their obstruction is inset by 0.1 um. The fix
+  is in the floorplan: a gap of one or two M4 pitches between the stacked
+  SRAMs.
+* The 13 corner spacings came from the first version of the ECO script,
+  which extracted parasitics in the editing session. That rewrote every
+  net's wiring without the router's minimum-area patches, so the rerouted
+  nets were routed against the wrong shapes. The script now extracts in a
+  session of its own, which has not been confirmed by a sign-off run yet.
+
+A plain ``detailed_route`` in the editing session routed the whole design
+again (730,412 violations at 30% of the first pass, 27 GB). The script
+therefore writes a DEF in which every untouched net is fixed metal, routes
+only the changed nets in a child session, and reads their wiring back.
+
+5 Power ratios
+==============
+
+The power-ratio check now leaves out exactly the bus stages that
+*Hakodate-SIC specification*, section 14.9, defines, found on the database by
+connectivity (1,820 cells of run 5: 320 registers, 1,480 buffers and
+inverters, 20 clock leaf buffers), and prints their power on a line of its
+own. On run 5's final database with its SPEF, at TT:
+
+============  ===========  =============  ==========
+Workload      Power        Bus stages     Ratio
+============  ===========  =============  ==========
+full load     17.174 mW    2.246 mW       100%
+half rate     9.729 mW     2.246 mW       56.6%
+idle          1.644 mW     2.247 mW       9.6%
+============  ===========  =============  ==========
+
+The tool's line::
+
+    POWER RATIO PASS: half rate 56.6% (limit 60%), idle 9.6% (limit 15%) of 17.17 mW full load, standard cells without the bus stages
+
+The following table breaks run 5's power down by group, in mW.
+
+==============================  ======  =========  =========  =======
+Group                           Cells   Full load  Half rate  Idle
+==============================  ======  =========  =========  =======
+clock tree, free-running        156     1.219      1.219      1.219
+clock tree, behind gates        2,060   3.980      2.170      0.002
+clock gates                     259     0.154      0.110      0.046
+flops behind gates              9,167   4.772      2.520      0.019
+flops on free branches          42      0.042      0.041      0.041
+synchronizers                   21      0.014      0.014      0.014
+hold buffers                    10,710  0.761      0.471      0.160
+other buffers and inverters     6,807   1.461      0.746      0.022
+other logic                     37,917  4.680      2.339      0.000
+leakage                                 0.091      0.099      0.122
+==============================  ======  =========  =========  =======
+
+The free-running clock tree is 74% of the idle figure. The delay buffers that
+balance the gated branches against the free one are 0.674 mW of it, and 128
+clock gates hang on the free tree (96 of them the per-byte gates of the
+cadence log in ``u_input``), which keeps 30 free leaf buffers toggling. The
+delay chains of run 6 are shorter (section 3); the power check has not been
+run on a run 6 database yet.
+
+6 Continuous integration
+========================
+
+CI took 3,875 s on the last landing. The flow is its long pole, so it now
+starts first at normal priority, the function checks run beside it at a lower
+priority on every core, and the checks on the placed database run side by
+side once it ends. Each step is timed, and the power check moved to
+``make signoff``. A fresh clone at commit cca521d with these changes took
+2,598 s on this machine, with a load of 10 to 26 from other jobs. The flow
+took 2,271 s of it, 1,448 s in global placement, of which the timing-driven
+mode is about two thirds. CI still runs the whole placement stage: ending it
+at global placement, as the requirements allow, needs the scan stitch moved
+into the global-placement hook and the floorplan check's halo test judged
+before legalization, which would change run 6's flow and is left for the
+next build.
