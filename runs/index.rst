@@ -15,10 +15,20 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold      Overflow  DRC    
 2    placement, M = 2            +115.1    0         -15.7     n/a       n/a       56.6k  242.5 x 121.2 um, 56.9%
 3    clock tree (trial)          +10.4     0         -16.4     n/a       n/a       56.6k  242.5 x 121.2 um, 62%
 4    placement, chains stitched  +111.5    0         -11.6     n/a       n/a       56.6k  242.5 x 121.2 um, 56.9%
-5    routed, final, sign-off     +13.3   0         +4.5    0         1         56.6k  242.5 x 121.2 um, 61%
+5    routed, final, sign-off     +13.3     0         +4.5      0         1         56.6k  242.5 x 121.2 um, 61%
+5e   run 5 with the ECO trial    +13.3     0         +3.0      n/a       14        56.6k  242.5 x 121.2 um, 61%
+6    global route, detailed      +1.2      0         n/a       0         n/a       58.4k  242.5 x 121.2 um, 61%
+     route started
 ===  ==========================  ========  ========  ========  ========  ========  =====  ============================
 
-Hold before the clock tree is reported for reference only; it is repaired
+Run 5e is run 5's routed database through the ECO trial, judged by the
+sign-off command with ``--only``: its hold figure is the functional mode's
+at FF (shift mode -1.7 ps at 2 endpoints), and its DRC count that of the
+``routing`` check. Run 6 takes the register-keeping synthesis and the revised
+clock script through global routing; its timing is the flow's after
+global-route repair, and its detailed route was still running when this table
+was written (18,225 violations after the first pass, 54 minutes). Hold
+before the clock tree is reported for reference only; it is repaired
 after the tree is built. Run 5's timing is the sign-off command's, with
 extracted parasitics, in the functional mode (hold in shift mode is listed in
 ``signoff.rst``); its overflow is that of global routing and its DRC count
@@ -37,6 +47,9 @@ Records
 * ``route.rst``: run 5, the clock script, routing and the final database.
 * ``signoff.rst``: run 5, the whole sign-off run and the project's own
   checks on the final database.
+* ``closure.rst``: runs 5e and 6, the sign-off misses by class, their causes
+  and fixes.
+* ``paths/``: the worst setup path of each unit, by run.
 
 Run 4 is run 2 with the 16 scan chains stitched after global placement
 (lengths 621 or 622 on ``clk`` and 224 on ``pclk``). It passed every step of
