@@ -674,6 +674,28 @@ is about 70 um long. The first segment has 450 ps after the 550 ps input
 budget, the middle one a full cycle and the last one 500 ps before the output
 budget, each less the clock uncertainty.
 
+12.5 Routing and ECO repairs
+----------------------------
+
+Signals route on M2 to M7 and the clock on M4 and above. Once the design is
+routed, an ECO stage repairs it on its extracted parasitics and changes
+nothing but buffers, cell sizes and the wiring of the nets it touches:
+
+* Each scan port gets a ``BUFx2_ASAP7_75t_R`` inside the core beside it,
+  because global placement buffers the ports before the scan stitch joins
+  the scan ports.
+* A clock leaf whose sinks see an edge slower than 55 ps at SS gets one
+  ``BUFx12_ASAP7_75t_L`` at the centre of those sinks.
+* Slew and capacitance are repaired with a margin of 10%.
+* Hold is repaired in the functional mode with a margin of 6 ps. The shift
+  constraints are then read on top, with ``scan_mode`` released so that the
+  clock gates pass the clock, and only the paths from the scan inputs are
+  repaired, with a margin of 25 ps. The flow's own constraints take the scan
+  inputs out of hold checks, so no earlier stage repairs them.
+
+Only the changed nets are routed again, against the unchanged wiring, which
+is held fixed.
+
 13 Power grid
 =============
 
