@@ -139,9 +139,10 @@ was developed on run 5's routed database and judged by the sign-off command
 with ``--only`` on the resulting final database (``slack``, ``electrical``,
 ``lvs``, ``placement`` and ``frozen`` in one run, ``clocks`` and ``routing``
 in another). That database was made by scratch scripts that do the same steps
-as ``flow/eco.tcl``. The script itself, in its final form, had not run end to
-end on a routed database when this record was written. The following table
-compares run 5's whole sign-off run with the ECO result.
+as ``flow/eco.tcl``. The final script was then run once more on run 5's
+routed database, through its edits and its routing, but not through the
+finishing stage or the sign-off command (section 4.1). The following table
+compares run 5's whole sign-off run with the judged ECO result.
 
 ========================  ===============================  ===============================
 Item                      Run 5                            Run 5 with the ECO
@@ -218,6 +219,39 @@ A plain ``detailed_route`` in the editing session routed the whole design
 again (730,412 violations at 30% of the first pass, 27 GB). The script
 therefore writes a DEF in which every untouched net is fixed metal, routes
 only the changed nets in a child session, and reads their wiring back.
+
+4.1 The final script on run 5
+-----------------------------
+
+``flow/eco.tcl`` ran end to end on run 5's routed database at 4 threads in
+47 minutes: the edits took 346 s and the two routing passes the rest. Its
+timing figures are the flow's own, on the parasitics extracted in a child
+session with both corners loaded. The tool's lines::
+
+    [INFO FLW-0962] Timing as routed, functional mode
+    worst slack max 13.26
+    worst slack min 4.45
+    [INFO FLW-0963] Buffered 32 scan ports.
+    [INFO FLW-0965] Gave 4 clock leaves a buffer for their slow sinks.
+    [INFO RSZ-0032] Inserted 18 hold buffers.
+    [INFO FLW-0962] Timing after repair, functional mode
+    worst slack min 6.11
+    [INFO FLW-0962] Timing as routed, shift mode
+    worst slack min -76.14
+    [INFO RSZ-0032] Inserted 60 hold buffers.
+    [INFO FLW-0962] Timing after repair, shift mode
+    worst slack min 25.44
+    [INFO FLW-0966] 115 cells new, resized or moved; wires of 53 nets removed.
+    [INFO FLW-0968] Routing pass 1 around 69474 held nets.
+    [INFO FLW-0972] Routing again 8 nets in conflict: clknet_1_0__leaf__51126_ clock_leaf18224 net18230 net18244 net18292 net5582 net6723 net6770
+    [INFO FLW-0968] Routing pass 2 around 69634 held nets.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0970] ECO done after 2816 s.
+
+The first routing pass ended at 4 violations after its 10 iterations, where
+new wires met held ones, and the second pass, with those 8 nets rerouted
+too, ended at none. The finishing stage and a sign-off run of this database
+were not run.
 
 5 Power ratios
 ==============
