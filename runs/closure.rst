@@ -125,7 +125,14 @@ run 6::
 
 The hold buffers fell by 59%, but the detailed router's first pass found as
 many violations as in run 5, so the hold buffers were not the main cause of
-the long detailed route. The remaining skew of 166 ps lies within
+the long detailed route. Run 6's detailed route went from 18,225 violations
+through 2,041, 1,204 and 48 to 5 after its fifth pass, in 2 h 46 min at 8
+threads (run 5: 17,508, 2,083, 1,271 and 54 in 2 h 37 min), with a peak of
+24.6 GB. The report after the fifth pass holds the M4 spacing at the
+staging SRAM's ``rd_out[0]`` pin again (section 4), three end-of-line
+keep-outs on M2 at a ``u_spectral.u_workspace`` flop and one M3 spacing to
+VSS. The route was still in its last passes when this record was written,
+and did not finish in this session. The remaining skew of 166 ps lies within
 ``u_input`` (``staging_busy`` at 414 ps against ``write_address[8]`` at
 581 ps at SS). The tree that the specification describes, a trunk from the
 north middle with branches by macro column, is not built yet: the builder

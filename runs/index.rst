@@ -27,7 +27,8 @@ at FF (shift mode -1.7 ps at 2 endpoints), and its DRC count that of the
 ``routing`` check. Run 6 takes the register-keeping synthesis and the revised
 clock script through global routing; its timing is the flow's after
 global-route repair, and its detailed route was still running when this table
-was written (18,225 violations after the first pass, 54 minutes). Hold
+was written (18,225 violations after the first pass and 5 after the fifth,
+with the staging-SRAM M4 miss among them). Hold
 before the clock tree is reported for reference only; it is repaired
 after the tree is built. Run 5's timing is the sign-off command's, with
 extracted parasitics, in the functional mode (hold in shift mode is listed in
