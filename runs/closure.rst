@@ -131,8 +131,10 @@ threads (run 5: 17,508, 2,083, 1,271 and 54 in 2 h 37 min), with a peak of
 24.6 GB. The report after the fifth pass holds the M4 spacing at the
 staging SRAM's ``rd_out[0]`` pin again (section 4), three end-of-line
 keep-outs on M2 at a ``u_spectral.u_workspace`` flop and one M3 spacing to
-VSS. The route was still in its last passes when this record was written,
-and did not finish in this session. The remaining skew of 166 ps lies within
+VSS. The route ended after 64 passes with one violation, the M4 spacing at
+the staging SRAM's pin, in 3 h 15 min (route stage 3 h 35 min with global
+routing, peak 25.2 GB). Run 6 has not yet been through the ECO stage, the
+finishing stage or a sign-off run. The remaining skew of 166 ps lies within
 ``u_input`` (``staging_busy`` at 414 ps against ``write_address[8]`` at
 581 ps at SS). The tree that the specification describes, a trunk from the
 north middle with branches by macro column, is not built yet: the builder

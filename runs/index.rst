@@ -17,18 +17,15 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold      Overflow  DRC    
 4    placement, chains stitched  +111.5    0         -11.6     n/a       n/a       56.6k  242.5 x 121.2 um, 56.9%
 5    routed, final, sign-off     +13.3     0         +4.5      0         1         56.6k  242.5 x 121.2 um, 61%
 5e   run 5 with the ECO trial    +13.3     0         +3.0      n/a       14        56.6k  242.5 x 121.2 um, 61%
-6    global route, detailed      +1.2      0         n/a       0         n/a       58.4k  242.5 x 121.2 um, 61%
-     route started
+6    routed                      +1.2      0         n/a       0         1         58.4k  242.5 x 121.2 um, 61%
 ===  ==========================  ========  ========  ========  ========  ========  =====  ============================
 
 Run 5e is run 5's routed database through the ECO trial, judged by the
 sign-off command with ``--only``: its hold figure is the functional mode's
 at FF (shift mode -1.7 ps at 2 endpoints), and its DRC count that of the
 ``routing`` check. Run 6 takes the register-keeping synthesis and the revised
-clock script through global routing; its timing is the flow's after
-global-route repair, and its detailed route was still running when this table
-was written (18,225 violations after the first pass and 5 after the fifth,
-with the staging-SRAM M4 miss among them). Hold
+clock script through detailed routing; its timing is the flow's after
+global-route repair, and its one DRC violation is the staging-SRAM M4 miss. Hold
 before the clock tree is reported for reference only; it is repaired
 after the tree is built. Run 5's timing is the sign-off command's, with
 extracted parasitics, in the functional mode (hold in shift mode is listed in
