@@ -31,7 +31,7 @@ comma := ,
 # The design configuration counts up to the section of the next stage.
 define key
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1) && $(if $(2),sed '/^# $(2)$$/$(comma)$$d',cat) flow/config.mk | sha256sum; } > $@.new
+	@{ sha256sum $(1) | cut -d" " -f1 && $(if $(2),sed '/^# $(2)$$/$(comma)$$d',cat) flow/config.mk | sha256sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -285,7 +285,7 @@ CI_CORES ?= $(shell nproc)
 # CI_STAGE names the database that the early sign-off run and the checks
 # read, 3_place or else 3_3_place_gp after global placement. The flow writes
 # no metric reports here, since CI reads none.
-CI_STAGE = 3_place
+CI_STAGE = 3_3_place_gp
 CI_ODB   = $(RESULTS)/$(CI_STAGE).odb
 CI_FLOW  = NUM_CORES=$(CI_CORES) SKIP_REPORT_METRICS=1
 

@@ -88,11 +88,6 @@ export PLACE_DENSITY         = 0.55
 export PRE_GLOBAL_PLACE_TCL  = $(HSIC_HOME)/flow/bus.tcl
 export POST_GLOBAL_PLACE_TCL = $(HSIC_HOME)/flow/place.tcl
 
-# Chains are stitched by location once the cells have places and before
-# repair, so that the scan nets are buffered with the rest. The stage
-# without pins is skipped here, because every pin is placed at the floorplan.
-export PRE_RESIZE_TCL        = $(HSIC_HOME)/flow/scan_stitch.tcl
-
 # ==============================================================================
 # Clock tree
 # ==============================================================================
@@ -128,6 +123,9 @@ export CTS_ARGS = -sink_clustering_enable \
 # ==============================================================================
 
 # Signals route on M2 to M7 (set above); M8 and M9 carry the supply mesh.
+# The layer adjustments are set only for global routing, so that the
+# placer's routability model keeps the platform's.
+export PRE_GLOBAL_ROUTE_TCL = $(HSIC_HOME)/flow/global_route.tcl
 
 # ==============================================================================
 # Finishing

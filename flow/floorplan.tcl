@@ -59,16 +59,20 @@ if {$unit < 0} {
 
 # Columns sit flush with the north core edge. place_macro puts the pins on
 # the nearest M4 track, so the column is aimed just under the edge.
+# A stacked macro sits two M4 pitches below the one above it. The lowest pin
+# of a macro lies 0.048 um above its edge, and the wide-metal spacing of M4
+# (0.072 um) from an abutting macro's obstruction leaves it no access.
+set stack_gap 0.096
 set x $core_left
 set placed {}
 foreach column $columns {
   lassign $column weight orientation master_name wrappers
   set x [expr {$x + $weight * $unit}]
-  set y [expr {$core_top - 0.03}]
+  set y [expr {$core_top - 0.03 + $stack_gap}]
   foreach wrapper $wrappers {
     set inst   [find_macro $master_name $wrapper]
     set master [$inst getMaster]
-    set y [expr {$y - [ord::dbu_to_microns [$master getHeight]]}]
+    set y [expr {$y - $stack_gap - [ord::dbu_to_microns [$master getHeight]]}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
     lappend placed $inst

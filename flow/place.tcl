@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# place.tcl  Release of the downlink bus stages after global placement
+# place.tcl  Bus stages released and scan stitched after placement
 # ------------------------------------------------------------------------------
 
 # The bus registers were held FIRM so that global placement built the bus
@@ -13,3 +13,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 931 "Released $released bus registers."
+
+# Chains are stitched by location once the cells have places and before
+# repair, so that the scan nets are buffered with the rest, and the database
+# of global placement already holds them.
+source [file join [file dirname [info script]] scan_stitch.tcl]

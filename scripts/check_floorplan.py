@@ -120,7 +120,7 @@ def check_utilization(synth_block, block, core):
            % (start_pct, start, core_area, 100.0 * placed / core_area))
 
 
-def check_macros(block, core, halo):
+def check_macros(block, core, halo, legal):
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     boxes = {inst.getName(): box(block, inst.getBBox()) for inst in macros}
 
@@ -134,12 +134,12 @@ def check_macros(block, core, halo):
            "%d macros%s" % (len(macros), ", wrong: " + ", ".join(wrong) if wrong else ""))
 
     # Each column reaches the north core edge, directly or through the
-    # macros stacked above it
+    # macros stacked above it, with at most 0.2 um between them
     loose = []
     for name, (left, bottom, right, top) in boxes.items():
         if abs(top - core[3]) < 0.1:
             continue
-        if not any(abs(other[1] - top) < 0.1 and overlaps((left, 0, right, 1), (other[0], 0, other[2], 1))
+        if not any(0 <= other[1] - top < 0.2 and overlaps((left, 0, right, 1), (other[0], 0, other[2], 1))
                    for other in boxes.values()):
             loose.append(name)
     south = min(b[1] for b in boxes.values()) - core[1]
@@ -150,19 +150,31 @@ def check_macros(block, core, halo):
            "south strip %.1f um, not flush %s, outside core %s, overlapping %s"
            % (south, loose or "none", outside or "none", clash or "none"))
 
-    # Halo: no cell within the rows cut around each macro
+    # Halo: no cell within the rows cut around each macro. Before
+    # legalization cells still overlap their neighbours and the halo, so
+    # there only a cell center inside a macro fails.
     intruders = []
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():
             continue
         cell = box(block, inst.getBBox())
+        if legal:
+            margin = halo
+        else:
+            center = ((cell[0] + cell[2]) / 2, (cell[1] + cell[3]) / 2)
+            cell = (center[0], center[1], center[0], center[1])
+            margin = (0.0, 0.0)
         for macro in boxes.values():
-            kept = (macro[0] - halo[0], macro[1] - halo[1], macro[2] + halo[0], macro[3] + halo[1])
+            kept = (macro[0] - margin[0], macro[1] - margin[1], macro[2] + margin[0], macro[3] + margin[1])
             if overlaps(cell, kept):
                 intruders.append(inst.getName())
                 break
-    record(not intruders, "macro halo",
-           "%.1f x %.1f um, cells inside: %s" % (halo[0], halo[1], intruders[:5] or "none"))
+    if legal:
+        detail = "%.1f x %.1f um, cells inside: %s" % (halo[0], halo[1], intruders[:5] or "none")
+    else:
+        detail = ("not legalized, so only cell centers are judged, inside a macro: %s"
+                  % (intruders[:5] or "none"))
+    record(not intruders, "macro halo", detail)
 
     # Room for hold buffers along each pin edge
     soft = [box(block, blockage.getBBox()) for blockage in block.getBlockages()
@@ -385,7 +397,7 @@ def main():
 
     check_outline(block, core)
     check_utilization(synth_block, block, core)
-    check_macros(block, core, halo)
+    check_macros(block, core, halo, not options.odb.startswith("3_3"))
     check_pins(block, tech)
     check_layers(block, tech, config_text)
     check_bus(block, core)
