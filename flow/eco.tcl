@@ -27,6 +27,7 @@ if {[info exists ::env(HSIC_ECO_ROUTE)]} {
   foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
   read_def $::env(HSIC_ECO_ROUTE)/held.def
   source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
   # A violation against a held net cannot be mended here, since that net
