@@ -151,30 +151,24 @@ def check_macros(block, core, halo, legal):
            % (south, loose or "none", outside or "none", clash or "none"))
 
     # Halo: no cell within the rows cut around each macro. Before
-    # legalization cells still overlap their neighbours and the halo, so
-    # there only a cell center inside a macro fails.
+    # legalization cells still overlap macros and each other, so there the
+    # rows are judged, which the legalizer keeps every cell on.
     intruders = []
-    for inst in block.getInsts():
-        if inst.getMaster().isBlock() or not inst.isPlaced():
-            continue
-        cell = box(block, inst.getBBox())
+    for macro in boxes.values():
+        kept = (macro[0] - halo[0] + 0.001, macro[1] - halo[1] + 0.001,
+                macro[2] + halo[0] - 0.001, macro[3] + halo[1] - 0.001)
         if legal:
-            margin = halo
+            for inst in block.getInsts():
+                if not inst.getMaster().isBlock() and inst.isPlaced() \
+                        and overlaps(box(block, inst.getBBox()), kept):
+                    intruders.append(inst.getName())
         else:
-            center = ((cell[0] + cell[2]) / 2, (cell[1] + cell[3]) / 2)
-            cell = (center[0], center[1], center[0], center[1])
-            margin = (0.0, 0.0)
-        for macro in boxes.values():
-            kept = (macro[0] - margin[0], macro[1] - margin[1], macro[2] + margin[0], macro[3] + margin[1])
-            if overlaps(cell, kept):
-                intruders.append(inst.getName())
-                break
-    if legal:
-        detail = "%.1f x %.1f um, cells inside: %s" % (halo[0], halo[1], intruders[:5] or "none")
-    else:
-        detail = ("not legalized, so only cell centers are judged, inside a macro: %s"
-                  % (intruders[:5] or "none"))
-    record(not intruders, "macro halo", detail)
+            for row in block.getRows():
+                if overlaps(box(block, row.getBBox()), kept):
+                    intruders.append(row.getName())
+    what = "cells" if legal else "not legalized, so rows are judged, rows"
+    record(not intruders, "macro halo", "%.1f x %.1f um, %s inside: %s"
+           % (halo[0], halo[1], what, intruders[:5] or "none"))
 
     # Room for hold buffers along each pin edge
     soft = [box(block, blockage.getBBox()) for blockage in block.getBlockages()
