@@ -116,6 +116,37 @@ foreach net [$block getNets] {
 }
 
 # ==============================================================================
+# Buffers without loads
+# ==============================================================================
+
+# The clock script moves sinks between leaf nets, and a leaf buffer whose
+# sinks all moved away is left driving a net with no load and no wire. Such
+# buffers are removed, repeatedly, since the buffer above may be left bare in
+# turn. The tree builder's dummy loads (clkload*) have no output net and stay.
+set removed 0
+set bare_found 1
+while {$bare_found} {
+  set bare_found 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output ""
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+      if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+    }
+    if {$output eq "" || $output eq "NULL"} continue
+    if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} continue
+    utl::info FLW 973 "Removed [$inst getName], which drove [$output getName] with no load."
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+    set bare_found 1
+  }
+}
+utl::info FLW 974 "Removed $removed buffers without loads."
+
+# ==============================================================================
 # Scan port buffers
 # ==============================================================================
 

@@ -154,8 +154,135 @@ switch $session {
     close $handle
 
     read_sdc func_model.sdc
-    write_timing_model -library_name hakodate_sic_$session -cell_name hakodate_sic \
-      $views/hakodate_sic_$session.lib
+    write_timing_model -library_name hakodate_sic_$session -cell_name hakodate_sic model.lib
+
+    # ==========================================================================
+    # Derated arcs
+    # ==========================================================================
+
+    # write_timing_model leaves out the timing derates of the constraints (its
+    # model is the same without them), which puts its setup, hold and
+    # clock-to-output values up to 30 ps on the optimistic side of the
+    # block's own timing. Each of them is therefore set to the derated timing
+    # of the block, and a clock-to-output table is shifted to meet it at the
+    # port's load. The fast model takes the earliest clock-to-output, so that
+    # hold at the top sees it, the other two the latest. Both clocks rise at 0.
+    set output_side [expr {$session eq "fast" ? "min" : "max"}]
+    set block_arcs [dict create]
+
+    # inputs
+    foreach port [all_inputs -no_clocks] {
+      foreach rf {rise fall} {
+        foreach path_end [find_timing_paths -${rf}_from $port -path_delay min_max \
+                            -group_path_count 100000 -endpoint_path_count 1] {
+          if {[$path_end target_clk] eq "NULL"} continue
+          set data [expr {[$path_end data_arrival_time] - [[[$path_end path] start_path] arrival]}]
+          set latency [$path_end target_clk_delay]
+          if {[$path_end min_max] eq "max"} {
+            set type setup_rising
+            set value [expr {($data - $latency + [$path_end margin]) * 1e12}]
+          } else {
+            set type hold_rising
+            set value [expr {($latency + [$path_end margin] - $data) * 1e12}]
+          }
+          set key [list [get_full_name $port] [get_name [$path_end target_clk]] $type $rf]
+          if {![dict exists $block_arcs $key] || $value > [dict get $block_arcs $key]} {
+            dict set block_arcs $key $value
+          }
+        }
+      }
+    }
+
+    # outputs
+    # The arrivals are read at the port itself, as write_timing_model reads
+    # them, because a false path to it (scan_out in hold) hides its path ends.
+    set loads [dict create]
+    foreach port [all_outputs] {
+      set name [get_full_name $port]
+      dict set loads $name \
+        [expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e15}]
+      set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+      foreach rf {rise fall} {
+        set paths [$vertex path_iterator $rf $output_side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) \^ } [$path tag] -> clock]} continue
+          set value [expr {[$path arrival] * 1e12}]
+          set key [list $name $clock rising_edge $rf]
+          if {![dict exists $block_arcs $key]
+              || ($output_side eq "max" ? $value > [dict get $block_arcs $key] : $value < [dict get $block_arcs $key])} {
+            dict set block_arcs $key $value
+          }
+        }
+        $paths finish
+      }
+    }
+
+    # model values
+    set handle [open model.lib]
+    set lines [split [read -nonewline $handle] \n]
+    close $handle
+
+    set patched {}
+    set changes {}
+    set related ""
+    set type ""
+    set table ""
+    foreach line $lines {
+      if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set table ""
+      } elseif {[regexp {^\s*timing\(\)} $line]} {
+        set related ""
+        set type ""
+      } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+      } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+        if {$related ne "" && $type ni {setup_rising hold_rising rising_edge}} {
+          error "$pin has a $type arc, which is not set to the block's timing"
+        }
+      } elseif {[regexp {^\s*(rise|fall)_constraint\(|^\s*cell_(rise|fall)\(} $line -> rise_fall delay_rise_fall]} {
+        set table [expr {$related eq "" ? "" : "$rise_fall$delay_rise_fall"}]
+      } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+        set table ""
+      } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> index]} {
+        set index [split [string map {" " ""} $index] ,]
+      } elseif {$table ne "" && [regexp {^(\s*values\(")([^"]+)("\);?\s*)$} $line -> head numbers tail]} {
+        set key [list $pin $related $type $table]
+        if {![dict exists $block_arcs $key]} {
+          error "no block timing for the $type arc of $pin from $related ($table)"
+        }
+        set numbers [split [string map {" " ""} $numbers] ,]
+        set target [dict get $block_arcs $key]
+        if {$type eq "rising_edge"} {
+          # linear in load, between the two index points around it
+          set load [dict get $loads $pin]
+          set last [expr {[llength $index] - 2}]
+          for {set i 0} {$i < $last && [lindex $index [expr {$i + 1}]] < $load} {incr i} {}
+          lassign [lrange $index $i [expr {$i + 1}]] x0 x1
+          lassign [lrange $numbers $i [expr {$i + 1}]] y0 y1
+          set shift [expr {$target - ($y0 + ($load - $x0) * ($y1 - $y0) / ($x1 - $x0))}]
+        } else {
+          set shift [expr {$target - [lindex $numbers 0]}]
+        }
+        set numbers [lmap number $numbers {format %.5f [expr {$number + $shift}]}]
+        set line "$head[join $numbers ,]$tail"
+        lappend changes [list [format %.1f $shift] $pin $type $table]
+        set table ""
+      }
+      lappend patched $line
+    }
+
+    if {![llength $changes]} {
+      error "model.lib has no setup, hold or clock-to-output arc"
+    }
+    set handle [open $views/hakodate_sic_$session.lib w]
+    puts $handle [join $patched \n]
+    close $handle
+
+    set largest [lindex [lsort -real -index 0 [lmap change $changes {
+      lreplace $change 0 0 [expr {abs([lindex $change 0])}]
+    }]] end]
+    puts "views: $session model, [llength $changes] arcs set to the derated block timing,\
+      largest change [lindex $largest 0] ps ([join [lrange $largest 1 end]])"
   }
 
   default {
