@@ -322,3 +322,75 @@ at global placement, as the requirements allow, needs the scan stitch moved
 into the global-placement hook and the floorplan check's halo test judged
 before legalization, which would change run 6's flow and is left for the
 next build.
+
+7 Run 6 through the ECO stage and sign-off
+==========================================
+
+Run 6's routed database went through ``flow/eco.tcl`` at commit 850baf0 and
+the finishing stage. The ECO took 22 minutes at 8 threads, and finishing to
+GDS 9 minutes. Its own lines::
+
+    [INFO FLW-0962] Timing as routed, functional mode
+    worst slack max 13.34
+    worst slack min -4.90
+    [INFO FLW-0963] Buffered 32 scan ports.
+    [INFO FLW-0965] Gave 0 clock leaves a buffer for their slow sinks.
+    [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+    [INFO RSZ-0032] Inserted 33 hold buffers.
+    [INFO FLW-0962] Timing after repair, functional mode
+    worst slack min 6.08
+    [INFO FLW-0962] Timing as routed, shift mode
+    worst slack min -101.92
+    [INFO RSZ-0032] Inserted 96 hold buffers.
+    [INFO FLW-0962] Timing after repair, shift mode
+    worst slack min 25.27
+    [INFO FLW-0966] 162 cells new, resized or moved; wires of 63 nets removed.
+    [INFO FLW-0972] Routing again 4 nets in conflict: _031526_ net12622 net12690 net7712
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0970] ECO done after 1317 s.
+
+The finishing stage was started by its ORFS targets directly rather than by
+``make final``, because the floorplan script had changed for run 7 in the
+meantime and make would have rebuilt run 6 from the floorplan on.
+
+The whole sign-off run (``signoff run signoff/hakodate_sic.toml -j 11
+--record``, 38 minutes) gave SIGNOFF FAIL with 27 checks passing. Every item
+of ``slack`` passed, and it failed only because the pending row for shift
+hold no longer had anything to cover, so the row was removed. ``routing``
+was open on three violations. The following table compares the classes with
+run 5.
+
+=========================  ==================================  ==================================
+Item                       Run 5 (commit 202859b)              Run 6 with the ECO (850baf0)
+=========================  ==================================  ==================================
+setup, SS                  +13.3 ps                            +13.3 ps
+hold, functional           +4.5 ps                             +4.7 ps (FF)
+hold, shift                -110.1 ps at 14 scan inputs         +4.7 ps (FF)
+port buffers               32 scan ports without               0
+signal slew, SS            39 pins over, worst 347.6 ps        0 over, worst 296.7 ps
+clock slew, TT             12 pins over, worst 78.8 ps         0 over, worst 35.8 ps
+port skew, clk, SS         32.2 ps                             18.6 ps (limit 50)
+rtl registers              1,071 unmatched                     pass
+routing                    1 (M4 spacing)                      3 (M4 spacing, 2 corner spacings)
+IR drop, VDD               1.26%                               1.25%
+power, workload            62.4 mW                             62.1 mW
+mutants                    93.3% / 90.0%                       93.3% / 90.0%
+=========================  ==================================  ==================================
+
+The two corner spacings (M2 between ``_000646_`` and ``_011154_``, M3
+between ``_031028_`` and ``drain_start``) each join a net that the ECO routed
+again with a held one. The child router sees held wiring as special metal
+and reported 0 violations, so neither was routed again. The stage now runs
+the checker that sign-off uses (``drt::check_drc``) on boxes around every
+rerouted net once the wiring is spliced back, and routes the nets of each
+violation again, in up to three passes. The checker found both violations
+on run 6's final database in about 6 s a box.
+
+Of the project's own checks on this database, gating (96.14%), SLVT share
+(5.69%) and the shift simulation of all 16 reordered chains passed. The
+clock check failed: 6 nets of the ``clk`` tree had no parasitics. Each is
+the output of a ``BUFx12`` leaf buffer (``clkbuf_3_1__f__053306_`` and five
+more) whose sinks the clock script had all moved to other leaves, so the
+buffer drove no load and had no wire. The ECO stage now removes buffers that
+drive no load, repeatedly, before its other edits. On run 6's routed
+database it removed exactly those six.
