@@ -15,12 +15,12 @@ specified in *Hakodate-SIC interface*, and the design in the specification
 2 Outline and pins
 ==================
 
-The outline is a rectangle with a 2:1 aspect ratio and its long axis from west
-to east. Its size is set from the first synthesis at 54% starting
-utilization. The specification estimates a die close to 215 x 108 um, and
-``runs/`` records the measured outline. The samples flow from west to east, and the
-north edge carries the control ports. The pins are placed by edge as the
-following table gives.
+The outline is a rectangle of 242.46 x 121.23 um (29,393 um2) with its long
+axis from west to east, sized at 54% starting utilization from the first
+synthesis. The core is inset by 1.08 um on every side. The samples flow from
+west to east, and the north edge carries the control ports. The pins are
+placed by edge as the following table gives, on M4 on the west and east edges
+and on M5 on the north edge.
 
 =====  ===============================================================  =====
 Edge   Pins                                                             Count
@@ -41,6 +41,12 @@ the orientation R0 or MX (mirrored north to south), both of which keep the
 samples flowing west to east and the M8 and M9 straps in their own
 directions.
 
+The abstract blocks M1 to M7 over the whole die, and the macro's own supply
+straps occupy M8 and M9 over it, so the top routes no signal across the
+macro. The macro needs no halo of its own. No cell of the macro lies in the
+1.08 um margin outside its core, so the top's cells and wires may come up to
+the outline under the top's own spacing rules.
+
 The port budgets of the interface, section 2, are the external delays with
 which the macro was closed, counted from the mean clock arrival at its port
 registers. The top's paths to and from these pins must fit in them. They
@@ -60,6 +66,19 @@ Clock       Functional  Shift      Drives
 ``clk``     1.0 GHz     100 MHz    datapath, sample ports, downlink bus
 ``pclk``    100 MHz     100 MHz    APB slave and register file
 ==========  ==========  =========  ====================================
+
+The clock insertion delay that the top balances against is the mean clock
+arrival at the macro's port registers, to which the port budgets count. The
+following table gives it from the whole sign-off run of run 6 with the ECO
+stage (``runs/closure.rst``, section 7), with the largest offset of a port
+register from that mean.
+
+=========  ==========  ==========  ==========  ====================
+Clock      SS          TT          FF          Offset at SS
+=========  ==========  ==========  ==========  ====================
+``clk``    454.6 ps    335.3 ps    268.6 ps    18.6 ps of 418
+``pclk``   166.4 ps    120.0 ps    94.0 ps     12.6 ps of 70
+=========  ==========  ==========  ==========  ====================
 
 The macro is closed with a clock uncertainty of 30 ps for setup and 8 ps for
 hold, at the SS corner (0.63 V, 100 C) with OCV for setup and at the SS and
@@ -83,9 +102,23 @@ bus. ``clk``, ``pclk`` and the two resets may be shared. Every instance
 decodes the same 12-bit register map and returns the same ``ID``, so the top
 tells them apart by their APB selects.
 
-The plan estimates about 40 mW of standard-cell power and 15 mW of SRAM power
-(1.5 mW for each of the ten SRAMs) per instance at full load. Both are
-estimates until the figures of the signed-off database are recorded.
+The power of one instance from its own testbench activity, at TT with
+extracted parasitics on run 6's final database with the ECO stage, is given
+in the following table. The bus stages toggle with the bus in every mode, so
+their power is the same in idle. The SRAM column is the estimate of 1.5 mW
+for each of the ten SRAMs, because the SRAM Liberty has placeholder power
+data.
+
+==========  ===============  ==========  ===============
+Run         Standard cells   Bus stages  SRAMs, estimate
+==========  ===============  ==========  ===============
+full load   17.00 mW         2.10 mW     15 mW
+half rate   9.50 mW          2.10 mW     15 mW
+idle        1.38 mW          2.10 mW     15 mW
+==========  ===============  ==========  ===============
+
+The standard cells in idle draw 8.1% and at half rate 55.9% of their full
+load, and 96.1% of the flops are behind clock gates.
 
 5 Downlink bus
 ==============
@@ -103,11 +136,17 @@ the scan chains and ``dl_out`` is not defined.
 =======
 
 ``VDD`` and ``VSS`` are reached on the macro's straps on M8 and M9, which are
-its supply pins, and the top joins its own grid to them. The macro is closed
-at a static drop of at most 3% per rail, measured from these pins at the
-testbench workload. The top's own drop to the pins adds to the macro's, so the
-chip's budget for each rail is shared between the two levels, and the top
-must keep its part within what remains after the macro's 3%.
+its supply pins, and the top joins its own grid to them. The straps are
+1.6 um wide at a pitch of 21.6 um on both layers. Inside the macro, rails on
+M1 and M2 join straps on M5, M6 and M7, and the SRAMs' M4 supply bars are
+joined by M5 straps over each macro.
+
+The requirement of at most 3% static drop per rail is shared between the
+macro and the chip's grid. Measured from the macro's pins at the testbench
+workload (62.1 mW at TT), the macro itself uses 1.25% on ``VDD`` (8.74 mV)
+and 1.15% on ``VSS`` (8.01 mV), both worst at ``u_spectral.u_bank1``, in the
+whole sign-off run of run 6 with the ECO stage. The top's drop to the pins
+must therefore stay within 1.75% of 0.7 V on ``VDD`` and 1.85% on ``VSS``.
 
 7 Scan
 ======
@@ -118,8 +157,10 @@ on both clocks, with ``scan_mode`` and ``scan_en`` high. ``scan_mode`` opens
 every clock gate and takes both resets straight from their pins, so the test
 controller controls them. In functional operation the top holds
 ``scan_mode`` and ``scan_en`` low. The SRAMs are not in the chains. The scan
-ports have budgets of 4 ns in and out in the shift mode, and the chain lengths
-are recorded with the runs.
+ports have budgets of 4 ns in and out in the shift mode. Chains 0 to 14 hold
+641 or 642 flops each and chain 15 holds 232, so a full load takes 642 shift
+cycles. The chains are ordered by clock leaf after the tree is built, and
+every scan port has a buffer inside the macro.
 
 8 Hand-off views
 ================
@@ -210,12 +251,11 @@ signed off (section 9), so the views describe a block with open items.
 ========
 
 The block is not signed off. The RTL passes its testbench bit-exact against
-the reference model and is frozen at commit 629bf08. Run 5 took it through
-the clock tree, routing and the finishing stage, and the whole sign-off run
-on that database failed on five checks, which ``signoff/pending`` lists with
-their figures: hold in shift mode at the scan inputs, which have no port
-buffer, 39 signal and 12 clock-pin slew misses, one M4 spacing miss at a
-staging SRAM pin, and the RTL comparison, whose register names differ in the
-multiplier pipelines. The idle and half-rate power ratios of the project's
-own check are also over their limits. ``runs/`` records the figures of each
-run.
+the reference model and is frozen at commit 629bf08. Run 6 took it through
+routing, the ECO stage and the finishing stage, and its whole sign-off run
+passed every check but ``routing``, which is open on three spacing
+violations that ``signoff/pending`` lists with their figures: one M4 spacing
+at a staging SRAM pin, where the two staging SRAMs abut, and two corner
+spacings between nets that the ECO stage routed again and their neighbours.
+Run 7 leaves a gap between stacked SRAMs and checks the ECO's wiring with the
+sign-off checker. ``runs/`` records the figures of each run.

@@ -394,3 +394,9 @@ more) whose sinks the clock script had all moved to other leaves, so the
 buffer drove no load and had no wire. The ECO stage now removes buffers that
 drive no load, repeatedly, before its other edits. On run 6's routed
 database it removed exactly those six.
+
+The power check on this database (``scripts/power_ratio.py``, 18 minutes)
+passed: without the bus stages, full load 17.00 mW, half rate 9.50 mW
+(55.9%) and idle 1.38 mW (8.1%), with the bus stages at 2.10 mW in every
+run. The free-running clock tree draws 1.03 mW of the idle figure and the
+hold buffers 0.10 mW.
