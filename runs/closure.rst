@@ -323,6 +323,24 @@ into the global-placement hook and the floorplan check's halo test judged
 before legalization, which would change run 6's flow and is left for the
 next build.
 
+For run 7 the scan stitch moved into the global-placement hook
+(``flow/place.tcl``), where the database is the same as at the start of the
+resizing step that stitched it before, and CI now ends the flow at global
+placement. The floorplan check judges the halo there on the placement rows,
+since global placement still overlaps cells with the macros (154 cell
+centers inside macros on a CI run's database), and on the cells once they
+are legal. With a 2 um halo in a copy of the settings it failed on
+``ROW_281_1`` and four more rows. A fresh clone at commit ea4bee4, run with
+``CI_CORES=6`` beside run 7 and an ECO trial, took 1,923 s: the flow 1,686 s,
+of which synthesis took 325 s and global placement 1,113 s, and the function
+checks 631 s beside it. Its floorplan step failed on the earlier halo test,
+which commit e1d133c replaced. Global placement spends 478 of its 812
+iterations in the routability mode, which inflates cells five times without
+reaching its congestion target (the weighted congestion stays between 1.05
+and 1.06) and then returns to the best snapshot. A target that the first
+check meets would save most of that time, but it changes the placement and
+is left for the next build.
+
 7 Run 6 through the ECO stage and sign-off
 ==========================================
 
