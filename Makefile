@@ -193,10 +193,11 @@ views: $(ODB) $(GDS)
 	$(VIEW_CHECK) --views $(VIEWS)
 
 # Each check must fail on its bad view: an abstract that has lost a pin, a
-# slow model with one arc moved past the tolerance, a power report over a
-# limit and constraints that lean on the sign-off helper. The views are
-# linked into a folder of their own with the faulty ones beside them, and
-# the good views are checked first so that a missing view cannot pass.
+# netlist that has lost a cell, a slow model with one arc moved past the
+# tolerance, a power report over a limit and constraints that lean on the
+# sign-off helper. The views are linked into a folder of their own with the
+# faulty ones beside them, and the good views are checked first so that a
+# missing view cannot pass.
 VIEWS_FAULT = $(VIEWS)-fault
 
 views-fault:
@@ -205,9 +206,10 @@ views-fault:
 	mkdir -p $(VIEWS_FAULT)
 	for view in $(abspath $(VIEWS))/hakodate_sic* $(abspath $(VIEWS))/MANIFEST; do \
 	  ln -s $$view $(VIEWS_FAULT)/; done
-	rm $(VIEWS_FAULT)/hakodate_sic.lef $(VIEWS_FAULT)/hakodate_sic_slow.lib \
+	rm $(VIEWS_FAULT)/hakodate_sic.lef $(VIEWS_FAULT)/hakodate_sic.v $(VIEWS_FAULT)/hakodate_sic_slow.lib \
 	  $(VIEWS_FAULT)/$(POWER_REPORT) $(VIEWS_FAULT)/hakodate_sic.sdc
 	sed -f tests/faults/views_pin_removed.sed $(VIEWS)/hakodate_sic.lef > $(VIEWS_FAULT)/hakodate_sic.lef
+	sed -f tests/faults/views_cell_removed.sed $(VIEWS)/hakodate_sic.v > $(VIEWS_FAULT)/hakodate_sic.v
 	awk -f tests/faults/views_arc_moved.awk $(VIEWS)/hakodate_sic_slow.lib > $(VIEWS_FAULT)/hakodate_sic_slow.lib
 	sed -f tests/faults/views_power_over.sed $(VIEWS)/$(POWER_REPORT) > $(VIEWS_FAULT)/$(POWER_REPORT)
 	sed -f tests/faults/views_sdc_helper.sed $(VIEWS)/hakodate_sic.sdc > $(VIEWS_FAULT)/hakodate_sic.sdc
@@ -215,6 +217,7 @@ views-fault:
 	  cat $(VIEWS_FAULT)/check.log; echo "check_views passed faulty views"; exit 1; fi
 	cat $(VIEWS_FAULT)/check.log
 	grep -q '^FAIL  lef pins .*missing: dl_out\[17\],' $(VIEWS_FAULT)/check.log
+	grep -q '^FAIL  netlist counts .*differing (netlist/database): BUFx2_ASAP7_75t_R [0-9]*/[0-9]*$$' $(VIEWS_FAULT)/check.log
 	grep -q '^FAIL  liberty slow arcs .*over [0-9.]* ps: in_valid setup_rising rise +5\.0 ps' $(VIEWS_FAULT)/check.log
 	grep -q '^PASS  liberty fast arcs ' $(VIEWS_FAULT)/check.log
 	grep -q '^FAIL  power limits .*missing the limit: idle 19\.5% > 15%' $(VIEWS_FAULT)/check.log

@@ -161,12 +161,12 @@ switch $session {
     # ==========================================================================
 
     # write_timing_model leaves out the timing derates of the constraints (its
-    # model is the same without them), which puts its setup, hold and
-    # clock-to-output values up to 30 ps on the optimistic side of the
-    # block's own timing. Each of them is therefore set to the derated timing
-    # of the block, and a clock-to-output table is shifted to meet it at the
-    # port's load. The fast model takes the earliest clock-to-output, so that
-    # hold at the top sees it, the other two the latest. Both clocks rise at 0.
+    # model is the same without them), and its setup, hold and clock-to-output
+    # values fall tens of picoseconds on the optimistic side of the block's
+    # own timing. Each of them is therefore set to the derated timing of the
+    # block, and a clock-to-output table is shifted to meet it at the port's
+    # load. The fast model takes the earliest clock-to-output, so that hold
+    # at the top sees it, the other two the latest. Both clocks rise at 0.
     set output_side [expr {$session eq "fast" ? "min" : "max"}]
     set block_arcs [dict create]
 

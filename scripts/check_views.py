@@ -24,10 +24,11 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 FLOW_HOME = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 CORNER_LIBRARIES = {"slow": "WC_NLDM_LIB_FILES", "fast": "BC_NLDM_LIB_FILES", "typ": "TC_NLDM_LIB_FILES"}
 
-# A model arc may differ from the block's own timing by at most a quarter of
-# the 8 ps hold uncertainty, so that it can never use up the margin that the
-# top keeps for hold. Model and block come from the same timer on the same
-# data, and agree to well under 0.01 ps when the model is right.
+# A model arc may differ from the block's own timing by 2 ps, a quarter of
+# the 8 ps hold uncertainty, so that a model error takes at most that share
+# of the margin that the top keeps for hold. Model and block come from the
+# same timer on the same data, and agree to under 0.001 ps when the model
+# is right.
 ARC_TOLERANCE_PS = 2.0
 
 POWER_LIMITS = {"half rate": 60.0, "idle": 15.0}
