@@ -184,12 +184,11 @@ File                        Content
 ``hakodate_sic_slow.lib``   timing model at SS, 0.63 V and 100 C
 ``hakodate_sic_typ.lib``    timing model at TT, 0.70 V and 25 C
 ``hakodate_sic_fast.lib``   timing model at FF, 0.77 V and 0 C
+``hakodate_sic_power.rpt``  power of the three testbench runs (specification,
+                            section 13.2) with the ratios and the gating share
 ``MANIFEST``                SHA-256 of each file and of the database, and the
                             commit the views were written from
 ==========================  ====================================================
-
-The power report at full load, half rate and idle from the testbench is
-handed over beside them and is not written by ``make views``.
 
 Each view is written by OpenROAD in a session of its own, one for the layout
 views, one for each mode's constraints and one for each corner's timing model.
@@ -206,8 +205,15 @@ The timing models are written from the functional constraints without the
 input drivers, because the model would otherwise count the driving cell of the
 clock port into every arc. On the clock tree database the driver added 38 to
 54 ps to each clock-to-output arc of the SS model. The top applies its own
-drivers. The models carry the clock insertion delay to the port registers and
-the derates of the functional mode.
+drivers. The model writer leaves the timing derates out, which made the arcs
+of run 5's models 2 to 74 ps optimistic, so every setup, hold and
+clock-to-output value is replaced by the block's own derated timing (5% on
+cells and nets, 10% on the SRAMs) from the same session. The models must
+therefore not be derated again at the top, and they hold no clock
+uncertainty. The SS and TT models carry the latest clock-to-output and the FF
+model the earliest, for hold at the top. Clock-to-output tables keep the
+writer's slope and match the block at the 4 fF load of the constraints. The
+models carry the clock insertion delay to the port registers.
 
 The constraints are read against the built tree with the SS and FF corners
 loaded, as in the flow, and written out again by OpenROAD. Each port budget
@@ -240,12 +246,26 @@ Liberty     one pin for each port with its direction, ``clk`` and ``pclk``
             marked as clocks, nominal voltage and temperature of the corner,
             clock-to-output ordered FF, TT, SS
 SPEF        design name, nets, one port for each signal port
-SDC         both clocks, only ports and pins of the netlist, no sourced file
+SDC         both clocks, only ports and pins of the netlist, no sourced file,
+            only SDC commands, every reference pin in the netlist
+netlist     cell count by master and net count of both netlists against the
+            database, with the physical-only cells named
+Liberty     every arc within 2 ps of a new timing of the database at its
+            corner alone, with the SPEF and the model's constraints
+power       names the database of the manifest, has all three runs, the bus
+            line, both ratios, the gating share and the SRAM estimate, and
+            meets the limits
 ==========  ====================================================================
 
-The target has been run on run 5's final database (commit 202859b) with
-extraction, and all 19 checks of the table passed. That database is not
-signed off (section 9), so the views describe a block with open items.
+The 2 ps bound is a quarter of the hold uncertainty, since a correct model
+agrees with the block to under 0.001 ps. ``make views-fault`` also shows the
+check failing on a netlist without one cell, a slow model with one arc moved
+by 5 ps, a power report over the idle limit and constraints that call the
+sign-off helper. The target, as of commit a01cc72, has been run on run 5's final
+database (commit 202859b) with extraction, and all 28 checks passed, in 39
+minutes. That
+database is not signed off (section 9), so the views describe a block with
+open items.
 
 9 Status
 ========

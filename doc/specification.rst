@@ -696,8 +696,11 @@ nothing but buffers, cell sizes and the wiring of the nets it touches:
 Only the changed nets are routed again, against the unchanged wiring, which
 is held fixed.
 
-13 Power grid
-=============
+13 Power
+========
+
+13.1 Grid
+---------
 
 Signals use M1 to M7, and the supply uses M8 and M9 with straps on the layers
 below. Rails on M1 and M2 run along the rows and join straps on M5, M6 and
@@ -711,6 +714,37 @@ testbench workload, which is 21 mV at the typical 0.7 V. The top's drop to the
 pins adds to it, so the limit is the macro's share of the chip's budget. The
 grid is sized for about 40 mW of standard cells and 15 mW of SRAMs, taken as
 1.5 mW for each active SRAM. Both figures are estimates.
+
+13.2 Power report
+-----------------
+
+The power of the block is measured on the final netlist from the activity of
+three testbench runs, with the TT Liberty and the extracted parasitics. Full
+load is the workload run and half rate the run at 30.72 MS/s, each over one
+block period of 384 samples in steady processing. Idle is a window of the
+same length well after the last output of a run that has no uplink slot. The
+bus stages of section 14.9 toggle with the bus in every run, so they are
+left out of the three figures and given on a line of their own. The SRAM
+Liberty has placeholder power data, so the SRAMs are counted as the estimate
+of 1.5 mW for each macro in every run.
+
+The limits are idle at most 15% and half rate at most 60% of full load, for
+the standard cells without the bus stages, with at least 90% of the flops
+behind clock gates. The following table gives the figures of run 6e
+(run 6 with the ECO stage), which ``make views`` writes into the hand-off
+power report ``hakodate_sic_power.rpt`` together with the SHA-256 of the
+database.
+
+==========  ===============  =======  ==========  ===============
+Run         Standard cells   Ratio    Bus stages  SRAMs, estimate
+==========  ===============  =======  ==========  ===============
+full load   17.00 mW         100%     2.10 mW     15 mW
+half rate   9.50 mW          55.9%    2.10 mW     15 mW
+idle        1.38 mW          8.1%     2.10 mW     15 mW
+==========  ===============  =======  ==========  ===============
+
+In idle the free-running clock branches draw 1.03 mW of the 1.38 mW, and
+96.1% of the flops are behind clock gates.
 
 14 Main sizes and margins
 =========================
