@@ -21,6 +21,36 @@ if {[info exists ::env(HSIC_ECO_EXTRACT)]} {
   exit
 }
 
+# Once the new wiring is spliced back, the layout around it is checked with
+# the checker that sign-off uses, set up as sign-off sets it up: every layer
+# open to it, no routing guides and a fine grid of 1.87 um. With the guides
+# in place the checker set up the whole design and ran the editing session
+# out of memory at 29 GB. With the routing grid it reported 144 violations
+# in five boxes of run 6's ECO, and 30 with this set-up.
+if {[info exists ::env(HSIC_ECO_CHECK)]} {
+  set check_dir $::env(HSIC_ECO_CHECK)
+  read_db $check_dir/spliced.odb
+  set block [ord::get_db_block]
+  $block setMaxRoutingLayer [[ord::get_db_tech] getRoutingLayerCount]
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  }
+  set die  [$block getDieArea]
+  if {[$block getGCellGrid] eq "NULL"} { odb::dbGCellGrid_create $block }
+  set grid [$block getGCellGrid]
+  set step 1871
+  $grid resetGrid
+  $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
+  $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
+  source $check_dir/boxes.tcl
+  set index 0
+  foreach box $boxes {
+    drt::check_drc -box $box -output_file $check_dir/box_$index.rpt -marker_name eco_$index
+    incr index
+  }
+  exit
+}
+
 if {[info exists ::env(HSIC_ECO_ROUTE)]} {
   read_lef $::env(TECH_LEF)
   foreach lef $::env(SC_LEF) { read_lef $lef }
@@ -499,11 +529,79 @@ proc ::hsic_conflicting_nets {report} {
   return [lsort -unique $names]
 }
 
+# Boxes around the pins of the given nets, 2 um wider on every side,
+# clipped to the die and cut into tiles of at most 40 um. Overlapping boxes
+# are merged while the result stays within 40 um on each side: over the
+# whole die at once the checker ran out of memory.
+proc ::hsic_net_boxes {names} {
+  set block  [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set margin [expr {2 * $micron}]
+  set limit  [expr {40 * $micron}]
+  set die    [$block getDieArea]
+  set boxes {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set box {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set rect [$term getBBox]
+      set edges [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      if {$box eq {}} {
+        set box $edges
+      } else {
+        lassign $box x1 y1 x2 y2
+        set box [list [expr {min($x1, [lindex $edges 0])}] [expr {min($y1, [lindex $edges 1])}] \
+                      [expr {max($x2, [lindex $edges 2])}] [expr {max($y2, [lindex $edges 3])}]]
+      }
+    }
+    if {$box eq {}} continue
+    lassign $box x1 y1 x2 y2
+    set x1 [expr {max($x1 - $margin, [$die xMin])}]
+    set y1 [expr {max($y1 - $margin, [$die yMin])}]
+    set x2 [expr {min($x2 + $margin, [$die xMax])}]
+    set y2 [expr {min($y2 + $margin, [$die yMax])}]
+    for {set x $x1} {$x < $x2} {incr x $limit} {
+      for {set y $y1} {$y < $y2} {incr y $limit} {
+        lappend boxes [list $x $y [expr {min($x + $limit, $x2)}] [expr {min($y + $limit, $y2)}]]
+      }
+    }
+  }
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+      lassign $box a1 b1 a2 b2
+      set joined 0
+      for {set i 0} {$i < [llength $result]} {incr i} {
+        lassign [lindex $result $i] c1 d1 c2 d2
+        if {$a1 > $c2 || $c1 > $a2 || $b1 > $d2 || $d1 > $b2} continue
+        set union [list [expr {min($a1, $c1)}] [expr {min($b1, $d1)}] \
+                        [expr {max($a2, $c2)}] [expr {max($b2, $d2)}]]
+        lassign $union u1 v1 u2 v2
+        if {$u2 - $u1 > $limit || $v2 - $v1 > $limit} continue
+        lset result $i $union
+        set joined 1
+        set merged 1
+        break
+      }
+      if {!$joined} { lappend result $box }
+    }
+    set boxes $result
+  }
+  return $boxes
+}
+
 # The router cannot move a held net, so a conflict with one is cleared by
-# routing it again with the new nets, once.
+# routing it again with the new nets. The child router sees the held wiring
+# only as special metal and missed two corner spacings to it on run 6, so
+# the spliced wiring around every routed net is checked again here with the
+# checker that sign-off uses.
 set route_dir $::env(RESULTS_DIR)/5_eco_route
 file mkdir $route_dir
-for {set pass 1} {$pass <= 2} {incr pass} {
+set routed_now [lmap net [lsort -unique $reroute] { $net getName }]
+for {set pass 1} {$pass <= 3} {incr pass} {
   write_def $route_dir/edited.def
   set held [::hsic_hold_routed_nets $route_dir/edited.def $route_dir/held.def]
   utl::info FLW 968 "Routing pass $pass around $held held nets."
@@ -515,11 +613,33 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   read_def -floorplan_initialize $route_dir/nets.def
 
   set conflicts [::hsic_conflicting_nets $::env(REPORTS_DIR)/5_eco_route_drc.rpt]
-  if {$pass == 2 || ![llength $conflicts]} break
+  set check_dir $route_dir/check_$pass
+  file delete -force $check_dir
+  file mkdir $check_dir
+  set boxes [::hsic_net_boxes $routed_now]
+  set channel [open $check_dir/boxes.tcl w]
+  puts $channel [list set boxes $boxes]
+  close $channel
+  write_db $check_dir/spliced.odb
+  exec env HSIC_ECO_CHECK=$check_dir $::env(OPENROAD_EXE) -exit -no_init -no_splash \
+    -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+  set checked 0
+  foreach box $boxes {
+    set report $check_dir/box_$checked.rpt
+    if {![file exists $report]} {
+      utl::error FLW 976 "The check of box $checked left no report."
+    }
+    set conflicts [concat $conflicts [::hsic_conflicting_nets $report]]
+    incr checked
+  }
+  set conflicts [lsort -unique $conflicts]
+  utl::info FLW 975 "Pass $pass: $checked boxes checked, [llength $conflicts] nets in conflict."
+  if {$pass == 3 || ![llength $conflicts]} break
   foreach name $conflicts {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
+  set routed_now $conflicts
   utl::info FLW 972 "Routing again [llength $conflicts] nets in conflict: $conflicts"
 }
 
