@@ -418,3 +418,51 @@ passed: without the bus stages, full load 17.00 mW, half rate 9.50 mW
 (55.9%) and idle 1.38 mW (8.1%), with the bus stages at 2.10 mW in every
 run. The free-running clock tree draws 1.03 mW of the idle figure and the
 hold buffers 0.10 mW.
+
+8 Run 7
+=======
+
+Run 7 starts again from the floorplan on run 6's netlist (commit ea4bee4),
+with three changes:
+
+* Stacked macros stand two M4 pitches (0.096 um) apart. The lowest pin of a
+  macro lies 0.048 um above its edge, and wide metal on M4 needs 0.072 um
+  from the full-outline obstruction of an abutting macro, so the staging
+  SRAM's ``rd_out[0]`` had no clean access.
+* Global routing only, through ``flow/global_route.tcl``, sets the layer
+  adjustments to 0.60 on M2, 0.45 on M3, 0.30 on M4 and 0.15 on M5 to M7 in
+  place of the platform's 0.25 on every layer. On run 6's tree, global
+  routing alone then loaded M2 to 50% and M5 to 12% of their capacity (37%
+  and 8% before, of a larger share), with the same wirelength (524,247 um
+  against 525,488 um) and no overflow. The detailed router needs much of M2
+  and M3 for pin access, which the platform's setting gave to signal wires.
+  The placer keeps the platform's setting.
+* The scan stitch runs in the global-placement hook (section 6).
+
+The following table compares the stages of runs 6 and 7. Run 7 ran beside
+other jobs on the same machine (ECO trials, a CI clone and the hand-off
+views), so its times are if anything too long.
+
+=====================================  ==================  ==================
+Figure                                 Run 6               Run 7
+=====================================  ==================  ==================
+setup after the tree (flow, SS)        +5.5 ps             +11.6 ps
+hold buffers after the tree            4,520               4,950
+port registers beyond 25 ps            0 of 418            0 of 418
+global route overflow                  0                   0
+M2 / M5 usage at global route          37.2% / 7.8%        50.6% / 11.6%
+hold buffers at global route           337                 227
+setup at global route (flow, SS)       +1.2 ps             +0.5 ps
+detailed route, pass 0                 18,225 in 54 min    14,371 in 48 min
+detailed route, pass 1                 2,041 in 66 min     1,385 in 61 min
+detailed route, pass 2                 1,204 in 32 min     737 in 24 min
+detailed route, pass 3                 48 in 13 min        15 in 9 min
+passes, violations left                64, 1 (M4)          6, 0
+detailed route in all                  3 h 15 min          2 h 29 min
+route stage                            3 h 35 min          2 h 38 min
+=====================================  ==================  ==================
+
+The router now ends with no violation, and the staging SRAM pin routes
+clean. The first pass is still long. It spends 6 CPU hours at 8 threads,
+so the cause of the slow first pass is not the crowding of M2 alone, and it
+remains open.
