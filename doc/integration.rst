@@ -69,15 +69,15 @@ Clock       Functional  Shift      Drives
 
 The clock insertion delay that the top balances against is the mean clock
 arrival at the macro's port registers, to which the port budgets count. The
-following table gives it from the whole sign-off run of run 6 with the ECO
-stage (``runs/closure.rst``, section 7), with the largest offset of a port
+following table gives it from the whole sign-off run of run 7 with the ECO
+stage (``runs/closure.rst``, section 8.2), with the largest offset of a port
 register from that mean.
 
 =========  ==========  ==========  ==========  ====================
 Clock      SS          TT          FF          Offset at SS
 =========  ==========  ==========  ==========  ====================
-``clk``    454.6 ps    335.3 ps    268.6 ps    18.6 ps of 418
-``pclk``   166.4 ps    120.0 ps    94.0 ps     12.6 ps of 70
+``clk``    430.6 ps    316.4 ps    252.6 ps    18.3 ps of 418
+``pclk``   158.0 ps    113.9 ps    89.5 ps     6.9 ps of 70
 =========  ==========  ==========  ==========  ====================
 
 The macro is closed with a clock uncertainty of 30 ps for setup and 8 ps for
@@ -103,7 +103,7 @@ decodes the same 12-bit register map and returns the same ``ID``, so the top
 tells them apart by their APB selects.
 
 The power of one instance from its own testbench activity, at TT with
-extracted parasitics on run 6's final database with the ECO stage, is given
+extracted parasitics on run 7's final database with the ECO stage, is given
 in the following table. The bus stages toggle with the bus in every mode, so
 their power is the same in idle. The SRAM column is the estimate of 1.5 mW
 for each of the ten SRAMs, because the SRAM Liberty has placeholder power
@@ -112,12 +112,12 @@ data.
 ==========  ===============  ==========  ===============
 Run         Standard cells   Bus stages  SRAMs, estimate
 ==========  ===============  ==========  ===============
-full load   17.00 mW         2.10 mW     15 mW
-half rate   9.50 mW          2.10 mW     15 mW
-idle        1.38 mW          2.10 mW     15 mW
+full load   17.01 mW         2.13 mW     15 mW
+half rate   9.53 mW          2.13 mW     15 mW
+idle        1.46 mW          2.13 mW     15 mW
 ==========  ===============  ==========  ===============
 
-The standard cells in idle draw 8.1% and at half rate 55.9% of their full
+The standard cells in idle draw 8.6% and at half rate 56.1% of their full
 load, and 96.1% of the flops are behind clock gates.
 
 5 Downlink bus
@@ -143,9 +143,9 @@ joined by M5 straps over each macro.
 
 The requirement of at most 3% static drop per rail is shared between the
 macro and the chip's grid. Measured from the macro's pins at the testbench
-workload (62.1 mW at TT), the macro itself uses 1.25% on ``VDD`` (8.74 mV)
-and 1.15% on ``VSS`` (8.01 mV), both worst at ``u_spectral.u_bank1``, in the
-whole sign-off run of run 6 with the ECO stage. The top's drop to the pins
+workload (62.2 mW at TT), the macro itself uses 1.25% on ``VDD`` (8.75 mV)
+and 1.15% on ``VSS`` (8.03 mV), both worst at ``u_spectral.u_bank1``, in the
+whole sign-off run of run 7 with the ECO stage. The top's drop to the pins
 must therefore stay within 1.75% of 0.7 V on ``VDD`` and 1.85% on ``VSS``.
 
 7 Scan
@@ -271,11 +271,10 @@ open items.
 ========
 
 The block is not signed off. The RTL passes its testbench bit-exact against
-the reference model and is frozen at commit 629bf08. Run 6 took it through
+the reference model and is frozen at commit 629bf08. Run 7 took it through
 routing, the ECO stage and the finishing stage, and its whole sign-off run
-passed every check but ``routing``, which is open on three spacing
-violations that ``signoff/pending`` lists with their figures: one M4 spacing
-at a staging SRAM pin, where the two staging SRAMs abut, and two corner
+passed every check but ``routing`` and ``drc``, which fail on 15 corner
 spacings between nets that the ECO stage routed again and their neighbours.
-Run 7 leaves a gap between stacked SRAMs and checks the ECO's wiring with the
-sign-off checker. ``runs/`` records the figures of each run.
+``signoff/pending`` lists them with their figures, and ``runs/`` records the
+figures of each run. The views have not yet been written from run 7's
+database.

@@ -730,20 +730,20 @@ of 1.5 mW for each macro in every run.
 
 The limits are idle at most 15% and half rate at most 60% of full load, for
 the standard cells without the bus stages, with at least 90% of the flops
-behind clock gates. The following table gives the figures of run 6e
-(run 6 with the ECO stage), which ``make views`` writes into the hand-off
+behind clock gates. The following table gives the figures of run 7e
+(run 7 with the ECO stage), which ``make views`` writes into the hand-off
 power report ``hakodate_sic_power.rpt`` together with the SHA-256 of the
 database.
 
 ==========  ===============  =======  ==========  ===============
 Run         Standard cells   Ratio    Bus stages  SRAMs, estimate
 ==========  ===============  =======  ==========  ===============
-full load   17.00 mW         100%     2.10 mW     15 mW
-half rate   9.50 mW          55.9%    2.10 mW     15 mW
-idle        1.38 mW          8.1%     2.10 mW     15 mW
+full load   17.01 mW         100%     2.13 mW     15 mW
+half rate   9.53 mW          56.1%    2.13 mW     15 mW
+idle        1.46 mW          8.6%     2.13 mW     15 mW
 ==========  ===============  =======  ==========  ===============
 
-In idle the free-running clock branches draw 1.03 mW of the 1.38 mW, and
+In idle the free-running clock branches draw 1.09 mW of the 1.46 mW, and
 96.1% of the flops are behind clock gates.
 
 14 Main sizes and margins

@@ -466,3 +466,75 @@ The router now ends with no violation, and the staging SRAM pin routes
 clean. The first pass is still long. It spends 6 CPU hours at 8 threads,
 so the cause of the slow first pass is not the crowding of M2 alone, and it
 remains open.
+
+8.1 ECO stage on run 7
+----------------------
+
+``make eco`` ran on run 7's routed database with the ECO script of commit
+fff6258 in 52 minutes at 8 threads. Its own lines::
+
+    [INFO FLW-0962] Timing as routed, functional mode
+    worst slack max 30.25
+    worst slack min -2.02
+    [INFO FLW-0974] Removed 6 buffers without loads.
+    [INFO FLW-0963] Buffered 32 scan ports.
+    [INFO RSZ-0032] Inserted 27 hold buffers.
+    [INFO FLW-0962] Timing after repair, functional mode
+    worst slack min 6.12
+    [INFO FLW-0962] Timing as routed, shift mode
+    worst slack min -111.06
+    [INFO RSZ-0032] Inserted 88 hold buffers.
+    [INFO FLW-0962] Timing after repair, shift mode
+    worst slack min 27.34
+    [INFO FLW-0966] 149 cells new, resized or moved; wires of 63 nets removed.
+    [INFO FLW-0975] Pass 1: 41 boxes checked, 31 nets in conflict.
+    [INFO FLW-0975] Pass 2: 16 boxes checked, 20 nets in conflict.
+    [INFO FLW-0975] Pass 3: 12 boxes checked, 26 nets in conflict.
+    [INFO FLW-0970] ECO done after 3146 s.
+
+The check after each pass finds conflicts that the child router reported
+neither before nor after: almost all are corner spacings (13 of the 13
+two-net violations after pass 2) between a rerouted net and a held one. The
+child router takes held wiring as special metal and does not apply the
+corner-spacing rule to it, so each pass routes the nets of the last
+conflicts cleanly against each other and makes new corner spacings with
+other held neighbours. The passes therefore do not converge (31, 20 and 26
+nets). The same script on run 6's routed database went from 23 to 9 to 6
+nets. Holding the untouched wiring as special metal was chosen to keep the
+router from taking up every net again, which happened when the editing
+session had extracted parasitics itself. Extraction now runs in a child
+session, so the next attempt routes the changed nets in the editing session
+with every other net as regular wiring, where the router applies every rule.
+
+8.2 Sign-off of run 7
+---------------------
+
+The finishing stage took 7 minutes, and the whole sign-off run (``signoff
+run signoff/hakodate_sic.toml -j 10 --record``, 31 minutes) gave SIGNOFF
+FAIL with 27 checks passing. ``routing`` failed on 15 corner spacings (M2 5,
+M3 10) and ``drc`` on 5 corner-to-corner spacings in the GDS (M2.S.6 2,
+M3.S.6 3), all between nets of the ECO's reroute and held neighbours
+(section 8.1). The staging SRAM's M4 spacing is gone, so its pending row was
+removed. The following table compares the sign-off figures with run 6e.
+
+=========================  ========================  ========================
+Item                       Run 6e                    Run 7 with the ECO
+=========================  ========================  ========================
+setup, SS                  +13.3 ps                  +31.4 ps
+hold, both modes, FF       +4.7 ps                   +6.4 ps
+signal slew, SS            0 over, worst 296.7 ps    0 over, worst 276.2 ps
+clock slew, TT             0 over, worst 35.8 ps     0 over, worst 28.1 ps
+port skew, clk, SS         18.6 ps                   18.3 ps
+IR drop, VDD / VSS         1.25% / 1.15%             1.25% / 1.15%
+power, workload, TT        62.1 mW                   62.2 mW
+routing                    3                         15 (corner spacing)
+drc                        pass                      5 (corner spacing)
+=========================  ========================  ========================
+
+The project's own checks on run 7's final database all passed: gating
+96.14%, SLVT share 5.60%, the shift simulation of all 16 chains, and the
+clock check, whose insertion delay at SS is 430.6 ps and skew 171.3 ps
+(252.6 and 105.9 ps at FF), now that the ECO removes the six leaf buffers
+that drove no load. The power check gave, without the bus stages, full load
+17.01 mW, half rate 9.53 mW (56.1%) and idle 1.46 mW (8.6%), and 2.13 mW for
+the bus stages. ``make views`` was not run on run 7.

@@ -19,9 +19,17 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold      Overflow  DRC    
 5e   run 5 with the ECO trial    +13.3     0         +3.0      n/a       14        56.6k  242.5 x 121.2 um, 61%
 6    routed                      +1.2      0         n/a       0         1         58.4k  242.5 x 121.2 um, 61%
 6e   ECO, final, sign-off        +13.3     0         +4.7      0         3         58.4k  242.5 x 121.2 um, 61%
+7    routed, macro gap           +0.5      0         n/a       0         0         58.4k  242.5 x 121.2 um, 61%
+7e   ECO, final, sign-off        +31.4     0         +6.4      0         15        58.4k  242.5 x 121.2 um, 61%
 ===  ==========================  ========  ========  ========  ========  ========  =====  ============================
 
-Run 6e is run 6 through the ECO stage and the finishing stage, with its
+Run 7 is run 6's netlist placed and routed again with a gap between
+stacked macros and the global-route layer adjustments (commit ea4bee4), its
+timing the flow's after global-route repair and its DRC count the detailed
+router's. Run 7e is run 7 through the ECO stage of commit fff6258 and the
+finishing stage, with its whole sign-off run (``closure.rst`` section 8), its
+DRC count that of the ``routing`` check (the ``drc`` check found 5 more in the
+GDS). Run 6e is run 6 through the ECO stage and the finishing stage, with its
 whole sign-off run (commit 850baf0 for the flow, ``closure.rst`` section 7):
 hold is the worst of both modes at FF, and the DRC count that of the
 ``routing`` check. Run 5e is run 5's routed database through the ECO trial, judged by the
@@ -49,8 +57,8 @@ Records
 * ``route.rst``: run 5, the clock script, routing and the final database.
 * ``signoff.rst``: run 5, the whole sign-off run and the project's own
   checks on the final database.
-* ``closure.rst``: runs 5e, 6 and 6e, the sign-off misses by class, their
-  causes and fixes.
+* ``closure.rst``: runs 5e, 6, 6e, 7 and 7e, the sign-off misses by class,
+  their causes and fixes.
 * ``paths/``: the worst setup path of each unit, by run.
 
 Run 4 is run 2 with the 16 scan chains stitched after global placement
