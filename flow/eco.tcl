@@ -21,8 +21,8 @@ if {[info exists ::env(HSIC_ECO_EXTRACT)]} {
   exit
 }
 
-# Once the new wiring is spliced back, the layout around it is checked with
-# the checker that sign-off uses, set up as sign-off sets it up: every layer
+# Once a routing pass is done, the layout around the nets that it routed is
+# checked with the checker that sign-off uses, set up as sign-off sets it up: every layer
 # open to it, no routing guides and a fine grid of 1.87 um. With the guides
 # in place the checker set up the whole design and ran the editing session
 # out of memory at 29 GB. With the routing grid it reported 144 violations
@@ -51,20 +51,50 @@ if {[info exists ::env(HSIC_ECO_CHECK)]} {
   exit
 }
 
+# Detailed routing runs in a session of its own on the edited database, as
+# the flow's routing stage does, with every net as regular wiring, so that
+# the router applies every rule between new and kept wires. It keeps the
+# wiring that it finds and routes the nets without wiring inside their
+# guides, ripping up kept wiring only where a violation calls for it.
+# Before it routes, it removes the wiring of the nets that the last check
+# named (see the section on detailed routing below).
 if {[info exists ::env(HSIC_ECO_ROUTE)]} {
-  read_lef $::env(TECH_LEF)
-  foreach lef $::env(SC_LEF) { read_lef $lef }
-  foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
-  read_def $::env(HSIC_ECO_ROUTE)/held.def
-  source $::env(FASTROUTE_TCL)
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  set pass_dir $::env(HSIC_ECO_ROUTE)
+  source $pass_dir/setup.tcl
+  read_db $input
+  set block [ord::get_db_block]
+  set cleared 0
+  foreach name $clear {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::info FLW 977 "Wiring of $cleared nets removed before routing."
+  detailed_route -output_drc $pass_dir/route_drc.rpt -droute_end_iter 30 -verbose 1
+  write_db $output
+  exit
+}
 
-  # A violation against a held net cannot be mended here, since that net
-  # cannot move, and kept the router in its last passes for 35 min. Such
-  # nets are routed again in the second pass instead.
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -droute_end_iter 10 -verbose 1
-  write_def $::env(HSIC_ECO_ROUTE)/routed.def
+# After the last pass the fill goes in and the supplies are connected. A net
+# with two or more pins and no wiring stops the stage.
+if {[info exists ::env(HSIC_ECO_FINISH)]} {
+  lassign $::env(HSIC_ECO_FINISH) input output
+  read_db $input
+  set block [ord::get_db_block]
+  set open_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend open_nets [$net getName] }
+  }
+  if {[llength $open_nets]} {
+    utl::error FLW 969 "[llength $open_nets] nets have no wiring after routing: [lrange $open_nets 0 9]"
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  orfs_write_db $output
   exit
 }
 
@@ -119,6 +149,10 @@ proc ::hsic_report {label} {
 # ==============================================================================
 
 remove_fillers
+
+# Global routing of the changed nets uses the routing stage's layer
+# adjustments.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 # Master and location of every instance, and the pins of every net, so that
@@ -347,11 +381,6 @@ proc ::hsic_touched {net} {
   return 0
 }
 
-# The M4 spacing error at the lowest read-data pin of the upper staging SRAM
-# (u_input.high_read_data[0]) is left as routed. That pin lies 0.048 um
-# from the full-width M4 obstruction of the SRAM below it, where wide metal
-# needs 0.072 um, so no wire can reach it cleanly: routed again, the net
-# kept the same error and held the router in its last passes for 35 min.
 set reroute {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -375,154 +404,29 @@ utl::info FLW 967 "Edits done after [expr {[clock seconds] - $start}] s."
 # Detailed routing
 # ==============================================================================
 
-# The router, started on this database, takes up every net again: its first
-# pass stood at 730,000 violations a third of the way through, at 27 GB.
-# It runs instead in a session of its own on a copy of the layout in which
-# every net that keeps its wiring is special, so that its shapes stand as
-# fixed metal and only the new and cleared nets are routed. Their wiring
-# comes back by DEF.
+# The router runs in a child session on the edited database (see the top of
+# this file). The spliced wiring is then checked around every net that the
+# pass routed, with the checker that sign-off uses, in a second child set up
+# as sign-off sets it up. Run 7's ECO held the untouched wiring as special
+# metal, to which the router applies no corner spacing: 15 corner spacings
+# to held wires reached sign-off. The nets named in any violation of the
+# router's report or of the check have their wiring removed and are routed
+# again, up to three passes.
 
-# Default wire width of each routing layer, in database units.
-proc ::hsic_layer_widths {} {
-  set widths {}
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "ROUTING"} { dict set widths [$layer getName] [$layer getWidth] }
+# Nets named in a violation of a router or checker report, supply nets left
+# out. A report that is missing stops the stage.
+proc ::hsic_violation_nets {report} {
+  if {![file exists $report]} {
+    utl::error FLW 976 "No violation report $report."
   }
-  return $widths
-}
-
-# The wiring of a regular net (the text after + ROUTED) as special wiring:
-# a path of width for each segment, with the ends extended by half a width
-# unless the DEF gives the extension, a via at each point that names one,
-# and each patch as a rectangle.
-proc ::hsic_special_wiring {routing widths} {
-  set wires {}
-  set rects {}
-  foreach element [split [string map {NEW \x01} $routing] \x01] {
-    set tokens [string map {( " ( " ) " ) "} $element]
-    if {[llength $tokens] == 0} continue
-    set layer [lindex $tokens 0]
-    set last {}
-    for {set i 1} {$i < [llength $tokens]} {incr i} {
-      set token [lindex $tokens $i]
-      switch -- $token {
-        TAPER {}
-        RECT {
-          lassign [lrange $tokens [expr {$i + 2}] [expr {$i + 5}]] x1 y1 x2 y2
-          lassign $last x y
-          lappend rects "+ RECT $layer ( [expr {$x + $x1}] [expr {$y + $y1}] ) ( [expr {$x + $x2}] [expr {$y + $y2}] )"
-          incr i 6
-        }
-        ( {
-          set end [lsearch -start $i $tokens )]
-          set values [lrange $tokens [expr {$i + 1}] [expr {$end - 1}]]
-          lassign $last last_x last_y last_ext last_layer
-          set x [expr {[lindex $values 0] eq "*" ? $last_x : [lindex $values 0]}]
-          set y [expr {[lindex $values 1] eq "*" ? $last_y : [lindex $values 1]}]
-          set ext [lindex $values 2]
-          if {$last ne {} && $last_layer eq $layer} {
-            set width [dict get $widths $layer]
-            set ext1 [expr {$last_ext eq "" ? $width / 2 : $last_ext}]
-            set ext2 [expr {$ext eq "" ? $width / 2 : $ext}]
-            lappend wires "$layer $width ( $last_x $last_y $ext1 ) ( $x $y $ext2 )"
-          }
-          set last [list $x $y $ext $layer]
-          set i $end
-        }
-        default {
-          if {![regexp {^VIA(\d)(\d)$} $token -> low high]} {
-            error "Via $token in the wiring is not a layer via."
-          }
-          lassign $last x y
-          lappend wires "$layer 0 ( $x $y ) $token"
-          set layer [expr {$layer eq "M$low" ? "M$high" : "M$low"}]
-          set last [list $x $y "" $layer]
-        }
-      }
-    }
-  }
-  return [list $wires $rects]
-}
-
-# The index of the end of the line that starts after the given newline.
-proc ::hsic_line_end {text start} {
-  set line [lindex [split [string range $text [expr {$start + 1}] [expr {$start + 200}]] \n] 0]
-  return [expr {$start + 1 + [string length $line]}]
-}
-
-# A copy of a DEF in which every routed regular net is special wiring.
-proc ::hsic_hold_routed_nets {source target} {
-  set widths [::hsic_layer_widths]
-  set channel [open $source]
-  set text [read $channel]
-  close $channel
-  set nets_start    [string first "\nNETS " $text]
-  set nets_end      [string last "\nEND NETS" $text]
-  set special_start [string first "\nSPECIALNETS " $text]
-  set special_end   [string first "\nEND SPECIALNETS" $text]
-  set kept {}
-  set held {}
-  set body [string range $text [::hsic_line_end $text $nets_start] $nets_end]
-  foreach entry [split [string map {";\n" ";\x01"} $body] \x01] {
-    if {[string trim $entry] eq ""} continue
-    set routed [string first "+ ROUTED" $entry]
-    if {$routed < 0} {
-      lappend kept [string trim $entry "\n"]
-      continue
-    }
-    set header [regsub {\+ NONDEFAULTRULE \S+} [string range $entry 0 [expr {$routed - 1}]] ""]
-    set routing [string trimright [string range $entry [expr {$routed + 8}] end] " ;\n"]
-    lassign [::hsic_special_wiring $routing $widths] wires rects
-    set lines [list [string trimright [string trim $header "\n"]]]
-    if {[llength $wires]} {
-      lappend lines "      + ROUTED [lindex $wires 0]"
-      foreach wire [lrange $wires 1 end] { lappend lines "      NEW $wire" }
-    }
-    foreach rect $rects { lappend lines "      $rect" }
-    lappend held "[join $lines \n] ;"
-  }
-  regexp {^\nSPECIALNETS (\d+)} [string range $text $special_start end] -> special_count
-  set special [string range $text [::hsic_line_end $text $special_start] $special_end]
-  set channel [open $target w]
-  puts -nonewline $channel [string range $text 0 $special_start]
-  puts $channel "SPECIALNETS [expr {$special_count + [llength $held]}] ;[string trimright $special \n]"
-  puts $channel [join $held \n]
-  puts $channel "END SPECIALNETS"
-  puts -nonewline $channel [string range $text [expr {$special_end + 16}] $nets_start]
-  puts $channel "NETS [llength $kept] ;"
-  puts $channel [join $kept \n]
-  puts -nonewline $channel [string range $text [expr {$nets_end + 1}] end]
-  close $channel
-  return [llength $held]
-}
-
-# The NETS section of a DEF, with the header that read_def needs.
-proc ::hsic_nets_only {source target} {
-  set channel [open $source]
-  set text [read $channel]
-  close $channel
-  set header {}
-  foreach line [split [string range $text 0 2000] \n] {
-    if {[regexp {^(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|UNITS) } $line]} { lappend header $line }
-  }
-  set nets [string range $text [expr {[string first "\nNETS " $text] + 1}] [string last "\nEND NETS" $text]]
-  set channel [open $target w]
-  puts $channel [join $header \n]
-  puts -nonewline $channel $nets
-  puts $channel "END NETS\nEND DESIGN"
-  close $channel
-}
-
-# Nets named together in a violation of the router's report, such as a
-# new wire that shorts to a held one.
-proc ::hsic_conflicting_nets {report} {
+  set block [ord::get_db_block]
   set names {}
   set channel [open $report]
   foreach line [split [read $channel] \n] {
     if {![regexp {^\s*srcs:} $line]} continue
-    set nets [regexp -all -inline {net:(\S+)} $line]
-    if {[llength $nets] >= 4} {
-      foreach {match name} $nets { lappend names $name }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend names $name }
     }
   }
   close $channel
@@ -593,74 +497,67 @@ proc ::hsic_net_boxes {names} {
   return $boxes
 }
 
-# The router cannot move a held net, so a conflict with one is cleared by
-# routing it again with the new nets. The child router sees the held wiring
-# only as special metal and missed two corner spacings to it on run 6, so
-# the spliced wiring around every routed net is checked again here with the
-# checker that sign-off uses.
 set route_dir $::env(RESULTS_DIR)/5_eco_route
+file delete -force $route_dir
 file mkdir $route_dir
+set input      $::env(RESULTS_DIR)/5_1_eco.odb
+set clear      {}
 set routed_now [lmap net [lsort -unique $reroute] { $net getName }]
 for {set pass 1} {$pass <= 3} {incr pass} {
-  write_def $route_dir/edited.def
-  set held [::hsic_hold_routed_nets $route_dir/edited.def $route_dir/held.def]
-  utl::info FLW 968 "Routing pass $pass around $held held nets."
-
-  exec env HSIC_ECO_ROUTE=$route_dir $::env(OPENROAD_EXE) -exit -no_init -no_splash \
+  set pass_dir $route_dir/pass_$pass
+  file mkdir $pass_dir
+  set output $pass_dir/routed.odb
+  set channel [open $pass_dir/setup.tcl w]
+  puts $channel [list set input $input]
+  puts $channel [list set output $output]
+  puts $channel [list set clear $clear]
+  close $channel
+  utl::info FLW 968 "Routing pass $pass: [llength $routed_now] nets to check, wiring of [llength $clear] removed first."
+  exec env HSIC_ECO_ROUTE=$pass_dir $::env(OPENROAD_EXE) -exit -no_init -no_splash \
     -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+  if {![file exists $output]} {
+    utl::error FLW 978 "Routing pass $pass left no database."
+  }
+  file copy -force $pass_dir/route_drc.rpt $::env(REPORTS_DIR)/5_eco_route_drc_$pass.rpt
+  set conflicts [::hsic_violation_nets $pass_dir/route_drc.rpt]
+  set router_nets [llength $conflicts]
 
-  ::hsic_nets_only $route_dir/routed.def $route_dir/nets.def
-  read_def -floorplan_initialize $route_dir/nets.def
-
-  set conflicts [::hsic_conflicting_nets $::env(REPORTS_DIR)/5_eco_route_drc.rpt]
-  set check_dir $route_dir/check_$pass
-  file delete -force $check_dir
+  set check_dir $pass_dir/check
   file mkdir $check_dir
+  file copy -force $output $check_dir/spliced.odb
   set boxes [::hsic_net_boxes $routed_now]
   set channel [open $check_dir/boxes.tcl w]
   puts $channel [list set boxes $boxes]
   close $channel
-  write_db $check_dir/spliced.odb
   exec env HSIC_ECO_CHECK=$check_dir $::env(OPENROAD_EXE) -exit -no_init -no_splash \
     -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+  file delete $check_dir/spliced.odb
   set checked 0
   foreach box $boxes {
-    set report $check_dir/box_$checked.rpt
-    if {![file exists $report]} {
-      utl::error FLW 976 "The check of box $checked left no report."
-    }
-    set conflicts [concat $conflicts [::hsic_conflicting_nets $report]]
+    set conflicts [concat $conflicts [::hsic_violation_nets $check_dir/box_$checked.rpt]]
     incr checked
   }
   set conflicts [lsort -unique $conflicts]
-  utl::info FLW 975 "Pass $pass: $checked boxes checked, [llength $conflicts] nets in conflict."
-  if {$pass == 3 || ![llength $conflicts]} break
-  foreach name $conflicts {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  utl::info FLW 975 "Pass $pass: $router_nets nets in the router's violations, $checked boxes checked, [llength $conflicts] nets in all."
+  set input $output
+  if {![llength $conflicts]} break
+  if {$pass == 3} {
+    utl::warn FLW 979 "[llength $conflicts] nets still in violations after three passes: [lrange $conflicts 0 19]"
+    break
   }
+  set clear $conflicts
   set routed_now $conflicts
-  utl::info FLW 972 "Routing again [llength $conflicts] nets in conflict: $conflicts"
+  utl::info FLW 972 "Routing again [llength $conflicts] nets: [lrange $conflicts 0 19]"
 }
-
-set open_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend open_nets [$net getName] }
-}
-if {[llength $open_nets]} {
-  utl::error FLW 969 "[llength $open_nets] nets have no wiring after routing: [lrange $open_nets 0 9]"
-}
-orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
 
 # ==============================================================================
 # Fill and supplies
 # ==============================================================================
 
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+exec env HSIC_ECO_FINISH=[list $input $::env(RESULTS_DIR)/5_route.odb] $::env(OPENROAD_EXE) \
+  -exit -no_init -no_splash -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+if {![file exists $::env(RESULTS_DIR)/5_route.odb]} {
+  utl::error FLW 980 "The finishing session left no database."
+}
 file copy -force $source_dir/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
 utl::info FLW 970 "ECO done after [expr {[clock seconds] - $start}] s."
