@@ -13,7 +13,10 @@ RESULTS = $(WORK_HOME)/results/asap7/hakodate_sic/base
 FINAL   = $(WORK_HOME)/results/asap7/hakodate_sic/eco
 STAMPS  = $(WORK_HOME)/stamps
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's goals in one call run one after the other: under a parallel
+# make they ran side by side, and CI's placement read a database that was
+# still being written.
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
          WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 
