@@ -168,6 +168,13 @@ view = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: views views-fault
 
+# The layout session writes the SPEF that the others read; those run side
+# by side, three at a time (about 5 GB each).
+VIEW_SESSIONS = func shift slow fast typ
+
+views-session-%:
+	$(call view,$*)
+
 $(FINAL)/6_final.odb $(FINAL)/6_final.gds: $(STAMPS)/final.done ;
 
 # The power report is taken from VIEWS_POWER when the one there names the
@@ -180,11 +187,7 @@ views: $(ODB) $(GDS)
 	mkdir -p $(VIEWS) $(VIEWS_POWER)
 	$(if $(GDS),cp $(GDS) $(VIEWS)/hakodate_sic.gds)
 	$(call view,layout)
-	$(call view,func)
-	$(call view,shift)
-	$(call view,slow)
-	$(call view,fast)
-	$(call view,typ)
+	$(MAKE) --no-print-directory -j3 --output-sync=target $(addprefix views-session-,$(VIEW_SESSIONS))
 	grep -qs "^# database  $$(sha256sum < $(ODB) | cut -c1-64) " $(VIEWS_POWER)/$(POWER_REPORT) || \
 	  python3 scripts/power_ratio.py --odb $(ODB) --work $(VIEWS_POWER) \
 	    --report $(VIEWS_POWER)/$(POWER_REPORT) > $(VIEWS_POWER)/power.log || true
@@ -385,15 +388,29 @@ ci-reset-netlist:
 # checks of the targets that the command does not measure.
 .PHONY: signoff
 
+# The sign-off run, the own checks and the power report with the views run
+# side by side; -k lets each finish when another fails.
+.PHONY: signoff-run signoff-checks signoff-power signoff-views
+
 signoff: final
+	$(MAKE) --no-print-directory -k -j3 --output-sync=target signoff-run signoff-checks signoff-views
+
+signoff-run:
 	signoff run signoff/hakodate_sic.toml -j $(NUM_CORES)
+
+signoff-checks:
 	python3 scripts/check_gating.py $(FINAL)/6_final.odb
 	python3 scripts/check_vt.py $(FINAL)/6_final.odb
 	python3 scripts/check_isolation.py
 	python3 scripts/scan_shift.py --odb $(FINAL)/6_final.odb --chains $(RESULTS)/scan_chains.tsv
 	python3 scripts/reset_xcheck.py
 	python3 scripts/reset_xcheck.py --netlist $(RESULTS)/1_2_yosys.v
-	python3 scripts/power_ratio.py --odb $(FINAL)/6_final.odb --work build/power/final \
-	  --report build/power/final/$(POWER_REPORT)
 	python3 scripts/check_clock.py --odb $(FINAL)/6_final.odb
+
+# A missed limit is left to check_views, which reads the report.
+signoff-power:
+	-python3 scripts/power_ratio.py --odb $(FINAL)/6_final.odb --work build/power/final \
+	  --report build/power/final/$(POWER_REPORT)
+
+signoff-views: signoff-power
 	$(MAKE) --no-print-directory views VIEWS_POWER=build/power/final

@@ -149,12 +149,12 @@ switch $session {
       error "no set_driving_cell in $::env(HSIC_FUNC_SDC) to leave out"
     }
 
-    set handle [open func_model.sdc w]
+    set handle [open func_model_$session.sdc w]
     puts -nonewline $handle [join $undriven \n]
     close $handle
 
-    read_sdc func_model.sdc
-    write_timing_model -library_name hakodate_sic_$session -cell_name hakodate_sic model.lib
+    read_sdc func_model_$session.sdc
+    write_timing_model -library_name hakodate_sic_$session -cell_name hakodate_sic model_$session.lib
 
     # ==========================================================================
     # Derated arcs
@@ -219,7 +219,7 @@ switch $session {
     }
 
     # model values
-    set handle [open model.lib]
+    set handle [open model_$session.lib]
     set lines [split [read -nonewline $handle] \n]
     close $handle
 
@@ -272,7 +272,7 @@ switch $session {
     }
 
     if {![llength $changes]} {
-      error "model.lib has no setup, hold or clock-to-output arc"
+      error "model_$session.lib has no setup, hold or clock-to-output arc"
     }
     set handle [open $views/hakodate_sic_$session.lib w]
     puts $handle [join $patched \n]
