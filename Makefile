@@ -201,7 +201,7 @@ views: $(ODB) $(GDS)
 # Each check must fail on its bad view: an abstract that has lost a pin, a
 # netlist that has lost a cell, a slow model with one arc moved past the
 # tolerance, a power report over a limit and constraints that lean on the
-# sign-off helper. The views are linked into a folder of their own with the
+# sign-off command's SDC procedures. The views are linked into a folder of their own with the
 # faulty ones beside them, and the good views are checked first so that a
 # missing view cannot pass.
 VIEWS_FAULT = $(VIEWS)-fault
@@ -399,6 +399,8 @@ signoff-run:
 	signoff run signoff/hakodate_sic.toml -j $(NUM_CORES)
 
 signoff-checks:
+	openroad -no_splash -exit -python scripts/check_floorplan.py --results $(RESULTS) \
+	  --config flow/config.mk --odb $(abspath $(FINAL))/6_final.odb
 	python3 scripts/check_gating.py $(FINAL)/6_final.odb
 	python3 scripts/check_vt.py $(FINAL)/6_final.odb
 	python3 scripts/check_isolation.py

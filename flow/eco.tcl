@@ -22,8 +22,8 @@ if {[info exists ::env(HSIC_ECO_EXTRACT)]} {
 }
 
 # Once a routing pass is done, the layout around the nets that it routed is
-# checked with the checker that sign-off uses, set up as sign-off sets it up: every layer
-# open to it, no routing guides and a fine grid of 1.87 um. With the guides
+# checked with the router's design-rule checker, with every layer open to
+# it, no routing guides and a fine grid of 1.87 um. With the guides
 # in place the checker set up the whole design and ran the editing session
 # out of memory at 29 GB. With the routing grid it reported 144 violations
 # in five boxes of run 6's ECO, and 30 with this set-up.
@@ -405,9 +405,9 @@ utl::info FLW 967 "Edits done after [expr {[clock seconds] - $start}] s."
 # ==============================================================================
 
 # The router runs in a child session on the edited database (see the top of
-# this file). The spliced wiring is then checked around every net that the
-# pass routed, with the checker that sign-off uses, in a second child set up
-# as sign-off sets it up. Run 7's ECO held the untouched wiring as special
+# this file). The new wiring is then checked around every net that the pass
+# routed, with the router's design-rule checker in a second child (see the
+# top of this file). Run 7's ECO held the untouched wiring as special
 # metal, to which the router applies no corner spacing: 15 corner spacings
 # to held wires reached sign-off. The nets named in any violation of the
 # router's report or of the check have their wiring removed and are routed
