@@ -693,8 +693,14 @@ nothing but buffers, cell sizes and the wiring of the nets it touches:
   repaired, with a margin of 25 ps. The flow's own constraints take the scan
   inputs out of hold checks, so no earlier stage repairs them.
 
-Only the changed nets are routed again, against the unchanged wiring, which
-is held fixed.
+* Buffers left driving no load once the clock script has moved their sinks
+  are removed.
+
+The changed nets lose their wiring and are routed again on the edited
+database, with every other net kept as routed wiring that the router may
+move where a violation calls for it. The router's design-rule checker then
+looks at the layout around each rerouted net; the nets of any violation are
+cleared and routed again, up to three passes.
 
 13 Power
 ========
