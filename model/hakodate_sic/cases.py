@@ -336,6 +336,41 @@ def case_settings():
     return run
 
 
+def case_rate_mid_burst():
+    run = Run("rate_mid_burst", 111, "Rate applied in mid-burst: rate_half = 1 during a "
+              "full-rate burst, which stays at full rate, then a half-rate burst after "
+              "G_min with rate_half = 0 applied during it, which stays at half rate, and a "
+              "full-rate burst after G_min.")
+    run.configure(SETUP, TRACKING)
+    source = default_leakage(run.rng)
+    half = reg.make_settings(rate_half=1, forget_shift=3, forward_mask=0x01F,
+                             inverse_mask=0x00F)
+
+    # full rate, half rate applied after the first trigger
+    cycles = run.burst(FIRST_SAMPLE, 2 * 384 + 64, source)
+    triggers = trigger_cycles(cycles, 0)
+    cycle = run.write(triggers[0] + 1000, reg.CONFIG, half.config)
+    cycle = run.write(cycle, reg.APPLY, 1)
+    run.read(cycle, reg.CONFIG)
+    run.read(triggers[1] + 1000, reg.STATUS, reg.STATUS_CORE_READY | STICKY)
+
+    # half rate, full rate applied after the first trigger
+    cycles = run.burst(cycles[-1] + G_MIN, 2 * 384 + 64, source, rate_half=1)
+    triggers = trigger_cycles(cycles, 1)
+    cycle = run.write(triggers[0] + 1000, reg.CONFIG, TRACKING.config)
+    cycle = run.write(cycle, reg.APPLY, 1)
+    run.read(cycle, reg.CONFIG)
+    run.read(triggers[1] + 1000, reg.STATUS, reg.STATUS_CORE_READY | STICKY)
+
+    # full rate again
+    cycles = run.burst(cycles[-1] + G_MIN, 384 + 64, source)
+    triggers = trigger_cycles(cycles, 0)
+    cycle = run.read(triggers[-1] + 1000, reg.STATUS, reg.STATUS_CORE_READY | STICKY)
+    run.read(cycle, reg.BLOCKS)
+    run.end(cycles[-1] + latency(0) + 50)
+    return run
+
+
 def case_long_burst():
     run = Run("long_burst", 107, "One burst of 30,720 + 100 samples: 80 full blocks "
               "and a padded block of 100.")
@@ -477,7 +512,8 @@ def case_registers():
 
 
 CASES = (case_workload, case_half_rate, case_idle, case_core_reset, case_apb_reset,
-         case_settings, case_long_burst, case_random_bursts, case_numeric, case_registers)
+         case_settings, case_rate_mid_burst, case_long_burst, case_random_bursts,
+         case_numeric, case_registers)
 
 
 def main(argv):

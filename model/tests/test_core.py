@@ -130,6 +130,23 @@ class TableClearTest(unittest.TestCase):
         self.assertEqual((model.pointer, model.batches), (128, 1))
         self.assertEqual(outputs[-1][0], half[-1] + 18079)
 
+    def test_rate_applied_in_mid_burst_waits_for_next_burst(self):
+        full = steady(START, 500)
+        half = steady(full[-1] + G_MIN, 500, gap=32)
+        after = steady(half[-1] + G_MIN, 10)
+        events = [write(full[200], reg.CONFIG, reg.CONFIG_DEFAULT | 1),
+                  write(full[200] + 100, reg.APPLY, 1),
+                  write(half[100], reg.CONFIG, reg.CONFIG_DEFAULT),
+                  write(half[100] + 100, reg.APPLY, 1)]
+        model, outputs, _ = run(full + half + after, events)
+        self.assertEqual(model.counts["accepted"], 1010)
+        self.assertEqual((model.gap_short, model.burst_early), (0, 0))
+        self.assertEqual(model.counts["bursts"], 3)
+        self.assertEqual(model.counts["table_clears"], 2)
+        expected = [c + 11951 for c in full] + [c + 18079 for c in half] \
+            + [c + 11951 for c in after]
+        self.assertEqual([o[0] for o in outputs], expected)
+
     def test_same_rate_keeps_tables(self):
         cycles = steady(START, 384) + steady(START + 384 * 16 + G_MIN, 384)
         model, _, _ = run(cycles)
