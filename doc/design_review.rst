@@ -6,11 +6,12 @@ Hakodate-SIC design review
 ==========
 
 The plan of Hakodate-SIC was reviewed against its requirements before design
-work began, and a second review of the fixed plan gave DR-11 to DR-15. The
-reviewers worked concrete cases through the plan and its budgets and reported
-only faults that they could show. Every fix below is in the specification. The
-findings are listed in the following table, where a run is a run of the
-testbench (``+test=NAME``) and a unit test is one of the reference model.
+work began. The review worked concrete cases through the plan and its budgets,
+and reported only faults that it could show, as DR-1 to DR-10. DR-11 to DR-15 are faults found later in the fixed plan, each
+shown by the failing case in its row. Every fix below is in the
+specification. The findings are listed in the following table, where a run is
+a run of the testbench (``+test=NAME``) and a unit test is one of the
+reference model.
 
 .. list-table::
    :header-rows: 1
@@ -39,9 +40,13 @@ testbench (``+test=NAME``) and a unit test is one of the reference model.
        during a core reset is lost.
      - high
      - Four-phase request and acknowledge, acted on at a rising request
-       only. An APB reset raises no request, an apply during a core reset
-       ends with ``apb_pslverr``, and the core reloads its settings when its
-       reset ends.
+       only. An APB reset raises no request. An apply is refused with
+       ``apb_pslverr`` once the core reset has passed its synchronizer and
+       cleared ``core_ready`` as the APB side holds it, at most 100 ``clk``
+       plus four ``pclk`` cycles after ``rst_n`` falls
+       (*Hakodate-SIC interface*, section 6.1). An apply accepted before
+       then is not lost, because the core reloads the applied settings when
+       its reset ends.
      - runs ``apb_reset`` and ``core_reset``
    * - DR-3
      - The rate is set to half and applied in idle. With no block boundary
@@ -53,7 +58,8 @@ testbench (``+test=NAME``) and a unit test is one of the reference model.
      - ``L`` is fixed by the rate (11,951 or 18,079 cycles). The rate is
        taken at the first sample of a burst, and a gap shorter than ``N``
        has a defined outcome with a sticky bit.
-     - runs ``half_rate``, ``settings`` and ``random_bursts``
+     - runs ``half_rate``, ``settings``, ``random_bursts`` and
+       ``rate_mid_burst``
    * - DR-4
      - At power-up with ``rst_n`` low the unit clock gates are closed, so
        the flops behind them keep random values through the synchronous
@@ -64,8 +70,9 @@ testbench (``+test=NAME``) and a unit test is one of the reference model.
        lasts at least three cycles.
      - the four-state reset simulation ``scripts/reset_xcheck.py`` on the
        RTL and the synthesized netlist (passes), and the sign-off check
-       ``gatesim`` from random and all-ones starts (planned, needs the final
-       netlist)
+       ``gatesim`` on the synthesized and final netlists from three random
+       starts and from all ones, which passed in the whole sign-off runs of
+       run 5 (20 of 20 runs), run 6e and run 7e
    * - DR-5
      - A 128-slot batch at about 30 cycles a slot lasts about 3,840 cycles.
        With solver settings taken at the next block boundary, a boundary 80
@@ -107,11 +114,13 @@ testbench (``+test=NAME``) and a unit test is one of the reference model.
      - run ``workload`` (figure ``block_cycles``, at most 5,400)
    * - DR-9
      - The ungated bus stages and the gated sample port registers can land
-       far from the mean clock arrival, while sign-off holds port registers
-       within 30 ps of it on ASAP7.
+       far from the mean clock arrival, while the port registers must stay
+       within 30 ps of it.
      - risk
-     - Port registers sit on clock branches balanced to the mean arrival.
-     - sign-off check ``clocks`` at every corner
+     - Port registers sit on clock branches balanced to within 30 ps of the
+       mean arrival.
+     - sign-off check ``clocks`` at every corner, whose own limit is 50 ps.
+       Run 7e gives 18.3 ps at SS.
    * - DR-10
      - Every SRAM input needs 50 ps of hold at every corner. About 1,200
        such pins at up to five buffers each add several thousand cells to
@@ -119,8 +128,10 @@ testbench (``+test=NAME``) and a unit test is one of the reference model.
      - risk
      - Room is left at each macro's pin edge, and the cell count after the
        clock tree is recorded.
-     - sign-off check ``size``, and the clock tree stage in ``runs/``
-       (planned)
+     - sign-off check ``size``, and the cell count after the clock tree in
+       ``runs/``: 73,850 standard cells with taps and about 61% utilization
+       on run 5. Runs 6 and 7 record no such count, only the hold buffers
+       after the tree (4,520 and 4,950).
    * - DR-11
      - A burst ends one sample after a full block is triggered at ``t``.
        Its padded block starts at about ``t + 4,750``, when the engine is

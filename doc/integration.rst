@@ -194,26 +194,27 @@ Each view is written by OpenROAD in a session of its own, one for the layout
 views, one for each mode's constraints and one for each corner's timing model.
 A timing model is written with the Liberty of its own corner alone, because
 with the other corner loaded the fast model takes the slow clock-to-output and
-hides hold misses at the top. On the clock tree database such a fast model
-came out 105 to 269 ps slower than the one written alone, close to the SS
-values. SS, TT and FF use the platform's standard-cell libraries of that
-corner. The SRAMs have a typical Liberty view only, which stands in at every
-corner, so timing through the SRAMs rests on it with a 10% derate and is an
-estimate.
+hides hold misses at the top. On a clock tree database at commit b8298d8 (run
+not recorded) such a fast model came out 105 to 269 ps slower than the one
+written alone, close to the SS values. SS, TT and FF use the platform's
+standard-cell libraries of that corner. The SRAMs have a typical Liberty view
+only, which stands in at every corner, so timing through the SRAMs rests on it
+with a 10% derate and is an estimate.
 
 The timing models are written from the functional constraints without the
 input drivers, because the model would otherwise count the driving cell of the
-clock port into every arc. On the clock tree database the driver added 38 to
-54 ps to each clock-to-output arc of the SS model. The top applies its own
-drivers. The model writer leaves the timing derates out, which made the arcs
-of run 5's models 2 to 74 ps optimistic, so every setup, hold and
-clock-to-output value is replaced by the block's own derated timing (5% on
-cells and nets, 10% on the SRAMs) from the same session. The models must
-therefore not be derated again at the top, and they hold no clock
-uncertainty. The SS and TT models carry the latest clock-to-output and the FF
-model the earliest, for hold at the top. Clock-to-output tables keep the
-writer's slope and match the block at the 4 fF load of the constraints. The
-models carry the clock insertion delay to the port registers.
+clock port into every arc. On the same database the driver added 38 to 54 ps
+to each clock-to-output arc of the SS model. The top applies its own drivers.
+The model writer leaves the timing derates out, which made the arcs of the
+models 2 to 74 ps optimistic on run 5's final database (``make views`` at
+commit a01cc72), so every setup, hold and clock-to-output value is replaced by
+the block's own derated timing (5% on cells and nets, 10% on the SRAMs) from
+the same session. The models must therefore not be derated again at the top,
+and they hold no clock uncertainty. The SS and TT models carry the latest
+clock-to-output and the FF model the earliest, for hold at the top.
+Clock-to-output tables keep the writer's slope and match the block at the 4 fF
+load of the constraints. The models carry the clock insertion delay to the
+port registers.
 
 The constraints are read against the built tree with the SS and FF corners
 loaded, as in the flow, and written out again by OpenROAD. Each port budget
@@ -258,14 +259,14 @@ power       names the database of the manifest, has all three runs, the bus
 ==========  ====================================================================
 
 The 2 ps bound is a quarter of the hold uncertainty, since a correct model
-agrees with the block to under 0.001 ps. ``make views-fault`` also shows the
-check failing on a netlist without one cell, a slow model with one arc moved
-by 5 ps, a power report over the idle limit and constraints that call the
-sign-off helper. The target, as of commit a01cc72, has been run on run 5's final
-database (commit 202859b) with extraction, and all 28 checks passed, in 39
-minutes. That
-database is not signed off (section 9), so the views describe a block with
-open items.
+agrees with the block to under 0.001 ps (run 5's final database,
+``make views`` at commit a01cc72). ``make views-fault`` also shows the check
+failing on a netlist without one cell, a slow model with one arc moved by
+5 ps, a power report over the idle limit and constraints that call the
+sign-off command's SDC procedures. The target, as of commit a01cc72, has
+been run on run 5's final database (commit 202859b) with extraction, and all
+28 checks passed, in 39 minutes. That database is not signed off (section 9),
+so the views describe a block with open items.
 
 9 Status
 ========

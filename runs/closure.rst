@@ -1,6 +1,6 @@
-=========================================
-Run 6 and the ECO stage: closure by class
-=========================================
+=============================================
+Runs 5e to 7e: closure of the sign-off misses
+=============================================
 
 1 Runs
 ======
@@ -8,18 +8,24 @@ Run 6 and the ECO stage: closure by class
 Run 5's whole sign-off run failed five checks (``slack`` in shift mode,
 ``electrical``, ``clocks``, ``routing``, ``rtl``) and the project's power-ratio
 check. Each class was traced to its cause and fixed in the script that
-causes it. Two builds carry the fixes:
+causes it. The fixes were carried by these builds:
 
+* The ECO stage (``flow/eco.tcl``, ``make eco``) was developed on run 5's
+  routed database, which was built before the other changes. Its results on
+  that database (run 5e) are in section 4.
 * Run 6 is the whole flow again from the frozen RTL, with the synthesis that
   keeps every RTL register and the revised clock script (commit cca521d for
-  synthesis, placement and the clock tree). It reached detailed routing in
-  this session.
-* The ECO stage (``flow/eco.tcl``, ``make eco``) was developed on run 5's
-  routed database, which was built before both changes. Its results on that
-  database are in section 4.
+  synthesis, placement and the clock tree). It was routed (section 3), and
+  its routed database went through the ECO and finishing stages of commit
+  850baf0 and a whole sign-off run as run 6e (section 7).
+* Run 7 is run 6's netlist placed and routed again with a gap between
+  stacked macros and the global-route layer adjustments (commit ea4bee4),
+  and run 7e is run 7 through the ECO stage of commit fff6258 with its whole
+  sign-off run (section 8).
 
 Figures of run 5 come from ``route.rst`` and ``signoff.rst``. Figures of
-run 6 come from the flow's logs and the project's checks on its databases.
+runs 6 and 7 come from the flow's logs, the project's checks on their
+databases and their whole sign-off runs.
 
 2 Register matching
 ===================
@@ -43,13 +49,19 @@ optimization with ``-keepdc``. A register with a synchronous reset that can
 only hold its reset value is still removed, as before (the four constant bits
 of ``apb_prdata``). The sign-off command's ``equiv``, ``rtl``, ``structure``
 and ``size`` checks were run on the new synthesized netlist and its
-floorplan database. The following table compares the two syntheses.
+floorplan database. The following table compares the two syntheses. Run 5
+uses the netlist of run 2 (``sizing.rst``), and runs 6e, 7 and 7e use that
+of run 6. The standard-cell count is the sign-off command's ``synth_cells``
+in the whole sign-off runs of run 5 and of runs 6e and 7e. The flow's own
+count and area at synthesis include the ten SRAM macros (about 7,444 um2 by
+their outlines).
 
 ================================  ==================  ====================
 Figure                            Run 5               Run 6
 ================================  ==================  ====================
-cells at synthesis                56,561              58,387
-cell area                         15,321.5 um2        15,605.6 um2
+standard cells at synthesis       56,551              58,377
+cells with the ten SRAMs          56,561              58,387
+cell area with the ten SRAMs      15,321.5 um2        15,605.6 um2
 flops / clock gates               9,550 / 259         9,858 / 265
 flops behind clock gates          95.99%              96.14%
 RTL register bits without a flop  1,083               4 (constant outputs)
@@ -133,12 +145,12 @@ staging SRAM's ``rd_out[0]`` pin again (section 4), three end-of-line
 keep-outs on M2 at a ``u_spectral.u_workspace`` flop and one M3 spacing to
 VSS. The route ended after 64 passes with one violation, the M4 spacing at
 the staging SRAM's pin, in 3 h 15 min (route stage 3 h 35 min with global
-routing, peak 25.2 GB). Run 6 has not yet been through the ECO stage, the
-finishing stage or a sign-off run. The remaining skew of 166 ps lies within
-``u_input`` (``staging_busy`` at 414 ps against ``write_address[8]`` at
-581 ps at SS). The tree that the specification describes, a trunk from the
-north middle with branches by macro column, is not built yet: the builder
-still places the trunk.
+routing, peak 25.2 GB). Its ECO, finishing and sign-off run as run 6e are
+in section 7. The remaining skew of 166 ps lies within ``u_input``
+(``staging_busy`` at 414 ps against ``write_address[8]`` at 581 ps at SS).
+The tree builder places the trunk itself from the clock port, as
+*Hakodate-SIC specification*, section 10.3, describes, so no trunk of the
+project's own runs down the crossbar channel.
 
 4 ECO stage on run 5
 ====================
@@ -222,7 +234,8 @@ The causes, one class at a time:
   which extracted parasitics in the editing session. That rewrote every
   net's wiring without the router's minimum-area patches, so the rerouted
   nets were routed against the wrong shapes. The script now extracts in a
-  session of its own, which has not been confirmed by a sign-off run yet.
+  session of its own. Runs 6e and 7e used it and still ended with corner
+  spacings, from another cause (sections 7 and 8.1).
 
 A plain ``detailed_route`` in the editing session routed the whole design
 again (730,412 violations at 30% of the first pass, 27 GB). The script
@@ -304,8 +317,8 @@ The free-running clock tree is 74% of the idle figure. The delay buffers that
 balance the gated branches against the free one are 0.674 mW of it, and 128
 clock gates hang on the free tree (96 of them the per-byte gates of the
 cadence log in ``u_input``), which keeps 30 free leaf buffers toggling. The
-delay chains of run 6 are shorter (section 3); the power check has not been
-run on a run 6 database yet.
+delay chains of run 6 are shorter (section 3), and the power check on
+run 6e's final database is in section 7.
 
 6 Continuous integration
 ========================
@@ -317,11 +330,11 @@ side once it ends. Each step is timed, and the power check moved to
 ``make signoff``. A fresh clone at commit cca521d with these changes took
 2,598 s on this machine, with a load of 10 to 26 from other jobs. The flow
 took 2,271 s of it, 1,448 s in global placement, of which the timing-driven
-mode is about two thirds. CI still runs the whole placement stage: ending it
-at global placement, as the requirements allow, needs the scan stitch moved
-into the global-placement hook and the floorplan check's halo test judged
-before legalization, which would change run 6's flow and is left for the
-next build.
+mode is about two thirds. CI still runs the whole placement stage, although
+its flow check needs to reach only global placement. Ending it there needs
+the scan stitch moved into the global-placement hook and the floorplan
+check's halo test judged before legalization, which would change run 6's
+flow and is left for the next build.
 
 For run 7 the scan stitch moved into the global-placement hook
 (``flow/place.tcl``), where the database is the same as at the start of the

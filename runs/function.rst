@@ -61,4 +61,9 @@ them did not finish on a design of this size:
 =========
 
 Gate-level simulation (gatesim), equivalence and every layout check need the
-final netlist and database, which do not exist yet.
+final netlist and database, which did not exist when these runs were made.
+They ran later in the whole sign-off runs. On run 5's final database
+``gatesim`` passed 20 of 20 runs and ``equiv`` passed, while ``routing``
+failed on one M4 spacing (``signoff.rst``). On runs 6e and 7e both passed
+again, and of the layout checks only ``routing`` failed, with ``drc`` too on
+run 7e (``closure.rst``, sections 7 and 8.2).

@@ -9,9 +9,9 @@ Run 5 takes run 4's placement (16 stitched chains) through the project's
 clock script, global and detailed routing on M2 to M7, and the finishing
 stage (``make cts route final``). The clock script is described in
 *Hakodate-SIC specification*, section 10.3. All figures below come from the
-flow's logs of this run at the commit that the README names. Timing before
-the sign-off run uses the flow's own parasitics (placement estimates after
-the tree, global-route estimates after routing) with both corners loaded.
+flow's logs of this run at commit 202859b. Timing before the sign-off run
+uses the flow's own parasitics (placement estimates after the tree,
+global-route estimates after routing) with both corners loaded.
 
 2 Clock tree
 ============
@@ -22,14 +22,14 @@ SRAMs and the read and write clocks of four register files) on leaf buffers
 of their own. The following table gives the arrival of ``clk`` at the
 registers and the port-register balance, from the script's own report.
 
-==================================  ===========  ===========
-Figure                              After tree   After script
-==================================  ===========  ===========
+==================================  ================  ================
+Figure                              After tree        After script
+==================================  ================  ================
 mean arrival at SS / FF             470.0 / 273.8 ps  468.5 / 273.2 ps
-port registers of clk               418          418
-worst offset from the mean          +113.9 ps    +33.1 ps
-port registers beyond 25 ps         322          192
-==================================  ===========  ===========
+port registers of clk               418               418
+worst offset from the mean          +113.9 ps         +33.1 ps
+port registers beyond 25 ps         322               192
+==================================  ================  ================
 
 Of the offsets left, 191 lie between 25 and 33 ps at SS. One level of the
 tree is worth 30 to 40 ps there, so the groups that remain late could only
