@@ -21,58 +21,32 @@ if {[info exists ::env(HSIC_ECO_EXTRACT)]} {
   exit
 }
 
-# Once a routing pass is done, the layout around the nets that it routed is
-# checked with the router's design-rule checker, with every layer open to
-# it, no routing guides and a fine grid of 1.87 um. With the guides
-# in place the checker set up the whole design and ran the editing session
-# out of memory at 29 GB. With the routing grid it reported 144 violations
-# in five boxes of run 6's ECO, and 30 with this set-up.
-if {[info exists ::env(HSIC_ECO_CHECK)]} {
-  set check_dir $::env(HSIC_ECO_CHECK)
-  read_db $check_dir/spliced.odb
-  set block [ord::get_db_block]
-  $block setMaxRoutingLayer [[ord::get_db_tech] getRoutingLayerCount]
-  foreach net [$block getNets] {
-    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
-  }
-  set die  [$block getDieArea]
-  if {[$block getGCellGrid] eq "NULL"} { odb::dbGCellGrid_create $block }
-  set grid [$block getGCellGrid]
-  set step 1871
-  $grid resetGrid
-  $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
-  $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
-  source $check_dir/boxes.tcl
-  set index 0
-  foreach box $boxes {
-    drt::check_drc -box $box -output_file $check_dir/box_$index.rpt -marker_name eco_$index
-    incr index
-  }
-  exit
-}
-
 # Detailed routing runs in a session of its own on the edited database, as
 # the flow's routing stage does, with every net as regular wiring, so that
-# the router applies every rule between new and kept wires. It keeps the
-# wiring that it finds and routes the nets without wiring inside their
-# guides, ripping up kept wiring only where a violation calls for it.
-# Before it routes, it removes the wiring of the nets that the last check
-# named (see the section on detailed routing below).
+# the router applies every rule between all wires. The first pass removes
+# all signal wiring and routes the whole design again inside the guides of
+# the routing stage, which global routing kept for the unchanged nets and
+# made for the changed ones. Routed from the kept wiring instead, the 212
+# changed nets of run 8 left 2,367 violations after the router's first
+# iteration and 2,047 after its third, at 16 minutes an iteration, while the
+# routing stage takes the same guides from 14,371 to none in six. A later
+# pass removes only the wiring of the nets named in the last pass's
+# violations and routes them again.
 if {[info exists ::env(HSIC_ECO_ROUTE)]} {
   set pass_dir $::env(HSIC_ECO_ROUTE)
   source $pass_dir/setup.tcl
   read_db $input
   set block [ord::get_db_block]
   set cleared 0
-  foreach name $clear {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {$clear_all || [lsearch -exact $clear [$net getName]] >= 0} {
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
   }
   utl::info FLW 977 "Wiring of $cleared nets removed before routing."
-  detailed_route -output_drc $pass_dir/route_drc.rpt -droute_end_iter 30 -verbose 1
+  detailed_route -output_drc $pass_dir/route_drc.rpt -droute_end_iter $end_iter -verbose 1
   write_db $output
   exit
 }
@@ -405,16 +379,14 @@ utl::info FLW 967 "Edits done after [expr {[clock seconds] - $start}] s."
 # ==============================================================================
 
 # The router runs in a child session on the edited database (see the top of
-# this file). The new wiring is then checked around every net that the pass
-# routed, with the router's design-rule checker in a second child (see the
-# top of this file). Run 7's ECO held the untouched wiring as special
-# metal, to which the router applies no corner spacing: 15 corner spacings
-# to held wires reached sign-off. The nets named in any violation of the
-# router's report or of the check have their wiring removed and are routed
-# again, up to three passes.
+# this file), first over the whole design, then, up to twice, on the nets
+# named in its remaining violations. Run 7's ECO routed only the changed
+# nets, with the untouched wiring held as special metal, to which the router
+# applies no corner spacing: 15 corner spacings to held wires reached
+# sign-off.
 
-# Nets named in a violation of a router or checker report, supply nets left
-# out. A report that is missing stops the stage.
+# Nets named in a violation of the router's report, supply nets left out. A
+# report that is missing stops the stage.
 proc ::hsic_violation_nets {report} {
   if {![file exists $report]} {
     utl::error FLW 976 "No violation report $report."
@@ -433,76 +405,11 @@ proc ::hsic_violation_nets {report} {
   return [lsort -unique $names]
 }
 
-# Boxes around the pins of the given nets, 2 um wider on every side,
-# clipped to the die and cut into tiles of at most 40 um. Overlapping boxes
-# are merged while the result stays within 40 um on each side: over the
-# whole die at once the checker ran out of memory.
-proc ::hsic_net_boxes {names} {
-  set block  [ord::get_db_block]
-  set micron [$block getDbUnitsPerMicron]
-  set margin [expr {2 * $micron}]
-  set limit  [expr {40 * $micron}]
-  set die    [$block getDieArea]
-  set boxes {}
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set box {}
-    foreach term [concat [$net getITerms] [$net getBTerms]] {
-      set rect [$term getBBox]
-      set edges [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-      if {$box eq {}} {
-        set box $edges
-      } else {
-        lassign $box x1 y1 x2 y2
-        set box [list [expr {min($x1, [lindex $edges 0])}] [expr {min($y1, [lindex $edges 1])}] \
-                      [expr {max($x2, [lindex $edges 2])}] [expr {max($y2, [lindex $edges 3])}]]
-      }
-    }
-    if {$box eq {}} continue
-    lassign $box x1 y1 x2 y2
-    set x1 [expr {max($x1 - $margin, [$die xMin])}]
-    set y1 [expr {max($y1 - $margin, [$die yMin])}]
-    set x2 [expr {min($x2 + $margin, [$die xMax])}]
-    set y2 [expr {min($y2 + $margin, [$die yMax])}]
-    for {set x $x1} {$x < $x2} {incr x $limit} {
-      for {set y $y1} {$y < $y2} {incr y $limit} {
-        lappend boxes [list $x $y [expr {min($x + $limit, $x2)}] [expr {min($y + $limit, $y2)}]]
-      }
-    }
-  }
-  set merged 1
-  while {$merged} {
-    set merged 0
-    set result {}
-    foreach box $boxes {
-      lassign $box a1 b1 a2 b2
-      set joined 0
-      for {set i 0} {$i < [llength $result]} {incr i} {
-        lassign [lindex $result $i] c1 d1 c2 d2
-        if {$a1 > $c2 || $c1 > $a2 || $b1 > $d2 || $d1 > $b2} continue
-        set union [list [expr {min($a1, $c1)}] [expr {min($b1, $d1)}] \
-                        [expr {max($a2, $c2)}] [expr {max($b2, $d2)}]]
-        lassign $union u1 v1 u2 v2
-        if {$u2 - $u1 > $limit || $v2 - $v1 > $limit} continue
-        lset result $i $union
-        set joined 1
-        set merged 1
-        break
-      }
-      if {!$joined} { lappend result $box }
-    }
-    set boxes $result
-  }
-  return $boxes
-}
-
 set route_dir $::env(RESULTS_DIR)/5_eco_route
 file delete -force $route_dir
 file mkdir $route_dir
-set input      $::env(RESULTS_DIR)/5_1_eco.odb
-set clear      {}
-set routed_now [lmap net [lsort -unique $reroute] { $net getName }]
+set input $::env(RESULTS_DIR)/5_1_eco.odb
+set clear {}
 for {set pass 1} {$pass <= 3} {incr pass} {
   set pass_dir $route_dir/pass_$pass
   file mkdir $pass_dir
@@ -510,9 +417,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   set channel [open $pass_dir/setup.tcl w]
   puts $channel [list set input $input]
   puts $channel [list set output $output]
+  puts $channel [list set clear_all [expr {$pass == 1}]]
   puts $channel [list set clear $clear]
+  puts $channel [list set end_iter [expr {$pass == 1 ? 64 : 20}]]
   close $channel
-  utl::info FLW 968 "Routing pass $pass: [llength $routed_now] nets to check, wiring of [llength $clear] removed first."
+  utl::info FLW 968 "Routing pass $pass[expr {$pass == 1 ? " over the whole design" : ": [llength $clear] nets"}]."
   exec env HSIC_ECO_ROUTE=$pass_dir $::env(OPENROAD_EXE) -exit -no_init -no_splash \
     -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
   if {![file exists $output]} {
@@ -520,25 +429,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   file copy -force $pass_dir/route_drc.rpt $::env(REPORTS_DIR)/5_eco_route_drc_$pass.rpt
   set conflicts [::hsic_violation_nets $pass_dir/route_drc.rpt]
-  set router_nets [llength $conflicts]
-
-  set check_dir $pass_dir/check
-  file mkdir $check_dir
-  file copy -force $output $check_dir/spliced.odb
-  set boxes [::hsic_net_boxes $routed_now]
-  set channel [open $check_dir/boxes.tcl w]
-  puts $channel [list set boxes $boxes]
-  close $channel
-  exec env HSIC_ECO_CHECK=$check_dir $::env(OPENROAD_EXE) -exit -no_init -no_splash \
-    -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
-  file delete $check_dir/spliced.odb
-  set checked 0
-  foreach box $boxes {
-    set conflicts [concat $conflicts [::hsic_violation_nets $check_dir/box_$checked.rpt]]
-    incr checked
-  }
-  set conflicts [lsort -unique $conflicts]
-  utl::info FLW 975 "Pass $pass: $router_nets nets in the router's violations, $checked boxes checked, [llength $conflicts] nets in all."
+  utl::info FLW 975 "Pass $pass: [llength $conflicts] nets in the router's violations."
   set input $output
   if {![llength $conflicts]} break
   if {$pass == 3} {
@@ -546,7 +437,6 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
   set clear $conflicts
-  set routed_now $conflicts
   utl::info FLW 972 "Routing again [llength $conflicts] nets: [lrange $conflicts 0 19]"
 }
 
