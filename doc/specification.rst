@@ -696,11 +696,11 @@ nothing but buffers, cell sizes and the wiring of the nets it touches:
 * Buffers left driving no load once the clock script has moved their sinks
   are removed.
 
-The changed nets lose their wiring and are routed again on the edited
-database, with every other net kept as routed wiring that the router may
-move where a violation calls for it. The router's design-rule checker then
-looks at the layout around each rerouted net; the nets of any violation are
-cleared and routed again, up to three passes.
+The edited database is then routed again as a whole, inside the routing
+stage's guides, which global routing keeps for the unchanged nets and makes
+for the changed ones, so that every rule applies between old and new
+wiring. Nets left in a violation are cleared and routed again, up to two
+more passes.
 
 13 Power
 ========
