@@ -551,3 +551,56 @@ clock check, whose insertion delay at SS is 430.6 ps and skew 171.3 ps
 that drove no load. The power check gave, without the bus stages, full load
 17.01 mW, half rate 9.53 mW (56.1%) and idle 1.46 mW (8.6%), and 2.13 mW for
 the bus stages. ``make views`` was not run on run 7.
+
+9 Run 8: run 7 rebuilt, ECO routing as a whole
+==============================================
+
+9.1 Rebuild
+-----------
+
+Run 8 is ``make final`` and ``make signoff`` in a checkout whose build folder
+began empty, so every stage ran again from committed files. Synthesis,
+placement, the clock tree and routing ran at commit 5de0b59, whose inputs to
+those stages are those of run 7, at 8 threads. Every figure that the two
+runs share came out the same: 4,950 hold buffers and setup +11.58 ps after
+the tree, global routing with no overflow (M2 at 50.56%, M5 at 11.56%), and
+the detailed router's violations after each iteration, 14,371, 1,385, 737,
+15, 1 and 0. The stage times on an otherwise idle machine were:
+
+=====================  ==========  ==========
+Step                   Run 8       Run 7
+=====================  ==========  ==========
+synthesis              1 min 56 s  about 6 min
+global placement       8 min 58 s  about 30 min (whole stage)
+clock tree             7 min 49 s  26 min
+global routing         6 min 50 s  16 min 30 s
+detailed routing       54 min 43 s 2 h 29 min
+=====================  ==========  ==========
+
+Run 7's stages shared the machine with other runs. On the idle machine the
+detailed router's first iteration took 20 minutes and the whole route 55, so
+the slow first iteration of run 7 (section 8) is put down to that load.
+
+9.2 ECO routing
+---------------
+
+The ECO script of commit be8460f routed the changed nets in a child session
+from the kept wiring, with every other net as regular wiring. The edits were
+those of run 7's ECO (27 and 88 hold buffers, 32 scan-port buffers, six
+loadless leaf buffers removed; 212 nets without wiring). The router did not
+converge on them::
+
+    [INFO FLW-0968] Routing pass 1: 212 nets to check, wiring of 0 removed first.
+    [INFO DRT-0199]   Number of violations = 2367.
+    [INFO DRT-0199]   Number of violations = 2051.
+        Completing 90% with 2047 violations.
+
+Its iterations took about 16 minutes each, so the run was stopped after the
+third. A check of the edited database before routing, in four 40 um tiles at
+the south-west corner, found the same four markers as in the routed
+database of the base variant, so the edits themselves had not broken the
+kept wiring. The kind of the 2,047 violations is not known: the router
+writes its report only at its end. The ECO script now removes all signal
+wiring and routes the whole design again inside the routing stage's guides,
+which route to no violation in six iterations, and clears and reroutes the
+nets of any remaining violation in up to two further passes.

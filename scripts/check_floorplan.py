@@ -271,12 +271,47 @@ def check_layers(block, tech, config_text):
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
         routed += 1
-        for shape in net.getWire().getGeometry():
-            layer = shape.getTechLayer()
-            if layer is not None and layer.getRoutingLevel() > top_level:
+        for layer in wire_layers(net.getWire()):
+            if layer.getRoutingLevel() > top_level:
                 high.add(net.getName())
     record(not high, "signal wiring", "%d routed nets, above %s: %s"
            % (routed, SIGNAL_TOP_LAYER, sorted(high)[:5] or "none"))
+
+
+# The net ahead of a run of buffers that ends in the given net
+def source_net(net):
+    for _ in range(64):
+        source = driver(net)
+        if source is None:
+            return net
+        inst = source.getInst()
+        if is_flop(inst) or inst.getMaster().isBlock():
+            return net
+        inputs = [iterm for iterm in inst.getITerms()
+                  if iterm.isInputSignal() and iterm.getNet() is not None]
+        outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+        if len(inputs) != 1 or len(outputs) != 1:
+            return net
+        net = inputs[0].getNet()
+    return net
+
+
+# Layers of a net's wiring, vias by their top layer
+def wire_layers(wire):
+    layers = set()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return layers
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
+                      odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            layers.add(decoder.getLayer())
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            layers.add(decoder.getTechVia().getTopLayer())
+        elif opcode == odb.dbWireDecoder.VIA:
+            layers.add(decoder.getVia().getTopLayer())
 
 
 def driver(net):
@@ -293,12 +328,14 @@ def check_scan(block):
            "%d of %d flops are scan flops, plain: %s" % (len(flops) - len(plain), len(flops), plain[:5] or "none"))
 
     # A chain starts at scan_in[i] and follows SI from flop to flop
+    # After hold repair a chain link may pass through buffers, which are
+    # traced back to the net that feeds them.
     followers = {}
     for inst in flops:
         iterm = inst.findITerm("SI")
         if iterm is None or iterm.getNet() is None:
             continue
-        followers.setdefault(iterm.getNet().getName(), []).append(inst)
+        followers.setdefault(source_net(iterm.getNet()).getName(), []).append(inst)
     chains = []
     for index in range(CHAINS):
         bterm = block.findBTerm("scan_in[%d]" % index)
@@ -337,7 +374,7 @@ def check_bus(block, core):
             if not bterm.getName().startswith(pattern) or bterm.getNet() is None:
                 continue
             nets, found = [bterm.getNet()], None
-            for _ in range(4):
+            for _ in range(16):
                 following = []
                 for net in nets:
                     for iterm in net.getITerms():
