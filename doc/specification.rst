@@ -5,6 +5,10 @@ Hakodate-SIC self-interference canceller
 .. This file is the specification. Every number that the reference model,
    the RTL and the testbench share is given here once.
 
+Release 1.0: this specification describes the design, flow and sign-off of
+commit 3901650, signed off as run 8e (SIGNOFF PASS from ``make signoff`` and
+from the release run).
+
 1 Design
 ========
 
@@ -736,8 +740,8 @@ of 1.5 mW for each macro in every run.
 
 The limits are idle at most 15% and half rate at most 60% of full load, for
 the standard cells without the bus stages, with at least 90% of the flops
-behind clock gates. The following table gives the figures of run 7e
-(run 7 with the ECO stage), which ``make views`` writes into the hand-off
+behind clock gates. The following table gives the figures of release 1.0
+(run 8e), which ``make views`` writes into the hand-off
 power report ``hakodate_sic_power.rpt`` together with the SHA-256 of the
 database.
 
@@ -749,8 +753,9 @@ half rate   9.53 mW          56.1%    2.13 mW     15 mW
 idle        1.46 mW          8.6%     2.13 mW     15 mW
 ==========  ===============  =======  ==========  ===============
 
-In idle the free-running clock branches draw 1.09 mW of the 1.46 mW, and
-96.1% of the flops are behind clock gates.
+96.1% of the flops are behind clock gates. On run 7e, whose figures were
+the same, the free-running clock branches drew 1.09 mW of the 1.46 mW in
+idle; that split was not measured again on run 8e.
 
 14 Main sizes and margins
 =========================

@@ -567,15 +567,15 @@ the tree, global routing with no overflow (M2 at 50.56%, M5 at 11.56%), and
 the detailed router's violations after each iteration, 14,371, 1,385, 737,
 15, 1 and 0. The stage times on an otherwise idle machine were:
 
-=====================  ==========  ==========
-Step                   Run 8       Run 7
-=====================  ==========  ==========
-synthesis              1 min 56 s  about 6 min
-global placement       8 min 58 s  about 30 min (whole stage)
-clock tree             7 min 49 s  26 min
-global routing         6 min 50 s  16 min 30 s
-detailed routing       54 min 43 s 2 h 29 min
-=====================  ==========  ==========
+=====================  ============  ===========================
+Step                   Run 8         Run 7
+=====================  ============  ===========================
+synthesis              1 min 56 s    about 6 min
+global placement       8 min 58 s    about 30 min (whole stage)
+clock tree             7 min 49 s    26 min
+global routing         6 min 50 s    16 min 30 s
+detailed routing       54 min 43 s   2 h 29 min
+=====================  ============  ===========================
 
 Run 7's stages shared the machine with other runs. On the idle machine the
 detailed router's first iteration took 20 minutes and the whole route 55, so
@@ -604,3 +604,87 @@ writes its report only at its end. The ECO script now removes all signal
 wiring and routes the whole design again inside the routing stage's guides,
 which route to no violation in six iterations, and clears and reroutes the
 nets of any remaining violation in up to two further passes.
+
+9.3 ECO stage on run 8
+----------------------
+
+``make final`` with the ECO script of commit 63a58c2 made the same edits
+(figures as in section 8.1) and then routed the whole design again inside
+the routing stage's guides. The ECO stage took 57 minutes at 8 threads and
+the finishing stage 4::
+
+    [INFO FLW-0966] 149 cells new, resized or moved; wires of 63 nets removed.
+    [INFO FLW-0967] Edits done after 113 s.
+    [INFO FLW-0968] Routing pass 1 over the whole design.
+    [INFO FLW-0977] Wiring of 65513 nets removed before routing.
+    [INFO DRT-0199]   Number of violations = 14524.
+    [INFO DRT-0199]   Number of violations = 1449.
+    [INFO DRT-0199]   Number of violations = 758.
+    [INFO DRT-0199]   Number of violations = 28.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0975] Pass 1: 0 nets in the router's violations.
+    [INFO FLW-0970] ECO done after 3438 s.
+
+The reroute cost hold margin: the functional repair's +6.1 ps became
++0.95 ps at FF in sign-off, on a scan path into
+``u_pairs.u_solver.weight_address[2]``. Setup rose to +32.3 ps.
+
+9.4 Sign-off of run 8e
+----------------------
+
+``make signoff`` at commit 9184973 ran the sign-off command, the own checks
+and the views side by side, and gave SIGNOFF FAIL only because three rows
+in ``signoff/pending`` (the corner spacings of run 7e) no longer had
+anything under them. With the rows removed, ``make signoff`` at commit
+3901650 gave SIGNOFF PASS, 30 checks passed and four not applicable
+(``antenna``: the kit has no antenna rules; ``rebuilt``: no view is
+committed; ``levels``: no hardened block; ``faults``: no project fault is
+listed), in 23 minutes for the sign-off run and about 27 for the whole
+target. Its output is excerpted in ``signoff_run8e.txt``. The ``drc`` check
+ran its deck on 65 of the die's 325 windows, as it does by default; the
+other windows were not checked.
+
+=========================  ========================  ========================
+Item                       Run 7e                    Run 8e
+=========================  ========================  ========================
+setup, SS                  +31.4 ps                  +32.3 ps
+hold, both modes, FF       +6.4 ps                   +0.95 ps
+signal slew, SS            0 over, worst 276.2 ps    0 over, worst 278.7 ps
+clock slew, TT             0 over, worst 28.1 ps     0 over, worst 28.2 ps
+port skew, clk, SS         18.3 ps                   18.5 ps
+IR drop, VDD / VSS         1.25% / 1.15%             1.25% / 1.15%
+power, workload, TT        62.2 mW                   62.2 mW
+routing                    15 (corner spacing)       0
+drc                        5 (corner spacing)        0
+=========================  ========================  ========================
+
+The own checks on the final database passed: floorplan (15 of 16 items,
+utilization open as listed), gating 96.14%, SLVT 5.60%, operand isolation,
+the shift simulation of all 16 chains, the four-state reset simulation of
+the RTL and the netlist, the clock check (insertion 430.5 ps and skew
+173.3 ps at SS) and the power report (full load 17.01 mW, half rate 56.1%,
+idle 8.6%, bus stages 2.13 mW). ``make views`` wrote the hand-off views
+from the final database and its 28 checks passed.
+
+9.5 Continuous integration
+--------------------------
+
+A fresh clone at commit 11a5a0e, run as ``HOME= CI_CORES=4 .ci/run`` beside
+the routing of run 8 (8 threads), passed all 12 steps in 894 s: the flow to
+global placement 770 s, the function checks 328 s beside it, then the early
+sign-off run 123 s and the shift simulation 70 s. The clone before it
+(commit be8460f) failed its flow step after 211 s: the flow's goals named
+in one call ran side by side under CI's parallel make, and pin placement
+read a database still being written. The flow's calls now run serially.
+The bench run ``rate_mid_burst`` came after that clone and was not in it.
+
+9.6 Release run
+---------------
+
+``signoff run signoff/hakodate_sic.toml --release`` on the same database
+and commit (3901650), with its own output folder and 6 jobs beside the
+second ``make signoff``, gave SIGNOFF PASS with the release bars (30 checks
+passed, the same four not applicable; report field ``release`` true), in
+about 26 minutes. Its output is in ``signoff_release.txt``. The project's
+own row for the starting utilization is not a sign-off item and stays open
+(``signoff/pending``).

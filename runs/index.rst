@@ -21,9 +21,16 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold      Overflow  DRC    
 6e   ECO, final, sign-off        +13.3     0         +4.7      0         3         58.4k  242.5 x 121.2 um, 61%
 7    routed, macro gap           +0.5      0         n/a       0         0         58.4k  242.5 x 121.2 um, 61%
 7e   ECO, final, sign-off        +31.4     0         +6.4      0         15        58.4k  242.5 x 121.2 um, 61%
+8    routed, run 7 rebuilt       +0.5      0         n/a       0         0         58.4k  242.5 x 121.2 um, 61%
+8e   ECO reroute, sign-off       +32.3     0         +0.95     0         0         58.4k  242.5 x 121.2 um, 61%
 ===  ==========================  ========  ========  ========  ========  ========  =====  ============================
 
-Run 7 is run 6's netlist placed and routed again with a gap between
+Run 8 is run 7 built again from committed files in an empty build folder
+(commit 5de0b59 through routing), with the same figures at every stage. Run
+8e is run 8 through the ECO stage of commit 63a58c2, which routes the whole
+design again after its edits, and the finishing stage; its ``make signoff``
+at commit 3901650 gave SIGNOFF PASS (``closure.rst`` section 9), and its
+figures are the sign-off command's. Run 7 is run 6's netlist placed and routed again with a gap between
 stacked macros and the global-route layer adjustments (commit ea4bee4), its
 timing the flow's after global-route repair and its DRC count the detailed
 router's. Run 7e is run 7 through the ECO stage of commit fff6258 and the
@@ -57,8 +64,10 @@ Records
 * ``route.rst``: run 5, the clock script, routing and the final database.
 * ``signoff.rst``: run 5, the whole sign-off run and the project's own
   checks on the final database.
-* ``closure.rst``: runs 5e, 6, 6e, 7 and 7e, the sign-off misses by class,
-  their causes and fixes.
+* ``closure.rst``: runs 5e to 8e, the sign-off misses by class, their causes
+  and fixes, and run 8e's SIGNOFF PASS.
+* ``signoff_run8e.txt``, ``signoff_release.txt``: excerpts of ``make signoff``
+  and of the release run on run 8e.
 * ``paths/``: the worst setup path of each unit, by run.
 
 Run 4 is run 2 with the 16 scan chains stitched after global placement
