@@ -10,11 +10,11 @@ hakodate_sic,die_area_um2,29393.4
 hakodate_sic,die_aspect,2
 hakodate_sic,excepted_endpoints,1484
 hakodate_sic,exceptions,24
-hakodate_sic,hold_slack_ns,0.006405
+hakodate_sic,hold_slack_ns,0.00095
 hakodate_sic,max_delays_ns,1
 hakodate_sic,period_ns,1
-hakodate_sic,power_mw,62.1672
-hakodate_sic,setup_slack_ns,0.031372
+hakodate_sic,power_mw,62.1678
+hakodate_sic,setup_slack_ns,0.03233
 hakodate_sic,synth_cells,58377
 hakodate_sic,timed_endpoints,42274
-hakodate_sic,wire_length_um,407602
+hakodate_sic,wire_length_um,407650
