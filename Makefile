@@ -333,6 +333,7 @@ ci-sources:
 	@scripts/ci_step.sh $(CI_OUT) model \
 	  sh -c 'cd model && python3 -m unittest discover -s tests'
 	@scripts/ci_step.sh $(CI_OUT) isolation python3 scripts/check_isolation.py
+	@scripts/ci_step.sh $(CI_OUT) carry_save_spans python3 scripts/carry_save_spans.py --check
 	@scripts/ci_step.sh $(CI_OUT) reset_rtl python3 scripts/reset_xcheck.py
 	@scripts/ci_step.sh $(CI_OUT) faults $(MAKE) --no-print-directory faults
 

@@ -691,11 +691,16 @@ nothing but buffers, cell sizes and the wiring of the nets it touches:
 * A clock leaf whose sinks see an edge slower than 55 ps at SS gets one
   ``BUFx12_ASAP7_75t_L`` at the centre of those sinks.
 * Slew and capacitance are repaired with a margin of 10%.
-* Hold is repaired in the functional mode with a margin of 6 ps. The shift
+* Hold is repaired in the functional mode with a margin of 8 ps. The shift
   constraints are then read on top, with ``scan_mode`` released so that the
-  clock gates pass the clock, and only the paths from the scan inputs are
-  repaired, with a margin of 25 ps. The flow's own constraints take the scan
-  inputs out of hold checks, so no earlier stage repairs them.
+  clock gates pass the clock. First only the paths from the scan inputs are
+  repaired, with a margin of 25 ps; the flow's own constraints take the scan
+  inputs out of hold checks, so no earlier stage repairs them. Then the
+  shift paths from one flop to the next, which end on scan inputs, are
+  repaired with a margin of 10 ps, with every other path end of the mode
+  held false, so that the repair puts delay only in front of scan inputs,
+  which no functional path reaches. The clock tree stage saw these paths on
+  estimated wires only.
 
 * Buffers left driving no load once the clock script has moved their sinks
   are removed.
@@ -922,6 +927,14 @@ full design with ``M = 3`` gave about 62,700 cells, against the planned
 per-bin phase of 1,292 cycles keeps the block within its budget
 (section 14.1). The counts of each synthesis are recorded in ``runs/``.
 
+The multipliers register their carry-save rows between compression levels.
+A row bit that no operand can set is always zero and has no flop: each
+registered row keeps only the span of bits that its tree can set, and an
+assertion holds the cleared bits at zero in simulation.
+``scripts/carry_save_spans.py`` follows each tree with a mask of the bits
+that can be set and, with ``--check``, fails when a span in the RTL drops
+one.
+
 14.9 Bus stages in the power figures
 ------------------------------------
 
@@ -961,3 +974,14 @@ were made on that RTL and called for no change to it. From the freeze on, an
 RTL change needs a reason from a report, a review finding or a failing test,
 and the reason is written in its commit. Changes to the testbench, the
 constraints and the flow are not RTL changes.
+
+The RTL has changed once since the freeze. The floorplan check failed on the
+starting utilization, 55.1% against 54% +-1, once synthesis kept every RTL
+register under its name: that kept, among others, the row bits of the
+multipliers' carry-save registers that no operand can set, which synthesis
+had removed as constant before. The three multipliers (``sic_complex_multiplier``,
+``sic_solver_multiplier`` and the ``sic_product_sum`` rows registered in
+``sic_butterfly``) now keep only the bits that can be set (section 14.8).
+The change alters no value that any output can show; the unit benches of the
+three, the pair engine bench and the block bench were run on it, and the
+figures of the new synthesis are in ``runs/``.

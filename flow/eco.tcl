@@ -272,7 +272,7 @@ utl::info FLW 965 "Gave [dict size $slow_sinks] clock leaves a buffer for their 
 # routing stage left up to 28 ps over the slew limit. The margins keep the
 # repaired nets clear of it once they are routed again.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -hold -hold_margin 6 -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin 8 -skip_pin_swap -skip_gate_cloning -verbose
 ::hsic_report "after repair, functional mode"
 
 # Shift mode goes on top of the functional constraints, with their bound on
@@ -306,6 +306,35 @@ foreach inst [$block getInsts] {
 }
 set_false_path -hold -from $launch_pins
 repair_timing -hold -hold_margin 25 -skip_pin_swap -skip_gate_cloning -verbose
+
+# The shift paths from one flop to the next end on scan inputs, which only
+# this mode times. Hold repair in the clock tree stage saw them on estimated
+# wires only, and run 8e signed off at +0.95 ps at FF on one of them (into
+# u_pairs.u_solver.weight_address[2]/SI). They are repaired here on the
+# extracted wires. Every other path end of this mode keeps its false path,
+# so that the repair can only put delay in front of a scan input, which no
+# functional path reaches.
+set functional_ends {}
+foreach pin [all_registers -data_pins] {
+  if {![string match */SI [get_full_name $pin]]} { lappend functional_ends $pin }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match ICG* [$master getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk CLK}} continue
+    lappend functional_ends [get_pins [$iterm getName]]
+  }
+}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_name $port]]} { lappend functional_ends $port }
+}
+unset_path_exceptions -hold -from $launch_pins
+set_false_path -hold -to $functional_ends
+utl::info FLW 981 "Shift mode, paths into scan inputs: [llength $functional_ends] other path ends held false."
+report_worst_slack -min
+repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning -verbose
 utl::info FLW 962 "Timing after repair, shift mode"
 report_worst_slack -min
 

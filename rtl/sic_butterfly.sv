@@ -106,16 +106,37 @@ module sic_butterfly (
     .partial       (imag_rows)
   );
 
+  // Bits that the carry-save tree can never set get no flop: row 1 can set
+  // bits 1-33 and row 2 bits 8-32 (worked out by scripts/carry_save_spans.py;
+  // the assertion below holds every cleared bit at zero in simulation).
   logic [2:0][33:0] partial [2];
+  logic [33:0]      partial_0 [2];
+  logic [33:1]      partial_1 [2];
+  logic [32:8]      partial_2 [2];
   logic [16:0]      partial_base [2];
 
   always_ff @(posedge clk) begin
     if (stage_valid[2]) begin
-      partial[1]      <= real_rows;
-      partial[0]      <= imag_rows;
+      partial_0[1]    <= real_rows[0];
+      partial_1[1]    <= real_rows[1][33:1];
+      partial_2[1]    <= real_rows[2][32:8];
+      partial_0[0]    <= imag_rows[0];
+      partial_1[0]    <= imag_rows[1][33:1];
+      partial_2[0]    <= imag_rows[2][32:8];
       partial_base[1] <= base[1];
       partial_base[0] <= base[0];
     end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 2; n++)
+      partial[n] = {1'b0, partial_2[n], 8'd0, partial_1[n], 1'b0, partial_0[n]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[2])
+      assert (real_rows[1][0] == 1'b0 && real_rows[2][7:0] == '0 && real_rows[2][33] == 1'b0 &&
+              imag_rows[1][0] == 1'b0 && imag_rows[2][7:0] == '0 && imag_rows[2][33] == 1'b0);
   end
 
   // ===========================================================================

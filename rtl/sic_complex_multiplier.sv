@@ -158,11 +158,41 @@ module sic_complex_multiplier (
     end
   end
 
+  // Bits that the carry-save tree can never set get no flop: the rows keep
+  // only the span between their lowest and highest bit that can be set.
+  // Rows 0 to 3 can set bits 0-31, 1-32, 5-32 and 10-32 (carry rows shift
+  // their bits up by one, and a Booth row starts at bit 2j - 2). The spans
+  // are worked out by scripts/carry_save_spans.py, and the assertion below
+  // holds every cleared bit at zero in simulation.
+  logic [31:0]  partial_0 [2];
+  logic [32:1]  partial_1 [2];
+  logic [32:5]  partial_2 [2];
+  logic [32:10] partial_3 [2];
+
   always_ff @(posedge clk) begin
     if (operand_valid)
+      for (int part = 0; part < 2; part++) begin
+        partial_0[part] <= level4[part][0][31:0];
+        partial_1[part] <= level4[part][1][32:1];
+        partial_2[part] <= level4[part][2][32:5];
+        partial_3[part] <= level4[part][3][32:10];
+      end
+  end
+
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      partial[part][0] = row_t'(partial_0[part]);
+      partial[part][1] = {partial_1[part], 1'd0};
+      partial[part][2] = {partial_2[part], 5'd0};
+      partial[part][3] = {partial_3[part], 10'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && operand_valid)
       for (int part = 0; part < 2; part++)
-        for (int n = 0; n < 4; n++)
-          partial[part][n] <= level4[part][n];
+        assert (level4[part][0][32] == 1'b0 && level4[part][1][0] == 1'b0 &&
+                level4[part][2][4:0] == '0 && level4[part][3][9:0] == '0);
   end
 
   // ===========================================================================
@@ -171,7 +201,8 @@ module sic_complex_multiplier (
 
   row_t level5 [2][3];
   row_t level6 [2][2];
-  row_t reduced [2][2];
+  row_t         reduced_0 [2];
+  logic [32:3]  reduced_1 [2];
 
   always_comb begin
     for (int part = 0; part < 2; part++) begin
@@ -183,11 +214,19 @@ module sic_complex_multiplier (
     end
   end
 
+  // The carry rows can set bits 3-32 only
   always_ff @(posedge clk) begin
     if (reduce_valid)
+      for (int part = 0; part < 2; part++) begin
+        reduced_0[part] <= level6[part][0];
+        reduced_1[part] <= level6[part][1][32:3];
+      end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reduce_valid)
       for (int part = 0; part < 2; part++)
-        for (int n = 0; n < 2; n++)
-          reduced[part][n] <= level6[part][n];
+        assert (level6[part][1][2:0] == '0);
   end
 
   // ===========================================================================
@@ -196,8 +235,8 @@ module sic_complex_multiplier (
 
   always_ff @(posedge clk) begin
     if (sum_valid) begin
-      product_i <= reduced[0][0] + reduced[0][1];
-      product_q <= reduced[1][0] + reduced[1][1];
+      product_i <= reduced_0[0] + {reduced_1[0], 3'd0};
+      product_q <= reduced_0[1] + {reduced_1[1], 3'd0};
     end
   end
 

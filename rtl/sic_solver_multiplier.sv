@@ -129,10 +129,37 @@ module sic_solver_multiplier (
     end
   end
 
+  // Bits that the carry-save tree can never set get no flop: the rows keep
+  // only the span between their lowest and highest bit that can be set.
+  // Rows 0 to 3 can set bits 0-41, 3-36, 11-45 and 17-45 (carry rows
+  // shift their bits up by one, and a Booth row starts at bit 2j - 2). The
+  // spans are worked out by scripts/carry_save_spans.py, and the assertion
+  // below holds every cleared bit at zero in simulation.
+  logic [41:0]  partial_0;
+  logic [36:3]  partial_1;
+  logic [45:11] partial_2;
+  logic [45:17] partial_3;
+
   always_ff @(posedge clk) begin
-    if (operand_valid)
-      for (int n = 0; n < 4; n++)
-        partial[n] <= level3[n];
+    if (operand_valid) begin
+      partial_0 <= level3[0][41:0];
+      partial_1 <= level3[1][36:3];
+      partial_2 <= level3[2][45:11];
+      partial_3 <= level3[3][45:17];
+    end
+  end
+
+  always_comb begin
+    partial[0] = row_t'(partial_0);
+    partial[1] = row_t'({partial_1, 3'd0});
+    partial[2] = {partial_2, 11'd0};
+    partial[3] = {partial_3, 17'd0};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && operand_valid)
+      assert (level3[0][45:42] == '0 && level3[1][45:37] == '0 && level3[1][2:0] == '0 &&
+              level3[2][10:0] == '0 && level3[3][16:0] == '0);
   end
 
   // ===========================================================================
@@ -141,7 +168,8 @@ module sic_solver_multiplier (
 
   row_t level4 [3];
   row_t level5 [2];
-  row_t reduced [2];
+  row_t        reduced_0;
+  logic [45:5] reduced_1;
 
   always_comb begin
     level4[0] = carry_save_sum(partial[0], partial[1], partial[2]);
@@ -151,10 +179,17 @@ module sic_solver_multiplier (
     level5[1] = carry_save_carry(level4[0], level4[1], level4[2]);
   end
 
+  // The carry row can set bits 5-45 only
   always_ff @(posedge clk) begin
-    if (reduce_valid)
-      for (int n = 0; n < 2; n++)
-        reduced[n] <= level5[n];
+    if (reduce_valid) begin
+      reduced_0 <= level5[0];
+      reduced_1 <= level5[1][45:5];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reduce_valid)
+      assert (level5[1][4:0] == '0);
   end
 
   // ===========================================================================
@@ -163,7 +198,7 @@ module sic_solver_multiplier (
 
   always_ff @(posedge clk) begin
     if (sum_valid)
-      product <= reduced[0] + reduced[1];
+      product <= reduced_0 + {reduced_1, 5'd0};
   end
 
 endmodule
