@@ -7,7 +7,9 @@ Hakodate-SIC self-interference canceller
 
 Release 1.0: this specification describes the design, flow and sign-off of
 commit 3901650, signed off as run 8e (SIGNOFF PASS from ``make signoff`` and
-from the release run).
+from the release run). Sections 12.5, 14.8 and 15 also describe the changes
+of commit 94651d7 (run 9: carry-save rows without constant bits, hold
+repair of the shift paths into scan inputs), which is not yet signed off.
 
 1 Design
 ========

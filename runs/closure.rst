@@ -688,3 +688,92 @@ passed, the same four not applicable; report field ``release`` true), in
 about 26 minutes. Its output is in ``signoff_release.txt``. The project's
 own row for the starting utilization is not a sign-off item and stays open
 (``signoff/pending``).
+
+9.7 Release 1.0 from a fresh clone, stopped
+-------------------------------------------
+
+A fresh clone of commit 958e494 (release 1.0's design, flow and sign-off
+inputs with its records) ran ``make signoff`` from an empty build folder on
+a new build machine (15 cores, 47 GB), beside run 9 (section 10). Through
+the clock tree it gave run 8's figures: 4,950 hold buffers at 2,104
+endpoints, setup +11.58 ps and hold +5.91 ps after the tree, and the same
+chain lengths (642 x 11, 641 x 4, 232). Global routing ended with no
+overflow. Its detailed routing then ran beside run 9's, each router at 20 to
+23 GB, and with 1.4 GB of memory left the clone's run was stopped in the
+router's second iteration (7,469 violations at 60%), after 2 h 8 min, so that
+run 9 could go on. It was not started again, so ``make signoff`` of release
+1.0 from a fresh clone has still not run to its end.
+
+10 Run 9: carry-save rows without constant bits, shift repair into scan inputs
+=============================================================================
+
+10.1 Synthesis and starting utilization
+---------------------------------------
+
+The floorplan check's row for the starting utilization (55.1% against 54%
++-1) was the last open item of the project's own checks. Optimizing the
+RTL without ``-keepdc`` (Yosys ``opt -full``, ``wreduce`` and ``opt_dff``
+after ``proc`` and ``flatten``) showed 237 register bits whose next state is
+constant and about 100 that equal another register. 218 of the constant
+bits are row bits of the multipliers' registered carry-save rows that no
+operand can set: a carry row's lowest bit, and the low bits of rows built
+only from Booth rows of higher weight. Commit 94651d7 keeps only the span of
+each such row that can be set, in ``sic_complex_multiplier``,
+``sic_solver_multiplier`` and the rows of ``sic_product_sum`` that
+``sic_butterfly`` registers, with an assertion on the cleared bits.
+``scripts/carry_save_spans.py`` follows each tree with masks of the bits
+that can be set; its ``--check`` fails when a span in the RTL drops one,
+and was seen to fail with the butterfly's row 2 cut to bits 9-32. The
+registers that equal others, and the constant bits outside these rows,
+were left as they are.
+
+==============================  ==================  ==================
+Figure                          Run 8               Run 9
+==============================  ==================  ==================
+flops at synthesis              9,858               9,640
+cell area with the SRAMs        15,757 um2          15,547 um2
+starting utilization            55.1%               54.3%
+==============================  ==================  ==================
+
+The two multiplier benches, the pair engine bench (``M`` = 2, 3 and 4, in
+Verilator and Icarus), the spectral bench and ``signoff run --only
+lock,design,bench,coverage,mutants`` passed on the new RTL, with the same
+four surviving mutants as before (``function.rst``).
+
+10.2 Placement, clock tree and routing
+--------------------------------------
+
+Run 9 ran the flow from an empty build folder at 8 threads, beside the
+fresh clone of section 9.7 until that clone was stopped (1 h 32 min, with
+both placements, trees and routers side by side on 15 cores), and took
+2 h 31 min through detailed routing.
+
+==========================================  ==================  ==================
+Figure                                      Run 8               Run 9
+==========================================  ==================  ==================
+chains (flops)                              642 x 11, 641 x 4,  628 x 3, 627 x 12,
+                                            232                 232
+hold buffers after the tree (endpoints)     4,950 (2,104)       5,275 (2,246)
+clk mean arrival after the tree, SS / FF    461.9 / 267.9 ps    474.8 / 278.4 ps
+setup / hold after the tree                 +11.58 / +5.91 ps   +6.71 / +8.10 ps
+global route wirelength, overflow           521,822 um, 0       511,176 um, 0
+hold buffers at global route (endpoints)    not recorded        257 (223)
+setup after global-route repair             +0.5 ps             -6.3 ps
+detailed route violations by iteration      14,371 ... 0        13,628, 1,314,
+                                                                699, 11, 3, 3, 0
+==========================================  ==================  ==================
+
+The global-route figures of run 8 come from the fresh clone of section
+9.7, which repeated run 8 to that point. Setup at global route is the
+repair's estimate; as routed and extracted, the ECO stage read +21.2 ps
+of setup and +2.4 ps of hold (functional mode, FF) before its edits.
+
+10.3 Continuous integration
+---------------------------
+
+A fresh clone at commit 94651d7, run as ``HOME= CI_CORES=4 .ci/run`` beside
+run 9's detailed routing (8 threads), passed all 13 steps in 1,480 s, among
+them the new ``carry_save_spans`` step and the floorplan check with the
+utilization at 54.3% of the core at synthesis (57.2% placed with taps and
+repair). The flow step took 1,270 s and the function step 503 s beside it;
+on an idle machine run 8's clone took 894 s.

@@ -23,9 +23,14 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold      Overflow  DRC    
 7e   ECO, final, sign-off        +31.4     0         +6.4      0         15        58.4k  242.5 x 121.2 um, 61%
 8    routed, run 7 rebuilt       +0.5      0         n/a       0         0         58.4k  242.5 x 121.2 um, 61%
 8e   ECO reroute, sign-off       +32.3     0         +0.95     0         0         58.4k  242.5 x 121.2 um, 61%
+9    routed, carry-save rows     -6.3      n/a       n/a       0         0         57.0k  242.5 x 121.2 um
 ===  ==========================  ========  ========  ========  ========  ========  =====  ============================
 
-Run 8 is run 7 built again from committed files in an empty build folder
+Run 9 is the RTL of commit 94651d7, whose carry-save registers keep only
+the row bits that can be set (54.3% starting utilization), built from an
+empty build folder through detailed routing; its timing is the flow's after
+global-route repair, and its DRC count the detailed router's
+(``closure.rst`` section 10). Run 8 is run 7 built again from committed files in an empty build folder
 (commit 5de0b59 through routing), with the same figures at every stage. Run
 8e is run 8 through the ECO stage of commit 63a58c2, which routes the whole
 design again after its edits, and the finishing stage; its ``make signoff``
@@ -64,8 +69,8 @@ Records
 * ``route.rst``: run 5, the clock script, routing and the final database.
 * ``signoff.rst``: run 5, the whole sign-off run and the project's own
   checks on the final database.
-* ``closure.rst``: runs 5e to 8e, the sign-off misses by class, their causes
-  and fixes, and run 8e's SIGNOFF PASS.
+* ``closure.rst``: runs 5e to 9, the sign-off misses by class, their causes
+  and fixes, run 8e's SIGNOFF PASS and run 9's carry-save rows.
 * ``signoff_run8e.txt``, ``signoff_release.txt``: excerpts of ``make signoff``
   and of the release run on run 8e.
 * ``paths/``: the worst setup path of each unit, by run.
