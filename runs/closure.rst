@@ -702,7 +702,11 @@ overflow. Its detailed routing then ran beside run 9's, each router at 20 to
 23 GB, and with 1.4 GB of memory left the clone's run was stopped in the
 router's second iteration (7,469 violations at 60%), after 2 h 8 min, so that
 run 9 could go on. It was not started again, so ``make signoff`` of release
-1.0 from a fresh clone has still not run to its end.
+1.0 from a fresh clone has still not run to its end. A fresh clone of
+commit 94651d7 (run 9's inputs) started ``make signoff`` beside run 9's ECO
+stage; it reached detailed routing in under an hour and was stopped in the
+same way in the router's second iteration, when the two routers left
+1.2 GB of memory.
 
 10 Run 9: carry-save rows without constant bits, shift repair into scan inputs
 =============================================================================
@@ -777,3 +781,85 @@ them the new ``carry_save_spans`` step and the floorplan check with the
 utilization at 54.3% of the core at synthesis (57.2% placed with taps and
 repair). The flow step took 1,270 s and the function step 503 s beside it;
 on an idle machine run 8's clone took 894 s.
+
+10.4 ECO stage on run 9
+-----------------------
+
+``make signoff`` ran the ECO stage of commit 94651d7 on run 9's routed
+database, beside the second fresh clone of section 9.7 until that clone
+was stopped (1 h 21 min). The new
+repair of the shift paths into scan inputs held 22,461 other path ends
+false and added 17 buffers::
+
+    [INFO FLW-0962] Timing as routed, functional mode
+    worst slack max 21.18
+    worst slack min 2.41
+    [INFO FLW-0963] Buffered 32 scan ports.
+    [INFO RSZ-0032] Inserted 16 hold buffers.
+    [INFO FLW-0962] Timing after repair, functional mode
+    worst slack min 8.18
+    [INFO FLW-0962] Timing as routed, shift mode
+    worst slack min -58.12
+    [INFO RSZ-0032] Inserted 79 hold buffers.
+    [INFO FLW-0981] Shift mode, paths into scan inputs: 22461 other path ends held false.
+    worst slack min 8.23
+    [INFO RSZ-0032] Inserted 17 hold buffers.
+    [INFO FLW-0962] Timing after repair, shift mode
+    worst slack min 10.00
+    [INFO FLW-0966] 144 cells new, resized or moved; wires of 63 nets removed.
+    [INFO FLW-0977] Wiring of 64284 nets removed before routing.
+    [INFO DRT-0199]   Number of violations = 13762.
+    [INFO DRT-0199]   Number of violations = 1335.
+    [INFO DRT-0199]   Number of violations = 630.
+    [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0975] Pass 1: 0 nets in the router's violations.
+    [INFO FLW-0970] ECO done after 6238 s.
+
+The stage took 1 h 44 min against run 8's 57 minutes, most of it in the
+router's first two iterations while the clone's router ran beside it.
+
+10.5 Sign-off of run 9e
+-----------------------
+
+``make signoff`` at commit bbeb412 (run 9's inputs of 94651d7) ran the
+sign-off command, the own checks and the views side by side once the
+finishing stage had written the final database. Every own check passed,
+the utilization row among them (54.3% at synthesis, 60.2% placed with taps
+and repair), and ``make views`` passed its 28 checks. The sign-off command
+gave SIGNOFF FAIL on ``record`` alone, 29 checks passed and the same four
+not applicable: three of its figures had moved by more than 2% from run
+8e's record, as the change meant them to (``synth_cells`` 56,997 against
+58,377, ``cell_area_um2`` 9,626.2 against 9,846.5, ``wire_length_um``
+399,430 against 407,650). ``signoff run --record`` on the same database
+then wrote run 9e's figures to ``signoff.csv``.
+
+=========================  ========================  ========================
+Item                       Run 8e                    Run 9e
+=========================  ========================  ========================
+setup, SS                  +32.3 ps                  +23.2 ps
+hold, functional, FF       +0.95 ps or more          +4.9 ps (``dl_in[121]``)
+hold, shift, FF            +0.95 ps (into a scan     +5.3 ps (into an SRAM
+                           input)                    write-data pin)
+hold into scan inputs      +0.95 ps at FF            +16.3 ps at TT, +19.6 ps
+                                                     at SS
+signal slew, SS            0 over, worst 278.7 ps    0 over, worst 281.5 ps
+clock slew, TT             0 over, worst 28.2 ps     0 over, worst 33.2 ps
+port skew, clk, SS         18.5 ps                   10.5 ps
+IR drop, VDD / VSS         1.25% / 1.15%             1.25% / 1.15%
+power, workload, TT        62.2 mW                   61.9 mW
+routing, drc               0, 0                      0, 0
+clock insertion / skew SS  430.5 / 173.3 ps          437.4 / 154.9 ps
+gating, SLVT               96.14%, 5.60%             96.05%, 6.32%
+power ratios               56.1% / 8.6% of 17.01 mW  56.1% / 8.5% of 16.76 mW
+=========================  ========================  ========================
+
+The shift paths into scan inputs no longer set the worst hold; at FF the
+worst is now an input port path of the downlink bus (functional mode) and
+an SRAM write-data pin (shift mode), both about +5 ps. The ``drc`` check
+ran its deck on 65 of the die's 325 windows, as it does by default; the
+other windows were not checked. Setup lost 9 ps against run 8e, on a solver
+operand path (``u_pairs.u_solver.cycle[3]`` to a multiplier's
+``left_operand[5]``).

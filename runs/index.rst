@@ -24,13 +24,17 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold      Overflow  DRC    
 8    routed, run 7 rebuilt       +0.5      0         n/a       0         0         58.4k  242.5 x 121.2 um, 61%
 8e   ECO reroute, sign-off       +32.3     0         +0.95     0         0         58.4k  242.5 x 121.2 um, 61%
 9    routed, carry-save rows     -6.3      n/a       n/a       0         0         57.0k  242.5 x 121.2 um
+9e   ECO, sign-off               +23.2     0         +4.9      0         0         57.0k  242.5 x 121.2 um, 60%
 ===  ==========================  ========  ========  ========  ========  ========  =====  ============================
 
 Run 9 is the RTL of commit 94651d7, whose carry-save registers keep only
 the row bits that can be set (54.3% starting utilization), built from an
 empty build folder through detailed routing; its timing is the flow's after
 global-route repair, and its DRC count the detailed router's
-(``closure.rst`` section 10). Run 8 is run 7 built again from committed files in an empty build folder
+(``closure.rst`` section 10). Run 9e is run 9 through the ECO stage of the
+same commit, whose hold repair now covers the shift paths into scan inputs,
+and the finishing stage; its figures are the sign-off command's
+(``closure.rst`` section 10.5). Run 8 is run 7 built again from committed files in an empty build folder
 (commit 5de0b59 through routing), with the same figures at every stage. Run
 8e is run 8 through the ECO stage of commit 63a58c2, which routes the whole
 design again after its edits, and the finishing stage; its ``make signoff``
