@@ -120,7 +120,7 @@ reference model.
      - Port registers sit on clock branches balanced to within 30 ps of the
        mean arrival.
      - sign-off check ``clocks`` at every corner, whose own limit is 50 ps.
-       Run 8e gives 18.5 ps at SS.
+       Run 8e gives 18.5 ps at SS, run 9e 10.5 ps.
    * - DR-10
      - Every SRAM input needs 50 ps of hold at every corner. About 1,200
        such pins at up to five buffers each add several thousand cells to
@@ -131,7 +131,7 @@ reference model.
      - sign-off check ``size``, and the cell count after the clock tree in
        ``runs/``: 73,850 standard cells with taps and about 61% utilization
        on run 5, and 64,780 cells at 60% on run 8 (4,950 hold buffers
-       after the tree). Runs 6 and 7 record only their hold buffers after
+       after the tree); run 9 has 5,275 hold buffers after the tree. Runs 6 and 7 record only their hold buffers after
        the tree (4,520 and 4,950).
    * - DR-11
      - A burst ends one sample after a full block is triggered at ``t``.

@@ -69,15 +69,15 @@ Clock       Functional  Shift      Drives
 
 The clock insertion delay that the top balances against is the mean clock
 arrival at the macro's port registers, to which the port budgets count. The
-following table gives it from the sign-off run of release 1.0 (run 8e,
-``runs/closure.rst``, section 9.4), with the largest offset of a port
+following table gives it from the sign-off run of release 1.1 (run 9e,
+``runs/closure.rst``, section 10.5), with the largest offset of a port
 register from that mean.
 
 =========  ==========  ==========  ==========  ====================
 Clock      SS          TT          FF          Offset at SS
 =========  ==========  ==========  ==========  ====================
-``clk``    430.5 ps    316.4 ps    252.7 ps    18.5 ps of 418
-``pclk``   158.1 ps    114.0 ps    89.5 ps     6.8 ps of 70
+``clk``    437.4 ps    323.1 ps    259.0 ps    10.5 ps of 418
+``pclk``   170.7 ps    123.1 ps    96.5 ps     11.5 ps of 70
 =========  ==========  ==========  ==========  ====================
 
 The macro is closed with a clock uncertainty of 30 ps for setup and 8 ps for
@@ -103,7 +103,7 @@ decodes the same 12-bit register map and returns the same ``ID``, so the top
 tells them apart by their APB selects.
 
 The power of one instance from its own testbench activity, at TT with
-extracted parasitics on the final database of release 1.0 (run 8e), is given
+extracted parasitics on the final database of release 1.1 (run 9e), is given
 in the following table. The bus stages toggle with the bus in every mode, so
 their power is the same in idle. The SRAM column is the estimate of 1.5 mW
 for each of the ten SRAMs, because the SRAM Liberty has placeholder power
@@ -112,13 +112,13 @@ data.
 ==========  ===============  ==========  ===============
 Run         Standard cells   Bus stages  SRAMs, estimate
 ==========  ===============  ==========  ===============
-full load   17.01 mW         2.13 mW     15 mW
-half rate   9.53 mW          2.13 mW     15 mW
-idle        1.46 mW          2.13 mW     15 mW
+full load   16.76 mW         2.10 mW     15 mW
+half rate   9.41 mW          2.10 mW     15 mW
+idle        1.43 mW          2.10 mW     15 mW
 ==========  ===============  ==========  ===============
 
-The standard cells in idle draw 8.6% and at half rate 56.1% of their full
-load, and 96.1% of the flops are behind clock gates.
+The standard cells in idle draw 8.5% and at half rate 56.1% of their full
+load, and 96.05% of the flops are behind clock gates.
 
 5 Downlink bus
 ==============
@@ -143,9 +143,9 @@ joined by M5 straps over each macro.
 
 The requirement of at most 3% static drop per rail is shared between the
 macro and the chip's grid. Measured from the macro's pins at the testbench
-workload (62.2 mW at TT), the macro itself uses 1.25% on ``VDD`` (8.75 mV)
-and 1.15% on ``VSS`` (8.03 mV), both worst at ``u_spectral.u_bank1``, in the
-sign-off run of release 1.0 (run 8e). The top's drop to the pins
+workload (61.9 mW at TT), the macro itself uses 1.25% on ``VDD`` (8.76 mV)
+and 1.15% on ``VSS`` (8.04 mV), both worst at ``u_spectral.u_bank1``, in the
+sign-off run of release 1.1 (run 9e). The top's drop to the pins
 must therefore stay within 1.75% of 0.7 V on ``VDD`` and 1.85% on ``VSS``.
 
 7 Scan
@@ -265,20 +265,20 @@ failing on a netlist without one cell, a slow model with one arc moved by
 5 ps, a power report over the idle limit and constraints that call the
 sign-off command's SDC procedures. The target ran on run 5's final database
 at commit a01cc72 (28 of 28 checks, 39 minutes) and, as part of
-``make signoff``, on release 1.0's final database (run 8e, commit 3901650),
-where all 28 checks passed and the five mode and corner sessions ran three
+``make signoff``, on release 1.0's final database (run 8e, commit 3901650)
+and on release 1.1's (run 9e, commit 9e342e5), where all 28 checks passed and the five mode and corner sessions ran three
 at a time.
 
 9 Status
 ========
 
-Release 1.0 is signed off: ``make signoff`` on run 8e gave SIGNOFF PASS with
+Release 1.1 is signed off: ``make signoff`` on run 9e gave SIGNOFF PASS with
 every own check passing, and ``signoff run --release`` gave SIGNOFF PASS
-(``runs/closure.rst``, sections 9.4 and 9.6). The RTL passes its testbench
-bit-exact against the reference model and has been frozen since commit
-629bf08. ``make views`` wrote the views from run 8e's final database and all
-28 of its checks passed. Hold at FF has +0.95 ps of margin inside the
-macro, so the top should leave the macro's pins no less hold than the
-block's own constraints give them. The starting utilization of 55.1%
-against 54% is the one open target (``signoff/pending``); it changes
-nothing at the macro's boundary.
+(``runs/closure.rst``, section 10). The RTL passes its testbench bit-exact
+against the reference model; its one change since the freeze at 629bf08
+takes constant bits out of the multipliers' carry-save registers and
+changes nothing at the macro's boundary. ``make views`` wrote the views
+from run 9e's final database and all 28 of its checks passed. Hold at FF
+has +4.9 ps of margin inside the macro (on ``dl_in`` to the first bus
+stage), so the top should leave the macro's pins no less hold than the
+block's own constraints give them.

@@ -5,11 +5,9 @@ Hakodate-SIC self-interference canceller
 .. This file is the specification. Every number that the reference model,
    the RTL and the testbench share is given here once.
 
-Release 1.0: this specification describes the design, flow and sign-off of
-commit 3901650, signed off as run 8e (SIGNOFF PASS from ``make signoff`` and
-from the release run). Sections 12.5, 14.8 and 15 also describe the changes
-of commit 94651d7 (run 9: carry-save rows without constant bits, hold
-repair of the shift paths into scan inputs), which is not yet signed off.
+Release 1.1: this specification describes the design, flow and sign-off of
+commit 9e342e5, signed off as run 9e (SIGNOFF PASS from ``make signoff`` and
+from the release run). Release 1.0 was commit 3901650 (run 8e).
 
 1 Design
 ========
@@ -747,22 +745,22 @@ of 1.5 mW for each macro in every run.
 
 The limits are idle at most 15% and half rate at most 60% of full load, for
 the standard cells without the bus stages, with at least 90% of the flops
-behind clock gates. The following table gives the figures of release 1.0
-(run 8e), which ``make views`` writes into the hand-off
+behind clock gates. The following table gives the figures of release 1.1
+(run 9e), which ``make views`` writes into the hand-off
 power report ``hakodate_sic_power.rpt`` together with the SHA-256 of the
 database.
 
 ==========  ===============  =======  ==========  ===============
 Run         Standard cells   Ratio    Bus stages  SRAMs, estimate
 ==========  ===============  =======  ==========  ===============
-full load   17.01 mW         100%     2.13 mW     15 mW
-half rate   9.53 mW          56.1%    2.13 mW     15 mW
-idle        1.46 mW          8.6%     2.13 mW     15 mW
+full load   16.76 mW         100%     2.10 mW     15 mW
+half rate   9.41 mW          56.1%    2.10 mW     15 mW
+idle        1.43 mW          8.5%     2.10 mW     15 mW
 ==========  ===============  =======  ==========  ===============
 
-96.1% of the flops are behind clock gates. On run 7e, whose figures were
-the same, the free-running clock branches drew 1.09 mW of the 1.46 mW in
-idle; that split was not measured again on run 8e.
+96.05% of the flops are behind clock gates. On run 7e, whose idle figure
+was 1.46 mW, the free-running clock branches drew 1.09 mW of it; that
+split was not measured again on runs 8e and 9e.
 
 14 Main sizes and margins
 =========================

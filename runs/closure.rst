@@ -863,3 +863,20 @@ ran its deck on 65 of the die's 325 windows, as it does by default; the
 other windows were not checked. Setup lost 9 ps against run 8e, on a solver
 operand path (``u_pairs.u_solver.cycle[3]`` to a multiplier's
 ``left_operand[5]``).
+
+10.6 Release 1.1: sign-off and release run at commit 9e342e5
+------------------------------------------------------------
+
+With run 9e's figures recorded, ``make signoff`` at commit 9e342e5 (every
+stage up to date from run 9's build, sign-off at 7 jobs) gave SIGNOFF PASS,
+30 checks passed and four not applicable (``antenna``: the kit has no
+antenna rules; ``rebuilt``: no view is committed; ``levels``: no hardened
+block; ``faults``: no project fault is listed), ``record`` among the passed
+with 21 of 21 items. Every own check passed (floorplan 16 of 16, the
+utilization at 54.3%), and ``make views`` passed its 28 checks; the target
+took 50 minutes. Its output is excerpted in ``signoff_run9e.txt``.
+``signoff run signoff/hakodate_sic.toml --release`` on the same database,
+with its own output folder and 6 jobs beside it, gave SIGNOFF PASS with
+the release bars (30 checks passed, the same four not applicable; report
+field ``release`` true), in about 56 minutes (``signoff_release9e.txt``).
+``signoff/pending`` holds no row. Release 1.1 is commit 9e342e5.

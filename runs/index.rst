@@ -33,8 +33,9 @@ empty build folder through detailed routing; its timing is the flow's after
 global-route repair, and its DRC count the detailed router's
 (``closure.rst`` section 10). Run 9e is run 9 through the ECO stage of the
 same commit, whose hold repair now covers the shift paths into scan inputs,
-and the finishing stage; its figures are the sign-off command's
-(``closure.rst`` section 10.5). Run 8 is run 7 built again from committed files in an empty build folder
+and the finishing stage; its figures are the sign-off command's, and its ``make signoff`` and
+release run at commit 9e342e5 gave SIGNOFF PASS (``closure.rst`` sections
+10.5 and 10.6). Run 8 is run 7 built again from committed files in an empty build folder
 (commit 5de0b59 through routing), with the same figures at every stage. Run
 8e is run 8 through the ECO stage of commit 63a58c2, which routes the whole
 design again after its edits, and the finishing stage; its ``make signoff``
@@ -76,7 +77,9 @@ Records
 * ``closure.rst``: runs 5e to 9, the sign-off misses by class, their causes
   and fixes, run 8e's SIGNOFF PASS and run 9's carry-save rows.
 * ``signoff_run8e.txt``, ``signoff_release.txt``: excerpts of ``make signoff``
-  and of the release run on run 8e.
+  and of the release run on run 8e (release 1.0).
+* ``signoff_run9e.txt``, ``signoff_release9e.txt``: the same on run 9e
+  (release 1.1).
 * ``paths/``: the worst setup path of each unit, by run.
 
 Run 4 is run 2 with the 16 scan chains stitched after global placement
