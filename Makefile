@@ -43,7 +43,8 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v constraints/func.sdc flow/flow.sdc \
                    flow/pins.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(RESULTS)/2_floorplan.odb flow/bus.tcl flow/place.tcl \
                    flow/scan_stitch.tcl
-CTS_INPUTS       = $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/cts.tcl
+CTS_INPUTS       = $(RESULTS)/3_place.odb flow/clock_tree.tcl flow/cts.tcl \
+                   flow/scan_reorder.tcl
 ROUTE_INPUTS     = $(RESULTS)/4_cts.odb
 ECO_INPUTS       = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco.tcl \
                    constraints/func.sdc constraints/shift.sdc
@@ -93,8 +94,14 @@ $(STAMPS)/place.done: $(STAMPS)/place.key
 	$(ORFS) do-place
 	touch $@
 
+# The tree is the project's own script, in place of the flow's tree builder.
+# The flow's run target does not pass on the session's exit status, so the
+# database is removed first and must exist afterwards.
 $(STAMPS)/cts.done: $(STAMPS)/cts.key
-	$(ORFS) do-cts
+	rm -f $(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
+	test -f $(RESULTS)/4_1_cts.odb -a -f $(RESULTS)/4_cts.sdc
+	$(ORFS) do-4_cts
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/route.key

@@ -199,3 +199,104 @@ ring and cadence log capacities, the SRAM read timing (about 400 ps of
 1,000), the port budgets against the pin distances, the outline and pin
 counts, the power ratios with an always-on share estimated at 5 to 8%, and
 the static IR drop.
+
+3 Review of the clock tree
+==========================
+
+The clock tree of section 10.3, which replaces the tree builder's for
+release 1.2, is architecture, so its first plan was reviewed in the same way
+by a reviewer who had no part in it and got only the requirements and the
+plan. The reviewer worked the cases by hand from the Liberty tables and the
+wire resistance of the platform, and ran no flow. The findings are DR-16 to
+DR-26 in the following table. A trial is one of the tree trials of run 10
+and a check is ``scripts/check_clock.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 24 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - Six stages with an unbuffered root net of about 280 um give 371 to
+       400 ps of insertion delay at SS for a typical branch, against the
+       300 ps limit. The root net alone adds 66 to 83 ps.
+     - high
+     - Five stages: the group gates are copied for each cluster of flops
+       and drive them directly. The root net is an H from two root buffers
+       at the pin to four trunk buffers.
+     - trials 3 and 6, check on run 10 (274.7 ps at SS)
+   * - DR-17
+     - Equal stage counts do not give equal delays. A light free branch
+       arrives at 286 ps and a full gated part at 429 ps, a skew of 141 ps
+       against 100 ps.
+     - high
+     - Stages are balanced by size from the trunk down, within a 45 ps
+       output slew.
+     - trial 2, check on run 10 (75.7 ps at SS)
+   * - DR-18
+     - A unit gate driving ten group gates over 70 um gives 93 ps of slew
+       at SS even as ICGx5, and a BUFx4 stand-in 113 ps.
+     - high
+     - ICGx5 at every gate stage, BUFx8 and BUFx12 stand-ins, at most four
+       taps in 40 um on a unit gate and ten loads in 70 um on a tap.
+     - check on run 10 (45.6 ps at SS)
+   * - DR-19
+     - A register file's two 25 fF clock pins on one gate copy give 79 to
+       306 ps of slew at SS.
+     - high
+     - Each SRAM clock pin gets a gate copy of its own.
+     - check on run 10
+   * - DR-20
+     - At FF an SRAM input launched from a light branch keeps only -5 to
+       -2 ps of hold with the early SRAM clock, so the clock alone does not
+       meet the 50 ps hold.
+     - medium
+     - The SRAM gates hang on the trunk, two stages early, and the hold
+       repair room at the pin edges stays.
+     - run 10 (SRAM hold buffers 73, from 1,053 in run 9)
+   * - DR-21
+     - The bus stages are light free branches that arrive 42 ps before the
+       mean at SS, and one delay buffer on each of their 20 leaves would
+       take the whole allowance.
+     - medium
+     - The free port registers get branches of their own up to the trunk,
+       delayed as a whole.
+     - run 10 (worst port offset -17.9 ps)
+   * - DR-22
+     - A late port group moved one stage up sees 78 ps of slew, and a
+       gated one would lose its load enable.
+     - medium
+     - Port groups are resized, never moved, and an early group at its
+       smallest size gets a delay buffer in front of its driver.
+     - run 10, check (port register offset)
+   * - DR-23
+     - Section 10.3 set 300 ps and 100 ps while the target table and the
+       check kept 600 ps and 200 ps.
+     - medium
+     - One table, in section 14.7, and the check carry the new limits.
+     - check
+   * - DR-24
+     - The gap between a gate and its buffer stand-in falls from 64 ps at
+       SS to 25 ps at FF, so a balance made at SS does not hold at FF.
+     - low
+     - None in the structure. The check reports skew at both corners.
+     - check on run 10 (59.5 ps at FF)
+   * - DR-25
+     - A shift step from an early leaf to a late one has about -85 ps of
+       hold at FF.
+     - low
+     - None needed in the tree, since hold repair covers the shift paths
+       after the tree and in the ECO.
+     - run 10 (hold +10.0 ps at global route, both modes loaded)
+   * - DR-26
+     - The root, trunk, about 26 tap nets and about 90 closed unit gate
+       copies run in idle, about 0.67 mW at TT against about 0.15 mW with
+       uncloned unit gates.
+     - low
+     - The taps are cut by unit and region below the unit gate copies, so
+       a closed unit stops its taps.
+     - trial 7; idle power of the final database not yet measured

@@ -514,45 +514,73 @@ toggles while its result is unused.
 10.3 Clock tree
 ---------------
 
-Both clocks enter at the middle of the north edge. The tree is built by the
-flow's tree builder under the project's clock script, which prepares the
-netlist before the tree and finishes it afterwards:
+Both clocks enter at the middle of the north edge. Each clock gets a tree of
+its own, built by the project's clock script in place of the flow's tree
+builder. Every flop sees the same five stages from the clock port, given in
+the following table. Where a flop has no gate at the unit or the group
+stage, a buffer stands in for the gate, so the free branch (ungated flops,
+synchronizers, bus stages) has the same depth as the gated ones and no chain
+of delay buffers balances the two.
 
-* Clock wires are estimated on M5, and the tree is built from
-  ``BUFx12_ASAP7_75t_L`` with leaf clusters of at most 16 sinks within
-  40 um, so that every clock pin meets the 60 ps slew limit. The builder's
-  own repair of long clock nets is left out, because it puts a repeater in
-  series on a single leaf net.
-* Each clock gate is sized by the number of sinks that it drives (more than 4,
-  16 and 64 sinks take ICGx2, ICGx3 and ICGx4), because the ICGx1 that
-  synthesis maps drives the root buffer of its subtree too weakly.
-* The builder balances the gated branches against the free one with chains
-  of delay buffers. A chain whose flops arrive later than the mean of all
-  flops is shortened from its end.
-* A leaf net with a clock pin more than 40 um from its driver gets a copy of
-  the leaf buffer beside the far pins, fed from the same net, so that those
-  pins keep the leaf's depth and edge rate.
-* The SRAM clock pins are taken off the net before the tree, so that the
-  builder does not put them on a macro tree of their own. Afterwards each
-  pin gets a leaf buffer of its own beside it, fed from the net of its own
-  gated or free branch whose arrival best matches the mean arrival of the
-  flops that drive and capture that SRAM. The arrival is measured again
-  after the buffers are placed, and a pin moves to a better feed in up to
-  four rounds.
-* The port registers of ``clk`` (samples, outputs and both downlink bus
-  stages) are balanced to the mean arrival in groups that share a leaf net.
-  An early group gets a delay buffer in front of it, and a late group takes
-  its clock one or more levels higher in the tree. Sign-off holds registers
-  on port paths near the mean at every corner, and the port budgets count
-  from it.
+=====  ==========================  ======================================  ==========  =====
+Stage  Cell                        Drives                                  Loads       Span
+=====  ==========================  ======================================  ==========  =====
+root   BUFx24, one for each half   the trunk buffers of its half           2           --
+trunk  BUFx24, one for each        the unit stage and the SRAM clock       --          --
+       quarter                     gates of its quarter
+unit   unit gate or BUFx12         taps of one unit in one region          at most 4   40 um
+tap    BUFx16f                     the group stage of one unit and region  at most 10  70 um
+group  group gate or BUFx8         flop clock pins                         at most 16  28 um
+=====  ==========================  ======================================  ==========  =====
 
-The bus stages in the south strip hang on the free branch of ``clk``, so
-their clock runs in idle too. The tree builder places the trunk itself from
-the clock port, and the placer places the unit gates, so neither the trunk
-route down the crossbar channel nor the position of the unit gates near it is
-imposed by the script. Once the tree is built the scan chains are reordered
-by clock leaf (section 11.2), and hold is then repaired with both corners
-loaded and a margin of 10 ps.
+The span is the half-perimeter of the box around a driver's loads. The
+script cuts the loads of each driver across the longer side of their box,
+into parts of equal count, until every part keeps to the limits of its
+stage, and places the driver at the centre of its part. A unit gate
+(sequencer, spectral, pairs, output) or a group gate that synthesis inferred
+gets one copy for each part, with the same enable and test enable. The
+group gate therefore drives its flops directly, and a leaf net never has a
+repeater.
+
+The trunk is an H. The two root buffers sit side by side just below the
+clock pin and drive one arm each, down the middle of the die and out to the
+centres of the two quarters of their half, where the trunk buffers sit. The
+macro columns divide the die into regions: a channel between the middles of
+two neighbouring columns (one at each side of the field), and the stretch
+of the south strip under each channel. The taps are cut by unit and region,
+and the unit gate copies sit at the taps that they drive, so that a closed
+unit also stops its tap nets. Only the root, the trunk, the stand-ins of
+the free branch and the clock pins of the gates run in idle.
+
+Each SRAM clock pin gets a copy of its unit gate beside it (a buffer for
+the staging SRAMs, which are on the free branch), fed from the trunk. Its
+clock therefore arrives two stages (unit and tap) before the flops that
+drive and capture it, about 70 ps at SS and 45 ps at FF, so that most of
+the 50 ps hold time of the SRAM inputs is met by the clock rather than by
+hold buffers, and the read data arrive earlier too.
+
+After the tree is built, the stages are balanced by size. From the trunk
+down, a driver whose output arrives more than 4 ps before the upper quartile
+of its stage at SS takes the next smaller size, and one more than 4 ps after
+it the next larger, as long as its output slew stays within 45 ps at SS.
+
+The port registers of ``clk`` (samples, outputs and both downlink bus
+stages) must lie within 30 ps of the mean arrival of the ``clk`` flops at
+every corner, because the port budgets count from that mean. The bus stages
+are free flops on light branches, so they get branches of their own up to
+the trunk. A bus branch whose registers lie more than 15 ps before the mean
+gets a delay buffer at its top. Any other group of port registers on one
+driver that lies more than 15 ps from the mean has its driver resized, or
+gets a delay buffer in front of the driver when it is early and the driver
+is already at its smallest size. At most 20 delay buffers are allowed on
+``clk``.
+
+Clock nets are routed on M4 to M7, and estimated on M5 until routing. The
+same tree serves the shift mode, where ``scan_mode`` opens every gate. Once
+the tree is built the scan chains are reordered by clock leaf (section 11.2),
+and hold is then repaired with both corners loaded and a margin of 10 ps.
+
+The limits of the tree are given in section 14.7.
 
 11 Modes and scan
 =================
@@ -688,16 +716,17 @@ nothing but buffers, cell sizes and the wiring of the nets it touches:
 * Each scan port gets a ``BUFx2_ASAP7_75t_R`` inside the core beside it,
   because global placement buffers the ports before the scan stitch joins
   the scan ports.
-* A clock leaf whose sinks see an edge slower than 55 ps at SS gets one
-  ``BUFx12_ASAP7_75t_L`` at the centre of those sinks.
+* A clock leaf whose sinks see an edge slower than 55 ps at SS gets the
+  next larger size of its driver, so that no repeater goes on a leaf net.
 * Slew and capacitance are repaired with a margin of 10%.
-* Hold is repaired in the functional mode with a margin of 8 ps. The shift
+* Hold is repaired in the functional mode with a margin of 16 ps, so that
+  sign-off keeps at least 10 ps at FF for a top's flat timing. The shift
   constraints are then read on top, with ``scan_mode`` released so that the
   clock gates pass the clock. First only the paths from the scan inputs are
   repaired, with a margin of 25 ps; the flow's own constraints take the scan
   inputs out of hold checks, so no earlier stage repairs them. Then the
   shift paths from one flop to the next, which end on scan inputs, are
-  repaired with a margin of 10 ps, with every other path end of the mode
+  repaired with a margin of 16 ps, with every other path end of the mode
   held false, so that the repair puts delay only in front of scan inputs,
   which no functional path reaches. The clock tree stage saw these paths on
   estimated wires only.
@@ -901,10 +930,16 @@ idle power                  at most 15% of      always-on share about 5 to 8%
 half-rate power             at most 60% of      about 52 to 54% (estimate)
                             full load
 scan chains                 16                  section 11.2
-clk insertion delay at SS   at most 600 ps      the 5% OCV derate on the tree
-                                                costs about 60 ps of setup at
+clk insertion delay at SS   at most 300 ps      the 5% OCV derate on the tree
+                                                costs about 30 ps of setup at
                                                 that depth
-clk skew at SS              at most 200 ps      hold repair
+clk skew at SS              at most 100 ps      hold repair
+clk delay buffers           at most 20          section 10.3
+repeaters on leaf nets      none                section 10.3
+clk port register offset    at most 30 ps       the port budgets count from the
+                                                mean arrival
+clock pin slew at SS        at most 60 ps       the sign-off limit, which
+                                                applies at TT
 ==========================  ==================  =================================
 
 The always-on share ``a`` (clock root, synchronizers, APB side, counters)

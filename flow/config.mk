@@ -92,31 +92,12 @@ export POST_GLOBAL_PLACE_TCL = $(HSIC_HOME)/flow/place.tcl
 # Clock tree
 # ==============================================================================
 
-# Port budgets follow the built tree, so timing repair waits for the hook,
-# which reads the constraints again.
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(HSIC_HOME)/flow/pre_cts.tcl
-export POST_CTS_TCL           = $(HSIC_HOME)/flow/cts.tcl
-export HOLD_SLACK_MARGIN      = 10
-
-# Clock wires are estimated on the trunk's layer until routing, in the
-# clock script and in the clock check alike.
-export HSIC_CLOCK_LAYER       = M5
-
-# BUFx12 in place of the builder's BUFx24: the ICGs and the trunk drive its
-# smaller input, and a leaf of 16 sinks within 40 um keeps the clock-pin
-# slew under the 60 ps of sign-off.
-export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE     = 16
-export CTS_CLUSTER_DIAMETER = 40
-
-# The stock arguments without -repair_clock_nets, whose long-wire repeaters
-# (any buffer of the library) land in series on single branches of the tree.
-# The clock script splits long leaf nets instead.
-export CTS_ARGS = -sink_clustering_enable \
-                  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-                  -buf_list $(CTS_BUF_LIST)
+# The tree is built by flow/clock_tree.tcl in place of the flow's tree
+# builder, and timing repair follows in the same stage with a 10 ps hold
+# margin. Clock wires are estimated on the trunk's layer until routing, in
+# the clock script and in the clock check alike.
+export HOLD_SLACK_MARGIN = 10
+export HSIC_CLOCK_LAYER  = M5
 
 # ==============================================================================
 # Routing

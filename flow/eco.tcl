@@ -226,43 +226,46 @@ utl::info FLW 963 "Buffered $buffered scan ports."
 # Clock leaves
 # ==============================================================================
 
-# The tree builder left a few leaves (the drain control of the output and
-# the solver and bin sequencing of the pairs) whose sinks are spread over up
-# to 90 um, so the far sinks see a slow clock edge. Registers whose edge is
-# slower than 55 ps at the slow corner get a buffer of their own at their
-# centre, one for each leaf net. On these leaves the typical corner, where
-# the 60 ps limit applies, reads up to 6 ps slower than the slow one.
-set slow_edge  55.0
-set leaf_cell  [lindex $::env(CTS_BUF_LIST) 0]
-set slow_sinks [dict create]
+# A leaf whose clock edge is slower than 55 ps at the slow corner, once
+# extracted, gets the next larger size of its driver, so that no repeater
+# goes on the leaf net. The typical corner, where the 60 ps limit applies,
+# can read a few picoseconds slower than the slow one.
+set slow_edge 55.0
+set slow_nets [dict create]
 foreach pin [sta::all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
   set slew [get_property $pin slew_max]
   if {$slew > $slow_edge} {
-    dict lappend slow_sinks [[$iterm getNet] getName] [list $pin $iterm $slew]
+    dict set slow_nets [[$iterm getNet] getName] 1
+    utl::info FLW 964 [format "Clock sink %s, slew %.1f ps." [get_full_name $pin] $slew]
   }
 }
 
-dict for {net_name sinks} $slow_sinks {
-  set pins {}
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach sink $sinks {
-    lassign $sink pin iterm slew
-    lassign [$iterm getAvgXY] ok sink_x sink_y
-    lappend pins $pin
-    set sum_x [expr {$sum_x + $sink_x}]
-    set sum_y [expr {$sum_y + $sink_y}]
-    utl::info FLW 964 [format "Clock sink %s on %s, slew %.1f ps." [get_full_name $pin] $net_name $slew]
-  }
-  set x [ord::dbu_to_microns [expr {round($sum_x / [llength $sinks])}]]
-  set y [ord::dbu_to_microns [expr {round($sum_y / [llength $sinks])}]]
-  insert_buffer -buffer_cell $leaf_cell -load_pins $pins -location [list $x $y] \
-    -buffer_name clock_leaf_buffer -net_name clock_leaf
+set sizes {
+  BUF {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+  ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 }
-utl::info FLW 965 "Gave [dict size $slow_sinks] clock leaves a buffer for their slow sinks."
+set resized 0
+foreach net_name [dict keys $slow_nets] {
+  set driver NULL
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "NULL"} continue
+  set name [[$driver getMaster] getName]
+  if {![regexp {^(BUF|ICG)(x[0-9a-z]+)_(.*)$} $name -> family size suffix]} continue
+  set list [dict get $sizes $family]
+  set index [lsearch -exact $list $family$size]
+  if {$index < 0 || $index + 1 >= [llength $list]} {
+    utl::warn FLW 984 "Clock leaf $net_name is slow and its driver $name has no larger size."
+    continue
+  }
+  $driver swapMaster [[ord::get_db] findMaster [lindex $list [expr {$index + 1}]]_$suffix]
+  incr resized
+}
+utl::info FLW 965 "Resized the drivers of $resized of [dict size $slow_nets] slow clock leaves."
 
 # ==============================================================================
 # Slew and hold repair
@@ -272,7 +275,7 @@ utl::info FLW 965 "Gave [dict size $slow_sinks] clock leaves a buffer for their 
 # routing stage left up to 28 ps over the slew limit. The margins keep the
 # repaired nets clear of it once they are routed again.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -hold -hold_margin 8 -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin 16 -skip_pin_swap -skip_gate_cloning -verbose
 ::hsic_report "after repair, functional mode"
 
 # Shift mode goes on top of the functional constraints, with their bound on
@@ -334,7 +337,7 @@ unset_path_exceptions -hold -from $launch_pins
 set_false_path -hold -to $functional_ends
 utl::info FLW 981 "Shift mode, paths into scan inputs: [llength $functional_ends] other path ends held false."
 report_worst_slack -min
-repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin 16 -skip_pin_swap -skip_gate_cloning -verbose
 utl::info FLW 962 "Timing after repair, shift mode"
 report_worst_slack -min
 

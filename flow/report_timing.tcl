@@ -13,6 +13,7 @@ if {[file exists $spef]} {
     read_spef -corner $corner $spef
   }
 } else {
+  set_wire_rc -clock -layer $::env(HSIC_CLOCK_LAYER)
   estimate_parasitics -placement
 }
 

@@ -20,8 +20,11 @@ NICKNAME = "hakodate_sic"
 
 CLOCKS = ("clk", "pclk")
 CORNERS = {"slow": "SS", "fast": "FF"}
-INSERTION_LIMIT_PS = 600.0
-SKEW_LIMIT_PS = 200.0
+INSERTION_LIMIT_PS = 300.0
+SKEW_LIMIT_PS = 100.0
+DELAY_BUFFER_LIMIT = 20
+PORT_OFFSET_LIMIT_PS = 30.0
+CLOCK_SLEW_LIMIT_PS = 60.0
 CHECKED_CLOCK = "clk"
 CHECKED_CORNER = "slow"
 
@@ -79,7 +82,13 @@ if {$spef ne ""} {
   estimate_parasitics -placement
 }
 
-# Tree structure
+# Tree structure. A delay buffer is a repeater whose output drives one
+# repeater or gate and nothing else; a leaf net is one that drives a flop's
+# clock pin, and must drive no repeater.
+proc is_repeater {master} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]
+}
+
 proc tree_census {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -89,20 +98,31 @@ proc tree_census {port} {
   set gates 0
   set root_registers 0
   set bare 0
+  set delay 0
+  set leaf_repeaters 0
   set queue [list $root]
   set seen [dict create [$root getName] 1]
   while {[llength $queue]} {
     set queue [lassign $queue net]
     if {[dict exists $::unannotated [$net getName]]} { incr bare }
+    set loads 0
+    set tree_loads 0
+    set flops 0
+    set net_repeaters 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
+      incr loads
       set master [[$iterm getInst] getMaster]
       set name [$master getName]
-      if {[regexp {^(BUF|INV|CKINV|HB)} $name]} {
+      if {[is_repeater $master]} {
         incr repeaters
+        incr tree_loads
+        incr net_repeaters
       } elseif {[string match ICG* $name]} {
         incr gates
+        incr tree_loads
       } else {
+        if {[$master isSequential]} { incr flops }
         if {$net eq $root && ([$master isSequential] || [$master isBlock])} { incr root_registers }
         continue
       }
@@ -113,11 +133,55 @@ proc tree_census {port} {
         lappend queue $next
       }
     }
+    if {$flops && $net_repeaters} { incr leaf_repeaters $net_repeaters }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
+    }
+    if {$driver ne "NULL" && [is_repeater $driver] && $loads == 1 && $tree_loads == 1} { incr delay }
   }
-  return [list $repeaters $gates $root_registers $bare]
+  return [list $repeaters $gates $root_registers $bare $delay $leaf_repeaters]
+}
+
+# Registers on port paths of a clock: the capture registers of its inputs
+# and the launch registers of its outputs, through combinational cells.
+# Clock, reset and scan ports are left out.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {clk pclk rst_n presetn} || [string match scan_* $name]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list $net]
+    set seen [dict create [$net getName] 1]
+    while {[llength $queue]} {
+      set queue [lassign $queue current]
+      foreach iterm [$current getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock]} {
+          if {![string match ICG* [$master getName]] && ![$master isBlock]} { dict set found [$inst getName] 1 }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {$forward ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+          set next [$other getNet]
+          if {$next eq "NULL" || [dict exists $seen [$next getName]]} continue
+          dict set seen [$next getName] 1
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return $found
 }
 
 # Register clock pins
+set ports [port_registers]
 set out [open $listing w]
 foreach clock {CLOCKS} {
   set census [tree_census $clock]
@@ -129,9 +193,11 @@ foreach clock {CLOCKS} {
   set propagated [[sta::find_clock $clock] is_propagated]
   puts "CLOCKCHECK tree $clock $propagated [join $census] [dict size $pins]"
   dict for {pin corners} $pins {
-    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set port [expr {[dict exists $ports [$inst getName]] ? "port" : "core"}]
+    set slew [get_property $pin slew_max]
     dict for {corner seconds} $corners {
-      puts $out "$clock $corner $seconds [$master getName] [get_full_name $pin]"
+      puts $out "$clock $corner $seconds [[$inst getMaster] getName] $port $slew [get_full_name $pin]"
     }
   }
 }
@@ -220,11 +286,11 @@ def read_session(corner, text, listing):
             continue
         if fields[1] == "missing" and len(fields) == 3:
             raise RuntimeError(f"the database has no clock port {fields[2]}")
-        if fields[1] == "tree" and len(fields) == 9:
-            clock, propagated, repeaters, gates, on_root, bare, pins = fields[2:]
+        if fields[1] == "tree" and len(fields) == 11:
+            clock, propagated, repeaters, gates, on_root, bare, delay, leaf, pins = fields[2:]
             trees[clock] = {"propagated": propagated == "1", "repeaters": int(repeaters),
                             "gates": int(gates), "on_root": int(on_root), "bare": int(bare),
-                            "pins": int(pins)}
+                            "delay": int(delay), "leaf_repeaters": int(leaf), "pins": int(pins)}
         elif fields[1] == "sram" and len(fields) == 5 and fields[4] == "none":
             srams.append((fields[2], fields[3], None, None))
         elif fields[1] == "sram" and len(fields) == 7:
@@ -243,13 +309,14 @@ def read_session(corner, text, listing):
     if not listing.exists():
         raise RuntimeError(f"the {corner} session wrote no {listing}")
     for line in listing.read_text().splitlines():
-        fields = line.split(" ", 4)
-        if len(fields) != 5 or fields[0] not in registers or fields[1] != corner:
+        fields = line.split(" ", 6)
+        if len(fields) != 7 or fields[0] not in registers or fields[1] != corner \
+                or fields[4] not in ("port", "core"):
             raise RuntimeError(f"unparsed line in {listing}: {line}")
-        clock, _, seconds, master, pin = fields
+        clock, _, seconds, master, kind, slew, pin = fields
         counted[clock] += 1
         if FLOP.match(master):
-            registers[clock].append((float(seconds) * 1e12, pin))
+            registers[clock].append((float(seconds) * 1e12, pin, kind == "port", float(slew)))
         elif not GATE.match(master):
             other[clock] += 1
     for clock in CLOCKS:
@@ -260,11 +327,17 @@ def read_session(corner, text, listing):
 
 
 def summary(arrivals):
-    times = [time for time, _ in arrivals]
+    times = [entry[0] for entry in arrivals]
     early = min(arrivals)
     late = max(arrivals)
-    return {"count": len(times), "mean": statistics.fmean(times), "min": early[0],
-            "max": late[0], "skew": late[0] - early[0], "early": early[1], "late": late[1]}
+    mean = statistics.fmean(times)
+    ports = [entry for entry in arrivals if entry[2]]
+    port = max(ports, key=lambda entry: abs(entry[0] - mean)) if ports else None
+    slew = max(arrivals, key=lambda entry: entry[3])
+    return {"count": len(times), "mean": mean, "min": early[0],
+            "max": late[0], "skew": late[0] - early[0], "early": early[1], "late": late[1],
+            "ports": len(ports), "port_offset": port[0] - mean if port else None,
+            "port_pin": port[1] if port else None, "slew": slew[3], "slew_pin": slew[1]}
 
 
 # ==============================================================================
@@ -338,13 +411,13 @@ def main():
     print()
     print("Flip-flop clock arrival (ps)")
     print(f"{'clock':<6} {'corner':<6} {'flops':>6} {'mean':>8} {'min':>8} {'max':>8} {'skew':>8}"
-          f"  {'buffers':>7} {'gates':>5}")
+          f"  {'buffers':>7} {'delay':>5} {'gates':>5}")
     for clock in CLOCKS:
         for corner in CORNERS:
             entry = figures[clock, corner]
             print(f"{clock:<6} {CORNERS[corner]:<6} {entry['count']:>6} {entry['mean']:>8.1f} "
                   f"{entry['min']:>8.1f} {entry['max']:>8.1f} {entry['skew']:>8.1f}"
-                  f"  {entry['repeaters']:>7} {entry['gates']:>5}")
+                  f"  {entry['repeaters']:>7} {entry['delay']:>5} {entry['gates']:>5}")
 
     print()
     print("Earliest and latest flop (ps)")
@@ -353,6 +426,10 @@ def main():
             entry = figures[clock, corner]
             print(f"{clock:<6} {CORNERS[corner]:<6} earliest {entry['min']:>8.1f}  {entry['early']}")
             print(f"{clock:<6} {CORNERS[corner]:<6} latest   {entry['max']:>8.1f}  {entry['late']}")
+            print(f"{clock:<6} {CORNERS[corner]:<6} slowest  {entry['slew']:>8.1f}  {entry['slew_pin']} (slew)")
+            if entry["ports"]:
+                print(f"{clock:<6} {CORNERS[corner]:<6} port     {entry['port_offset']:>+8.1f}  "
+                      f"{entry['port_pin']} (largest offset of {entry['ports']} port registers)")
             if entry["other"]:
                 print(f"{clock:<6} {CORNERS[corner]:<6} {entry['other']} registers other than flops left out")
 
@@ -383,6 +460,22 @@ def main():
     failures += verdict(entry["skew"] <= SKEW_LIMIT_PS,
                         f"{CHECKED_CLOCK} skew at {corner} {entry['skew']:.1f} ps "
                         f"(limit {SKEW_LIMIT_PS:.0f} ps)")
+    failures += verdict(entry["delay"] <= DELAY_BUFFER_LIMIT,
+                        f"{CHECKED_CLOCK} delay buffers {entry['delay']} (limit {DELAY_BUFFER_LIMIT})")
+    for clock in CLOCKS:
+        leaf = figures[clock, CHECKED_CORNER]["leaf_repeaters"]
+        failures += verdict(leaf == 0, f"{clock} repeaters on leaf nets {leaf} (limit 0)")
+    ports = [(figures[CHECKED_CLOCK, name]["port_offset"], CORNERS[name]) for name in CORNERS]
+    if any(offset is None for offset, _ in ports):
+        failures += verdict(False, f"{CHECKED_CLOCK} has no port registers")
+    else:
+        offset, worst = max(ports, key=lambda item: abs(item[0]))
+        failures += verdict(abs(offset) <= PORT_OFFSET_LIMIT_PS,
+                            f"{CHECKED_CLOCK} port register offset {offset:+.1f} ps at {worst} "
+                            f"(limit {PORT_OFFSET_LIMIT_PS:.0f} ps)")
+    slew = max(figures[clock, name]["slew"] for clock in CLOCKS for name in CORNERS)
+    failures += verdict(slew <= CLOCK_SLEW_LIMIT_PS,
+                        f"clock pin slew {slew:.1f} ps (limit {CLOCK_SLEW_LIMIT_PS:.0f} ps)")
     return 1 if failures else 0
 
 

@@ -1,0 +1,102 @@
+===================================
+Run 10: the project's own clock tree
+===================================
+
+1 Run
+=====
+
+Run 10 replaces the tree builder with the clock script of the specification,
+section 10.3, on the RTL, outline, macro and pin placement and constraints of
+release 1.1. It starts from the placement of commit c692667 (run 9's flow,
+rebuilt from an empty build folder at 8 threads) and was taken through the
+clock tree stage and global routing, where it is judged below. Its detailed
+routing and ECO were not finished when this record was written. The
+excerpts of the reports are in ``clock_run10.txt``.
+
+2 Trials on the placed database
+===============================
+
+The structure was settled in ten trials of the tree alone, each timed with
+placement parasitics and clock wires on M5 before any repair. The following
+table gives the figures of the ``clk`` flops at SS.
+
+=====  ================================================  =========  ========
+Trial  Change                                            Mean (ps)  Skew (ps)
+=====  ================================================  =========  ========
+1      six stages, leaf buffers below the group gates   307.7      135.7
+2      stages balanced by size                          311.5      110.8
+3      group gates copied for each leaf cluster          290.5      86.4
+4      root buffer at the centre of the H               320.6      97.8
+5      root back at the pin, SRAM gates on the trunk     294.8      93.4
+6      one root buffer for each half of the die          286.1      93.5
+7      taps by unit and region below the unit gates      275.7      79.6
+10     port branches and port delays                    274.7      75.7
+=====  ================================================  =========  ========
+
+Trial 1 showed the root net as the largest stage (about 90 ps from the root
+output to the trunk outputs), as the review of the clock plan had computed,
+and a stage of leaf buffers that cost about 45 ps. Copying the group gates
+for each leaf cluster removed that stage. A root at the centre of the H
+moved the long wire onto the port net, whose driver in the constraints is a
+BUFx2, and was taken back. Putting the taps below the unit gate copies
+(trial 7) cut the free-running tap nets and took another 10 ps. The bus
+stages then lay 58 ps before the mean, so they got branches of their own,
+which the finishing step delays as a whole.
+
+3 Result
+========
+
+The following table compares run 10 with run 9, the tree builder's tree of
+release 1.1, at the same stages. Run 9's clock figures at the tree stage are
+the clock script's own estimate (``closure.rst``, section 10.1); run 10's
+come from ``scripts/check_clock.py`` on the database of the stage.
+
+=======================================  ====================  ====================
+Figure                                   Run 9                 Run 10
+=======================================  ====================  ====================
+clk mean arrival after the tree, SS/FF   474.8 / 278.4 ps      274.7 / 178.6 ps
+clk skew after the tree, SS / FF         not recorded          75.7 / 59.5 ps
+delay buffers on clk                     up to 10 in a chain   21
+SRAM clock against its registers, SS     at their mean         38 to 65 ps early
+port register offset, worst              +8.5 ps               -17.9 ps at FF
+clock pin slew, SS                       not recorded          45.6 ps
+setup / hold after the tree              +6.71 / +8.10 ps      +28.49 / +9.75 ps
+hold buffers after the tree              5,275                 1,730
+hold buffers at global route             257                   90
+global route wirelength, overflow        511,176 um, 0         502,792 um, 0
+setup / hold after global-route repair   -6.3 ps / n/a         +13.8 / +10.0 ps
+=======================================  ====================  ====================
+
+The hold buffers by class, from ``scripts/hold_buffers.py``, are given in
+the following table. Run 9's database after the tree was rebuilt over, so
+its classes are those at global route (257 of its buffers were added
+there).
+
+============================  =======  =====  =====  =====  =====
+Database                      Total    SRAM   Scan   Port   Logic
+============================  =======  =====  =====  =====  =====
+run 10 after the tree         1,730    73     357    325    975
+run 10 at global route        1,820    73     391    343    1,013
+run 9 at global route         5,532    1,053  692    494    3,293
+run 9e final                  5,644    1,054  743    540    3,307
+============================  =======  =====  =====  =====  =====
+
+The SRAM class fell from 1,053 to 73, because each SRAM clock now arrives
+38 to 65 ps before its registers at SS (19 to 45 ps at FF). The logic class
+fell to a third with the skew. The worst setup path of each unit is in
+``clock_run10.txt``. The pairs engine's multiplier operands are the worst
+(+28.5 ps), and the unit gate enables keep more than 140 ps.
+
+4 Open
+======
+
+* ``scripts/check_clock.py`` fails the delay buffer count: 21 against the
+  target of 20. Eleven are the port delays of section 10.3. The other ten
+  are tree buffers that drive a single load, where a unit or tap cluster of
+  one region holds one driver. The check counts them, since such a buffer
+  balances rather than distributes. Merging single clusters into their
+  neighbours is the next change.
+* The insertion delay and skew are placement estimates. The routed and
+  extracted figures come from the final database, once the run is routed.
+* Power, the ECO's hold repair and the sign-off run of the new tree were
+  not run yet.
