@@ -1,6 +1,6 @@
-===================================
+====================================
 Run 10: the project's own clock tree
-===================================
+====================================
 
 1 Run
 =====
@@ -9,9 +9,9 @@ Run 10 replaces the tree builder with the clock script of the specification,
 section 10.3, on the RTL, outline, macro and pin placement and constraints of
 release 1.1. It starts from the placement of commit c692667 (run 9's flow,
 rebuilt from an empty build folder at 8 threads) and was taken through the
-clock tree stage and global routing, where it is judged below. Its detailed
-routing and ECO were not finished when this record was written. The
-excerpts of the reports are in ``clock_run10.txt``.
+clock tree stage and global routing, where it is judged below, and then
+through detailed routing. The excerpts of the reports are in
+``clock_run10.txt``.
 
 2 Trials on the placed database
 ===============================
@@ -20,18 +20,18 @@ The structure was settled in ten trials of the tree alone, each timed with
 placement parasitics and clock wires on M5 before any repair. The following
 table gives the figures of the ``clk`` flops at SS.
 
-=====  ================================================  =========  ========
+=====  ================================================  =========  =========
 Trial  Change                                            Mean (ps)  Skew (ps)
-=====  ================================================  =========  ========
-1      six stages, leaf buffers below the group gates   307.7      135.7
-2      stages balanced by size                          311.5      110.8
+=====  ================================================  =========  =========
+1      six stages, leaf buffers below the group gates    307.7      135.7
+2      stages balanced by size                           311.5      110.8
 3      group gates copied for each leaf cluster          290.5      86.4
-4      root buffer at the centre of the H               320.6      97.8
+4      root buffer at the centre of the H                320.6      97.8
 5      root back at the pin, SRAM gates on the trunk     294.8      93.4
 6      one root buffer for each half of the die          286.1      93.5
 7      taps by unit and region below the unit gates      275.7      79.6
-10     port branches and port delays                    274.7      75.7
-=====  ================================================  =========  ========
+10     port branches and port delays                     274.7      75.7
+=====  ================================================  =========  =========
 
 Trial 1 showed the root net as the largest stage (about 90 ps from the root
 output to the trunk outputs), as the review of the clock plan had computed,
@@ -87,7 +87,52 @@ fell to a third with the skew. The worst setup path of each unit is in
 ``clock_run10.txt``. The pairs engine's multiplier operands are the worst
 (+28.5 ps), and the unit gate enables keep more than 140 ps.
 
-4 Open
+Detailed routing of run 10 took 25 min 53 s at 8 threads with a peak of
+12.0 GB, on a machine otherwise running only the power simulations of
+section 4. Run 9 took 1 h 34 min with a peak of 24.3 GB, beside the
+placement, tree and router of a fresh clone for part of that time. The
+router's violations by iteration are given in the following table.
+
+=======  =====================================  ===============
+Run      Violations by iteration                Wire length
+=======  =====================================  ===============
+run 9    13,628, 1,314, 699, 11, 3, 3, 0        399,253 um
+run 10   12,759, 1,302, 570, 6, 0               394,514 um
+=======  =====================================  ===============
+
+4 Power estimate
+================
+
+``scripts/power_ratio.py`` measured run 10 on its global-route database
+with placement parasitics, since it has no extracted ones yet: 14.87 mW at
+full load, 55.4% at half rate and 8.0% (1.19 mW) in idle, with the bus
+stages apart. The groups of the estimate, against run 9e's final database
+measured with its extracted parasitics, are given in the following table
+in mW. The two are not measured the same way, so the table shows where the
+power moved, not the saving.
+
+===========================  ===========  ===========  ===========  ===========
+Group                        Run 9e full  Run 9e idle  Run 10 full  Run 10 idle
+===========================  ===========  ===========  ===========  ===========
+clock tree, free-running     1.061        1.061        0.801        0.801
+clock tree, behind gates     3.989        0.002        1.089        0.000
+clock gates                  0.163        0.046        1.542        0.107
+flops behind gates           4.819        0.020        4.862        0.020
+hold buffers                 0.439        0.110        0.161        0.077
+leakage                      0.089        0.119        0.079        0.106
+total                        16.762       1.432        14.874       1.186
+===========================  ===========  ===========  ===========  ===========
+
+The gated tree's buffers are mostly gone, and the 838 gate copies now
+carry that load. In idle the free-running tree is 0.80 mW: the free taps
+(0.34 mW, which drive the 116 group gates on the free branch), the trunk
+(0.21 mW) and the stand-ins of the free unit stage (0.12 mW). The idle
+target of 1.0 mW is therefore missed on this estimate. A trial that moved
+the free group gates up to the unit stage, so that the free tap nets would
+stop at them, put 161 loads on the trunk and raised the mean insertion
+delay to 309 ps with a port register 66 ps early, and was dropped.
+
+5 Open
 ======
 
 * ``scripts/check_clock.py`` fails the delay buffer count: 21 against the
@@ -98,5 +143,6 @@ fell to a third with the skew. The worst setup path of each unit is in
   neighbours is the next change.
 * The insertion delay and skew are placement estimates. The routed and
   extracted figures come from the final database, once the run is routed.
-* Power, the ECO's hold repair and the sign-off run of the new tree were
-  not run yet.
+* The ECO stage, the extracted power measurement and the sign-off run of
+  the new tree were not finished when this record was written.
+* Idle power is 1.19 mW on the estimate, against the target of 1.0 mW.

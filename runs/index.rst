@@ -25,7 +25,7 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold      Overflow  DRC    
 8e   ECO reroute, sign-off       +32.3     0         +0.95     0         0         58.4k  242.5 x 121.2 um, 61%
 9    routed, carry-save rows     -6.3      n/a       n/a       0         0         57.0k  242.5 x 121.2 um
 9e   ECO, sign-off               +23.2     0         +4.9      0         0         57.0k  242.5 x 121.2 um, 60%
-10   global route, own tree     +13.8     0         +10.0     0         n/a       57.0k  242.5 x 121.2 um, 58%
+10   global route, own tree      +13.8     0         +10.0     0         n/a       57.0k  242.5 x 121.2 um, 58%
 ===  ==========================  ========  ========  ========  ========  ========  =====  ============================
 
 Run 10 is the RTL and placement of release 1.1 with the project's own clock tree in place of the tree builder's, through global routing; its timing is the flow's after global-route repair, with hold at margin 10 ps with both corners loaded (``clock_tree.rst``). Run 9 is the RTL of commit 94651d7, whose carry-save registers keep only
