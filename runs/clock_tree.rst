@@ -103,24 +103,24 @@ run 10   12,759, 1,302, 570, 6, 0               394,514 um
 4 Power estimate
 ================
 
-``scripts/power_ratio.py`` measured run 10 on its global-route database
-with placement parasitics, since it has no extracted ones yet: 14.87 mW at
-full load, 55.4% at half rate and 8.0% (1.19 mW) in idle, with the bus
-stages apart. The groups of the estimate, against run 9e's final database
-measured with its extracted parasitics, are given in the following table
-in mW. The two are not measured the same way, so the table shows where the
-power moved, not the saving.
+``scripts/power_ratio.py`` measured run 10 on its global-route database and
+run 9e on its final database the same way, with placement parasitics, the
+same testbench workloads and the TT Liberty, since run 10 has no extracted
+parasitics yet. Run 10 draws 14.87 mW at full load (run 9e 16.98 mW), 55.4%
+at half rate (56.2%) and 8.0% in idle, 1.19 mW (8.8%, 1.49 mW), with the bus
+stages apart. The groups are given in the following table in mW. Run 10's
+database lacks the hold buffers that its ECO stage adds.
 
 ===========================  ===========  ===========  ===========  ===========
 Group                        Run 9e full  Run 9e idle  Run 10 full  Run 10 idle
 ===========================  ===========  ===========  ===========  ===========
-clock tree, free-running     1.061        1.061        0.801        0.801
-clock tree, behind gates     3.989        0.002        1.089        0.000
-clock gates                  0.163        0.046        1.542        0.107
-flops behind gates           4.819        0.020        4.862        0.020
-hold buffers                 0.439        0.110        0.161        0.077
+clock tree, free-running     1.119        1.119        0.801        0.801
+clock tree, behind gates     4.063        0.002        1.089        0.000
+clock gates                  0.167        0.047        1.542        0.107
+flops behind gates           4.847        0.020        4.862        0.020
+hold buffers                 0.445        0.112        0.161        0.077
 leakage                      0.089        0.119        0.079        0.106
-total                        16.762       1.432        14.874       1.186
+total                        16.983       1.494        14.874       1.186
 ===========================  ===========  ===========  ===========  ===========
 
 The gated tree's buffers are mostly gone, and the 838 gate copies now
@@ -130,9 +130,27 @@ carry that load. In idle the free-running tree is 0.80 mW: the free taps
 target of 1.0 mW is therefore missed on this estimate. A trial that moved
 the free group gates up to the unit stage, so that the free tap nets would
 stop at them, put 161 loads on the trunk and raised the mean insertion
-delay to 309 ps with a port register 66 ps early, and was dropped.
+delay to 309 ps with a port register 66 ps early, and was dropped. A second
+trial that gave the free group gates twice the flops saved only 14 copies
+and left a clock pin at 63.7 ps of slew, and was dropped too.
 
-5 Open
+5 ECO stage
+===========
+
+The ECO stage of run 10 took 1,612 s. As routed and extracted, hold was
++2.77 ps in the functional mode and -34.3 ps in the shift mode. The
+functional repair at the new margin of 16 ps found 3,379 endpoints and
+inserted 3,291 hold buffers, and the shift repair 62, which leaves both
+modes at +16.0 ps on the ECO's extraction. After the stage the design
+holds 5,173 hold buffers by ``scripts/hold_buffers.py``: 80 SRAM, 3,191
+scan, 512 port and 1,390 logic. The scan class grew from 391 to 3,191, so
+the cause is the functional repair, whose constraints leave ``scan_en``
+free as the flow's do: at 16 ps it also pads the flop-to-flop shift paths,
+whose hold lies just above the uncertainty when both flops share a leaf.
+The next ECO holds ``scan_en`` at 0 for the functional repair and leaves
+the scan inputs to the shift repair that follows, with its own margin.
+
+6 Open
 ======
 
 * ``scripts/check_clock.py`` fails the delay buffer count: 21 against the
@@ -143,6 +161,7 @@ delay to 309 ps with a port register 66 ps early, and was dropped.
   neighbours is the next change.
 * The insertion delay and skew are placement estimates. The routed and
   extracted figures come from the final database, once the run is routed.
-* The ECO stage, the extracted power measurement and the sign-off run of
-  the new tree were not finished when this record was written.
+* The finishing stage, the extracted power measurement and the sign-off
+  run of the new tree were not finished when this record was written.
+* Hold buffers after the ECO exceed half of run 9e's (section 5).
 * Idle power is 1.19 mW on the estimate, against the target of 1.0 mW.
