@@ -100,34 +100,38 @@ run 9    13,628, 1,314, 699, 11, 3, 3, 0        399,253 um
 run 10   12,759, 1,302, 570, 6, 0               394,514 um
 =======  =====================================  ===============
 
-4 Power estimate
-================
+4 Power
+=======
 
-``scripts/power_ratio.py`` measured run 10 on its global-route database and
-run 9e on its final database the same way, with placement parasitics, the
-same testbench workloads and the TT Liberty, since run 10 has no extracted
-parasitics yet. Run 10 draws 14.87 mW at full load (run 9e 16.98 mW), 55.4%
-at half rate (56.2%) and 8.0% in idle, 1.19 mW (8.8%, 1.49 mW), with the bus
-stages apart. The groups are given in the following table in mW. Run 10's
-database lacks the hold buffers that its ECO stage adds.
+``scripts/power_ratio.py`` measured run 10 first on its global-route
+database and run 9e on its final database the same way, with placement
+parasitics: 14.87 mW at full load against 16.98 mW, and 1.19 mW in idle
+against 1.49 mW. Once run 10e was finished (section 6), it was measured
+like release 1.1, on the final database with its extracted parasitics, the
+same testbench workloads and the TT Liberty: 14.90 mW at full load (release
+1.1 16.76 mW), 55.5% at half rate (56.1%) and 8.0% in idle, 1.19 mW (8.5%,
+1.43 mW), with the bus stages apart. The groups are given in the following
+table in mW.
 
-===========================  ===========  ===========  ===========  ===========
-Group                        Run 9e full  Run 9e idle  Run 10 full  Run 10 idle
-===========================  ===========  ===========  ===========  ===========
-clock tree, free-running     1.119        1.119        0.801        0.801
-clock tree, behind gates     4.063        0.002        1.089        0.000
-clock gates                  0.167        0.047        1.542        0.107
-flops behind gates           4.847        0.020        4.862        0.020
-hold buffers                 0.445        0.112        0.161        0.077
-leakage                      0.089        0.119        0.079        0.106
-total                        16.983       1.494        14.874       1.186
-===========================  ===========  ===========  ===========  ===========
+===========================  ============  ============  ============  ============
+Group                        Run 9e full   Run 9e idle   Run 10e full  Run 10e idle
+===========================  ============  ============  ============  ============
+clock tree, free-running     1.061         1.061         0.749         0.749
+clock tree, behind gates     3.989         0.002         1.085         0.000
+clock gates                  0.163         0.046         1.495         0.093
+flops behind gates           4.819         0.020         4.822         0.020
+hold buffers                 0.439         0.110         0.384         0.152
+leakage                      0.089         0.119         0.080         0.107
+total                        16.762        1.432         14.905        1.194
+===========================  ============  ============  ============  ============
 
 The gated tree's buffers are mostly gone, and the 838 gate copies now
-carry that load. In idle the free-running tree is 0.80 mW: the free taps
-(0.34 mW, which drive the 116 group gates on the free branch), the trunk
-(0.21 mW) and the stand-ins of the free unit stage (0.12 mW). The idle
-target of 1.0 mW is therefore missed on this estimate. A trial that moved
+carry that load. In idle the free-running tree is 0.75 mW. On the
+global-route estimate it was 0.80 mW: the free taps (0.34 mW, which drive
+the 116 group gates on the free branch), the trunk (0.21 mW) and the
+stand-ins of the free unit stage (0.12 mW). The idle target of 1.0 mW is
+missed, and the hold buffers that the ECO added draw 0.15 mW of the idle
+figure. A trial that moved
 the free group gates up to the unit stage, so that the free tap nets would
 stop at them, put 161 loads on the trunk and raised the mean insertion
 delay to 309 ps with a port register 66 ps early, and was dropped. A second
@@ -150,7 +154,45 @@ whose hold lies just above the uncertainty when both flops share a leaf.
 The next ECO holds ``scan_en`` at 0 for the functional repair and leaves
 the scan inputs to the shift repair that follows, with its own margin.
 
-6 Open
+6 Final database and sign-off
+=============================
+
+Run 10e is run 10 through the ECO and finishing stages (commit 8c348fb for
+every input of the flow). The clock check on the final database with its
+extracted parasitics, the power report from the same workloads with the
+same parasitics as release 1.1's, and the sign-off run give the figures in
+the following table.
+
+==========================  ====================  ===============  ================
+Figure                      Release 1.1 (run 9e)  Run 10e          Target
+==========================  ====================  ===============  ================
+clk insertion delay, SS     437.4 ps              256.5 ps         at most 300 ps
+clk skew, SS / FF           154.9 ps / --         79.1 / 64.0 ps   at most 100 ps
+delay buffers on clk        chains of up to 10    21               at most 20
+repeaters on leaf nets      not counted           0                none
+port register offset        10.5 ps (sign-off)    -21.7 ps         within 30 ps
+clock pin slew, SS          not counted           47.5 ps          at most 60 ps
+hold buffers, final         5,644                 5,173            at most 2,822
+full load, standard cells   16.76 mW              14.90 mW         at most 15.9 mW
+idle                        1.43 mW (8.5%)        1.19 mW (8.0%)   at most 1.0 mW
+half rate                   56.1%                 55.5%            at most 60%
+worst hold, FF, sign-off    +4.9 ps               -8.5 ps          at least +10 ps
+detailed route              1 h 34 min            25 min 53 s      --
+==========================  ====================  ===============  ================
+
+``signoff run`` on run 10e failed one check, ``slack``: one endpoint misses
+hold in the functional mode at every corner, by 8.5 ps at FF, on the path
+from ``dl_in[57]`` to ``u_downlink.first_stage[57]``. The sign-off takes the
+port budgets from the register nearest the mean, which arrives at 151.7 ps
+at FF on the early side, while that bus register's clock arrives at
+176.9 ps, 25 ps later. The bus branch was balanced at SS with downsized
+buffers (BUFx4 and BUFx3), which are relatively slower at FF, as finding
+DR-24 foresaw. The ECO stage's own view of the same path had more than
+16 ps, so its reference register differs from the sign-off's; that was not
+yet traced. Every other check that had finished when this record was
+written passed.
+
+7 Open
 ======
 
 * ``scripts/check_clock.py`` fails the delay buffer count: 21 against the
@@ -161,7 +203,8 @@ the scan inputs to the shift repair that follows, with its own margin.
   neighbours is the next change.
 * The insertion delay and skew are placement estimates. The routed and
   extracted figures come from the final database, once the run is routed.
-* The finishing stage, the extracted power measurement and the sign-off
-  run of the new tree were not finished when this record was written.
 * Hold buffers after the ECO exceed half of run 9e's (section 5).
-* Idle power is 1.19 mW on the estimate, against the target of 1.0 mW.
+* Idle power is 1.19 mW, against the target of 1.0 mW (section 4).
+* Sign-off of run 10e fails one hold path of the bus (section 6), and the
+  hold margin of +10 ps at FF is not reached.
+* Run 10 was built in a working checkout, not a clean one.
