@@ -136,7 +136,10 @@ the free group gates up to the unit stage, so that the free tap nets would
 stop at them, put 161 loads on the trunk and raised the mean insertion
 delay to 309 ps with a port register 66 ps early, and was dropped. A second
 trial that gave the free group gates twice the flops saved only 14 copies
-and left a clock pin at 63.7 ps of slew, and was dropped too.
+and left a clock pin at 63.7 ps of slew, and was dropped too. A third
+trial moved the free group gates halfway to their taps. Measured with
+placement parasitics on the trial databases before repair, it took the
+free-running tree from 0.801 to 0.784 mW, too little to keep.
 
 5 ECO stage
 ===========
