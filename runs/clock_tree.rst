@@ -192,8 +192,9 @@ at FF on the early side, while that bus register's clock arrives at
 buffers (BUFx4 and BUFx3), which are relatively slower at FF, as finding
 DR-24 foresaw. The ECO stage's own view of the same path had more than
 16 ps, so its reference register differs from the sign-off's; that was not
-yet traced. Every other check that had finished when this record was
-written passed.
+yet traced. The run ended with SIGNOFF FAIL: 28 checks passed, ``slack``
+failed as above and ``record`` failed because run 10e's figures differ from
+run 9e's in ``runs/signoff.csv``, as expected for a new tree.
 
 7 Open
 ======
