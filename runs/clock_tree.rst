@@ -179,6 +179,7 @@ hold buffers, final         5,644                 5,173            at most 2,822
 full load, standard cells   16.76 mW              14.90 mW         at most 15.9 mW
 idle                        1.43 mW (8.5%)        1.19 mW (8.0%)   at most 1.0 mW
 half rate                   56.1%                 55.5%            at most 60%
+setup WNS, SS, sign-off     +23.2 ps              +26.4 ps         at least 0
 worst hold, FF, sign-off    +4.9 ps               -8.5 ps          at least +10 ps
 detailed route              1 h 34 min            25 min 53 s      --
 ==========================  ====================  ===============  ================
