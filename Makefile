@@ -44,10 +44,10 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v constraints/func.sdc flow/flow.sdc \
 PLACE_INPUTS     = $(RESULTS)/2_floorplan.odb flow/bus.tcl flow/place.tcl \
                    flow/scan_stitch.tcl
 CTS_INPUTS       = $(RESULTS)/3_place.odb flow/clock_tree.tcl flow/cts.tcl \
-                   flow/scan_reorder.tcl
+                   flow/scan_reorder.tcl flow/port_registers.tcl
 ROUTE_INPUTS     = $(RESULTS)/4_cts.odb
 ECO_INPUTS       = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco.tcl \
-                   constraints/func.sdc constraints/shift.sdc
+                   flow/port_registers.tcl constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS     = $(FINAL)/5_route.odb flow/final_rc.tcl
 
 $(STAMPS)/synth.key: FORCE

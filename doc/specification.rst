@@ -540,7 +540,10 @@ stage, and places the driver at the centre of its part. A unit gate
 (sequencer, spectral, pairs, output) or a group gate that synthesis inferred
 gets one copy for each part, with the same enable and test enable. The
 group gate therefore drives its flops directly, and a leaf net never has a
-repeater.
+repeater. A stand-in of the unit stage or a tap that would drive a single
+cell of the stage below, which would make it a delay buffer, instead has
+that cell split in two: half of the cell's loads, those to one side, move
+to a copy of it placed among them.
 
 The trunk is an H. The two root buffers sit side by side just below the
 clock pin and drive one arm each, down the middle of the die and out to the
@@ -719,14 +722,20 @@ nothing but buffers, cell sizes and the wiring of the nets it touches:
 * A clock leaf whose sinks see an edge slower than 55 ps at SS gets the
   next larger size of its driver, so that no repeater goes on a leaf net.
 * Slew and capacitance are repaired with a margin of 10%.
-* Hold is repaired in the functional mode with a margin of 16 ps, so that
-  sign-off keeps at least 10 ps at FF for a top's flat timing. The shift
+* Hold is repaired in the functional mode with a margin of 14 ps, so that
+  sign-off keeps at least 10 ps at FF in both modes for a top's flat
+  timing. The scan inputs are held false in this repair, since the shift
+  repair below covers them. The port budgets of ``clk`` are read here
+  against a reference register chosen off the port paths (the one nearest
+  the mean at every corner among the others), so that the repair takes no
+  credit for a clock branch that a port register shares with it; sign-off
+  picks its own reference, which may lie on another branch. The shift
   constraints are then read on top, with ``scan_mode`` released so that the
   clock gates pass the clock. First only the paths from the scan inputs are
   repaired, with a margin of 25 ps; the flow's own constraints take the scan
   inputs out of hold checks, so no earlier stage repairs them. Then the
   shift paths from one flop to the next, which end on scan inputs, are
-  repaired with a margin of 16 ps, with every other path end of the mode
+  repaired with a margin of 13 ps, with every other path end of the mode
   held false, so that the repair puts delay only in front of scan inputs,
   which no functional path reaches. The clock tree stage saw these paths on
   estimated wires only.

@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer $::env(HSIC_CLOCK_LAYER)
+source [file join [file dirname [info script]] port_registers.tcl]
 
 # ==============================================================================
 # Settings by level
@@ -162,6 +163,48 @@ proc ::hsic_gate {gate clusters master_name stage} {
   return $inputs
 }
 
+# A driver of the tree with a single tree cell as its load would be a delay
+# buffer. That load is split instead: half of its own loads, the half to one
+# side, move to a copy of it placed among them, so that each driver above
+# the leaves drives two or more cells. A load with fewer than two loads of
+# its own is left as it is.
+proc ::hsic_split {item} {
+  set block [ord::get_db_block]
+  set inst [[lindex $item 2] getInst]
+  set master [$inst getMaster]
+  set gate [::hsic_is_gate $inst]
+  set net [[$inst findITerm [expr {$gate ? "GCLK" : "Y"}]] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [::hsic_item $iterm] }
+  }
+  if {[llength $loads] < 2} { return [list $item] }
+  lassign [::hsic_cluster $loads [expr {([llength $loads] + 1) / 2}] 0] kept moved
+  set name "[$inst getName]_split"
+  set copy [odb::dbInst_create $block $master $name]
+  if {$gate} {
+    [$copy findITerm ENA] connect [[$inst findITerm ENA] getNet]
+    [$copy findITerm SE] connect [[$inst findITerm SE] getNet]
+    [$copy findITerm GCLK] connect [::hsic_new_net ${name}_clk]
+    set input CLK
+    incr ::hsic_copies
+  } else {
+    [$copy findITerm Y] connect [::hsic_new_net ${name}_clk]
+    set input A
+  }
+  ::hsic_attach $moved [[$copy findITerm [expr {$gate ? "GCLK" : "Y"}]] getNet]
+  incr ::hsic_counts([$master getName])
+  incr ::hsic_splits
+  dict set ::hsic_stage $name [dict get $::hsic_stage [$inst getName]]
+  set items {}
+  foreach {node part} [list $inst $kept $copy $moved] {
+    lassign [::hsic_centroid $part] x y
+    ::hsic_place $node $x $y
+    lappend items [list $x $y [$node findITerm $input]]
+  }
+  return $items
+}
+
 # ==============================================================================
 # Clock network before the tree
 # ==============================================================================
@@ -205,42 +248,6 @@ proc ::hsic_loads {net} {
     }
   }
   return [list $flops $gates $srams]
-}
-
-# Registers on the data paths of the ports, by instance name: the capture
-# registers of the inputs and the launch registers of the outputs, found
-# through combinational cells. Clock, reset and scan ports are left out.
-proc ::hsic_port_register_names {} {
-  set found {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    if {$name in {clk pclk rst_n presetn scan_en scan_mode} || [string match scan_* $name]} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set forward [expr {[$bterm getIoType] eq "INPUT"}]
-    set queue [list $net]
-    set seen [dict create [$net getName] 1]
-    while {[llength $queue]} {
-      set queue [lassign $queue current]
-      foreach iterm [$current getITerms] {
-        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isSequential] || [$master isBlock]} {
-          if {![::hsic_is_gate $inst] && ![$master isBlock]} { dict set found [$inst getName] 1 }
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if {$forward ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
-          set next [$other getNet]
-          if {$next eq "NULL" || [dict exists $seen [$next getName]]} continue
-          dict set seen [$next getName] 1
-          lappend queue $next
-        }
-      }
-    }
-  }
-  return $found
 }
 
 # ==============================================================================
@@ -336,10 +343,16 @@ proc ::hsic_build {port} {
     set taps {}
     foreach region [::hsic_regions $loads] {
       foreach cluster [::hsic_cluster $region [::hsic_level tap loads] [::hsic_level tap span]] {
+        if {[llength $cluster] == 1} { set cluster [::hsic_split [lindex $cluster 0]] }
         lappend taps [::hsic_buffer $cluster [::hsic_level tap master] "hsic_${port}_tap[incr tap_index]" tap]
       }
     }
     set clusters [::hsic_cluster $taps [::hsic_level unit loads] [::hsic_level unit span]]
+    if {$unit_name in {"" ports}} {
+      set clusters [lmap cluster $clusters {
+        expr {[llength $cluster] == 1 ? [::hsic_split [lindex $cluster 0]] : $cluster}
+      }]
+    }
     if {$unit_name eq "ports"} {
       foreach cluster $clusters {
         lappend unit_nodes [::hsic_buffer $cluster [dict get $::hsic_standin unit] "hsic_${port}_ports[incr unit_index]" ports]
@@ -480,13 +493,14 @@ proc ::hsic_regions {loads} {
 # takes them over.
 array set ::hsic_counts {}
 set ::hsic_copies 0
+set ::hsic_splits 0
 foreach port {clk pclk} {
   ::hsic_build $port
 }
 foreach master [lsort [array names ::hsic_counts]] {
   utl::info FLW 968 "Clock tree cells $master: $::hsic_counts($master)."
 }
-utl::info FLW 969 "Clock gate copies: $::hsic_copies."
+utl::info FLW 969 "Clock gate copies: $::hsic_copies; drivers split for a single load: $::hsic_splits."
 
 estimate_parasitics -placement
 detailed_placement
