@@ -148,6 +148,19 @@ and 1.15% on ``VSS`` (8.04 mV), both worst at ``u_spectral.u_bank1``, in the
 sign-off run of release 1.1 (run 9e). The top's drop to the pins
 must therefore stay within 1.75% of 0.7 V on ``VDD`` and 1.85% on ``VSS``.
 
+The 61.9 mW of that run and the table of section 4 (16.76 + 2.10 + 15 mW)
+count differently. The sign-off's figure, read from its per-instance power
+report of run 9e, is 17.18 mW for all standard cells, bus stages included,
+on the sign-off's own simulated workload, and 44.72 mW for the ten SRAMs:
+29.72 mW from the SRAM Liberty, whose power data are placeholders (1.82 mW
+for a 256x128 SRAM, 2.79 to 2.82 mW for a 256x64 and 3.95 to 3.96 mW for
+a 128x64 register file), plus the estimate of 1.5 mW for each SRAM that the
+sign-off configuration adds on top (15 mW). Section 4 counts the SRAMs by
+the estimate alone and the standard cells from the project's own testbench
+workloads. The drop above therefore rests on about 30 mW more SRAM power
+than the table, which makes it the larger, safer figure for sizing the
+top's grid until the SRAMs have power data of their own.
+
 7 Scan
 ======
 
