@@ -4,17 +4,17 @@ hakodate_sic,bench_cycles,112985
 hakodate_sic,bench_latency_cycles,11951
 hakodate_sic,bench_latency_half_cycles,18079
 hakodate_sic,bench_resolve_blocks,2
-hakodate_sic,cell_area_um2,9626.23
+hakodate_sic,cell_area_um2,9211.34
 hakodate_sic,core_area_um2,28612.5
 hakodate_sic,die_area_um2,29393.4
 hakodate_sic,die_aspect,2
-hakodate_sic,excepted_endpoints,1484
+hakodate_sic,excepted_endpoints,1492
 hakodate_sic,exceptions,24
-hakodate_sic,hold_slack_ns,0.004889
+hakodate_sic,hold_slack_ns,0.011292
 hakodate_sic,max_delays_ns,1
 hakodate_sic,period_ns,1
-hakodate_sic,power_mw,61.9035
-hakodate_sic,setup_slack_ns,0.023244
+hakodate_sic,power_mw,60.0823
+hakodate_sic,setup_slack_ns,0.014984
 hakodate_sic,synth_cells,56997
-hakodate_sic,timed_endpoints,41670
-hakodate_sic,wire_length_um,399434
+hakodate_sic,timed_endpoints,42816
+hakodate_sic,wire_length_um,395341
