@@ -1,6 +1,6 @@
-====================================
-Run 10: the project's own clock tree
-====================================
+=============================================
+Runs 10 and 11: the project's own clock tree
+=============================================
 
 1 Run
 =====
@@ -197,8 +197,11 @@ yet traced. The run ended with SIGNOFF FAIL: 28 checks passed, ``slack``
 failed as above and ``record`` failed because run 10e's figures differ from
 run 9e's in ``runs/signoff.csv``, as expected for a new tree.
 
-7 Open
-======
+7 Open after run 10e
+====================
+
+Run 11 (section 8) answers each item of this list but the idle power.
+
 
 * ``scripts/check_clock.py`` fails the delay buffer count: 21 against the
   target of 20. Eleven are the port delays of section 10.3. The other ten
@@ -213,3 +216,100 @@ run 9e's in ``runs/signoff.csv``, as expected for a new tree.
 * Sign-off of run 10e fails one hold path of the bus (section 6), and the
   hold margin of +10 ps at FF is not reached.
 * Run 10 was built in a working checkout, not a clean one.
+
+8 Run 11
+========
+
+8.1 Changes
+-----------
+
+Run 11 is run 10 with three changes (commit 64f7f29), each from a cause
+found on run 10e:
+
+* Delay buffers. A unit stand-in or a tap whose cluster held one cell of
+  the stage below was a delay buffer (ten of run 10e's 21). The clock
+  script now splits that cell in two, half of its loads to a copy of it
+  beside them, so that the driver above drives two (specification,
+  section 10.3). Trial t16, the tree alone on the same placement, split 11
+  drivers and left 12 delay buffers on ``clk``: 10 port delays and one
+  branch that ends on a single register (``u_output.out_valid``), whose
+  leaf cannot be split. Mean 276.1 ps and flop skew 79.1 ps at SS before
+  repair, against 274.7 and 75.7 ps in run 10's trial.
+* The reference register of the ECO stage. A probe on run 10e's final
+  database with the sign-off's parasitics gave the bus input path
+  ``dl_in[57]`` -8.48 ps at FF with the FF corner alone loaded and -9.45 ps
+  with both corners, as in sign-off, so the number of corners was not the
+  cause. The ECO's constraints, read on the ECO's own extraction of the
+  routed database, had picked ``u_downlink.first_stage[158]``, a bus
+  register on the same branch, as the register nearest the mean; the
+  repair then took credit for the shared branch and saw +28.6 ps on the
+  path. The ECO stage now reads the functional constraints with the
+  reference chosen among the registers on no port path (run 11:
+  ``u_pairs.u_solver.cycle[0]``, 0.7 ps from the mean).
+* Hold margins. The functional repair no longer times the scan inputs,
+  which the shift repair covers, and its margin is 14 ps; the shift repair
+  of the scan inputs has 13 ps. On run 10's routed database, 2,711 scan
+  inputs had less than 16 ps and 472 less than 14 ps. A probe of the ECO
+  edits on that database inserted 515, 62 and 383 hold buffers against
+  run 10's 3,291 and 62.
+
+8.2 Figures
+-----------
+
+Run 11 was built in the working checkout from run 10's placement, at
+8 threads. A clean checkout of commit 64f7f29, with an empty build folder
+and ``make signoff`` at the default 8 threads, built the same layout: the
+routed databases had the same SHA-1, the DEFs written from both finished
+databases were equal, and every stage reported the same figures. The
+excerpts are in ``clock_run11.txt``; the picture of the final database is
+``routed_run11_small.png``.
+
+=====================================  ===================  ===================  ===================
+Figure                                 Run 9e (release 1.1)  Run 10e             Run 11
+=====================================  ===================  ===================  ===================
+hold buffers after the tree stage      5,275                1,730                1,781
+hold buffers after global route        5,532                1,820                1,872
+hold buffers, final                    5,644                5,173                2,773
+  of them SRAM / scan / port / logic   1,054/743/540/3,307  80/3,191/512/1,390   42/766/450/1,515
+global route overflow, wire length     0                    0, 502,792 um        0, 503,067 um
+detailed route time                    1 h 34 min           25 min 53 s          26 min 28 s
+detailed route violations by pass      13,628 ... 0         12,759 ... 0         12,760, 1,181, 555,
+                                                                                 19, 0
+clk insertion delay, SS (extracted)    437.4 ps             256.5 ps             254.7 ps
+clk skew, SS / FF (extracted)          154.9 ps / --        79.1 / 64.0 ps       86.1 / 65.8 ps
+delay buffers on clk                   chains of up to 10   21                   12
+port register offset, SS               10.5 ps              -21.7 ps             -21.2 ps
+clock pin slew, SS                     --                   47.5 ps              46.3 ps
+full load, standard cells              16.76 mW             14.90 mW             14.82 mW
+idle                                   1.43 mW              1.19 mW              1.23 mW
+half rate                              56.1%                55.5%                55.6%
+setup WNS, SS, sign-off                +23.2 ps             +26.4 ps             +15.0 ps
+worst hold, FF, sign-off (func/shift)  +4.9 / +5.3 ps       -8.5 / +13.2 ps      +11.3 / +11.3 ps
+sign-off power, IR drop                61.9 mW, 1.25%       60.2 mW, 1.49%       60.1 mW, 1.61%
+=====================================  ===================  ===================  ===================
+
+The hold buffer counts come from ``scripts/hold_buffers.py`` on the
+databases of each stage (run 9e's from section 3). Run 11's power comes
+from ``scripts/power_ratio.py`` on the clean checkout's final database with
+its extracted parasitics, the method of release 1.1's figures; the
+breakdown by group of section 4 was not measured again on run 11. The
+worst hold in both modes is the path from
+``u_spectral.u_workspace.bank_read_row[2]`` into SRAM
+``u_spectral.u_bank0``, at +11.29 ps; the bus input path that failed in run 10e
+(``dl_in[57]``) has +25.8 ps. Setup at SS fell from +26.4 to +15.0 ps, still met.
+
+8.3 Sign-off
+------------
+
+``make signoff`` on the clean checkout of commit 64f7f29 ran to its end in
+2 h 44 min (164 min wall clock, 14:28 to 17:13), beside run 11's last
+stages and two partial sign-off runs on the same 15-core machine. Its
+verdict was SIGNOFF FAIL with 29 checks passed and one failed, ``record``,
+because ``runs/signoff.csv`` still held run 9e's figures. Every own check
+passed (floorplan and scan, gating 96.05%, SLVT 6.31%, isolation, scan
+shift, both reset simulations, the clock check above, the power report) and
+``make views`` passed its view checks. The figures were then recorded from
+run 11's database with ``signoff run --record`` over the checks that give
+them (placement, routing, power, slack, constrained, exceptions), and
+committed (f0a6aaa); that commit changes no input of the flow or of the
+build. The release run follows in section 8.4.

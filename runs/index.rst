@@ -26,9 +26,12 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold      Overflow  DRC    
 9    routed, carry-save rows     -6.3      n/a       n/a       0         0         57.0k  242.5 x 121.2 um
 9e   ECO, sign-off               +23.2     0         +4.9      0         0         57.0k  242.5 x 121.2 um, 60%
 10   global route, own tree      +13.8     0         +10.0     0         n/a       57.0k  242.5 x 121.2 um, 58%
+10e  ECO, sign-off               +26.4     0         -8.5      0         0         57.0k  242.5 x 121.2 um
+11   global route, splits        +12.4     n/a       +10.0     0         n/a       57.0k  242.5 x 121.2 um
+11e  ECO, sign-off               +15.0     0         +11.3     0         0         57.0k  242.5 x 121.2 um, 58.7%
 ===  ==========================  ========  ========  ========  ========  ========  =====  ============================
 
-Run 10 is the RTL and placement of release 1.1 with the project's own clock tree in place of the tree builder's, through global routing; its timing is the flow's after global-route repair, with hold at margin 10 ps with both corners loaded (``clock_tree.rst``). Run 9 is the RTL of commit 94651d7, whose carry-save registers keep only
+Run 11 is run 10 with the tree's single loads split and the ECO stage's own reference register, scan inputs out of the functional hold repair and margins of 14 and 13 ps (commit 64f7f29); a clean checkout of the same commit built the same layout from an empty build folder, and its figures are the sign-off command's (``clock_tree.rst``, section 8). Run 10e is run 10 through the ECO and finishing stages (commit 8c348fb). Run 10 is the RTL and placement of release 1.1 with the project's own clock tree in place of the tree builder's, through global routing; its timing is the flow's after global-route repair, with hold at margin 10 ps with both corners loaded (``clock_tree.rst``). Run 9 is the RTL of commit 94651d7, whose carry-save registers keep only
 the row bits that can be set (54.3% starting utilization), built from an
 empty build folder through detailed routing; its timing is the flow's after
 global-route repair, and its DRC count the detailed router's
