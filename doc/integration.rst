@@ -69,15 +69,15 @@ Clock       Functional  Shift      Drives
 
 The clock insertion delay that the top balances against is the mean clock
 arrival at the macro's port registers, to which the port budgets count. The
-following table gives it from the sign-off run of release 1.1 (run 9e,
-``runs/closure.rst``, section 10.5), with the largest offset of a port
+following table gives it from the sign-off run of release 1.2 (run 11,
+``runs/clock_tree.rst``, section 8), with the largest offset of a port
 register from that mean.
 
 =========  ==========  ==========  ==========  ====================
 Clock      SS          TT          FF          Offset at SS
 =========  ==========  ==========  ==========  ====================
-``clk``    437.4 ps    323.1 ps    259.0 ps    10.5 ps of 418
-``pclk``   170.7 ps    123.1 ps    96.5 ps     11.5 ps of 70
+``clk``    254.7 ps    196.2 ps    163.5 ps    21.2 ps of 418
+``pclk``   174.1 ps    126.1 ps    98.7 ps     32.7 ps of 70
 =========  ==========  ==========  ==========  ====================
 
 The macro is closed with a clock uncertainty of 30 ps for setup and 8 ps for
@@ -103,7 +103,7 @@ decodes the same 12-bit register map and returns the same ``ID``, so the top
 tells them apart by their APB selects.
 
 The power of one instance from its own testbench activity, at TT with
-extracted parasitics on the final database of release 1.1 (run 9e), is given
+extracted parasitics on the final database of release 1.2 (run 11), is given
 in the following table. The bus stages toggle with the bus in every mode, so
 their power is the same in idle. The SRAM column is the estimate of 1.5 mW
 for each of the ten SRAMs, because the SRAM Liberty has placeholder power
@@ -112,13 +112,15 @@ data.
 ==========  ===============  ==========  ===============
 Run         Standard cells   Bus stages  SRAMs, estimate
 ==========  ===============  ==========  ===============
-full load   16.76 mW         2.10 mW     15 mW
-half rate   9.41 mW          2.10 mW     15 mW
-idle        1.43 mW          2.10 mW     15 mW
+full load   14.82 mW         1.98 mW     15 mW
+half rate   8.24 mW          1.98 mW     15 mW
+idle        1.23 mW          1.98 mW     15 mW
 ==========  ===============  ==========  ===============
 
-The standard cells in idle draw 8.5% and at half rate 56.1% of their full
-load, and 96.05% of the flops are behind clock gates.
+The standard cells in idle draw 8.3% and at half rate 55.6% of their full
+load, and 96.05% of the flops are behind clock gates. Release 1.1 (run 9e)
+drew 16.76 mW at full load and 1.43 mW in idle; the difference is the
+project's own clock tree of release 1.2.
 
 5 Downlink bus
 ==============
@@ -143,15 +145,17 @@ joined by M5 straps over each macro.
 
 The requirement of at most 3% static drop per rail is shared between the
 macro and the chip's grid. Measured from the macro's pins at the testbench
-workload (61.9 mW at TT), the macro itself uses 1.25% on ``VDD`` (8.76 mV)
-and 1.15% on ``VSS`` (8.04 mV), both worst at ``u_spectral.u_bank1``, in the
-sign-off run of release 1.1 (run 9e). The top's drop to the pins
-must therefore stay within 1.75% of 0.7 V on ``VDD`` and 1.85% on ``VSS``.
+workload (60.1 mW at TT), the macro itself uses 1.43% on ``VDD`` (10.0 mV)
+and 1.61% on ``VSS`` (11.3 mV), both worst beside the clock trunk buffer
+``hsic_clk_trunk1``, in the sign-off run of release 1.2 (run 11). The top's
+drop to the pins must therefore stay within 1.57% of 0.7 V on ``VDD`` and
+1.39% on ``VSS``.
 
-The 61.9 mW of that run and the table of section 4 (16.76 + 2.10 + 15 mW)
-count differently. The sign-off's figure, read from its per-instance power
-report of run 9e, is 17.18 mW for all standard cells, bus stages included,
-on the sign-off's own simulated workload, and 44.72 mW for the ten SRAMs:
+The 60.1 mW of that run and the table of section 4 (14.82 + 1.98 + 15 mW)
+count differently. The sign-off's figure is 15.36 mW for all standard cells,
+bus stages included, on the sign-off's own simulated workload, and 44.72 mW
+for the ten SRAMs, read from its per-instance power report of release 1.1
+(run 9e) and unchanged in release 1.2:
 29.72 mW from the SRAM Liberty, whose power data are placeholders (1.82 mW
 for a 256x128 SRAM, 2.79 to 2.82 mW for a 256x64 and 3.95 to 3.96 mW for
 a 128x64 register file), plus the estimate of 1.5 mW for each SRAM that the
@@ -285,13 +289,15 @@ at a time.
 9 Status
 ========
 
-Release 1.1 is signed off: ``make signoff`` on run 9e gave SIGNOFF PASS with
-every own check passing, and ``signoff run --release`` gave SIGNOFF PASS
-(``runs/closure.rst``, section 10). The RTL passes its testbench bit-exact
-against the reference model; its one change since the freeze at 629bf08
-takes constant bits out of the multipliers' carry-save registers and
-changes nothing at the macro's boundary. ``make views`` wrote the views
-from run 9e's final database and all 28 of its checks passed. Hold at FF
-has +4.9 ps of margin inside the macro (on ``dl_in`` to the first bus
-stage), so the top should leave the macro's pins no less hold than the
-block's own constraints give them.
+Release 1.2 is signed off: ``signoff run --release`` on run 11 gave
+SIGNOFF PASS, and ``make signoff`` from a clean checkout of commit 64f7f29
+passed every check but ``record``, whose figures were then recorded in
+commit f0a6aaa (``runs/clock_tree.rst``, section 8). Release 1.2 changes no RTL,
+port, pin or constraint of release 1.1; it replaces the clock tree, which
+moves the insertion delays of section 3 and the power of section 4. The
+RTL passes its testbench bit-exact against the reference model. ``make
+views`` wrote the views from run 11's final database and all 28 of its
+checks passed. Hold at FF has +11.3 ps of margin inside the macro in both
+modes (into SRAM ``u_spectral.u_bank0``), so a top whose flat timing sees up
+to 10 ps more hold demand at the macro's pins than the block alone still
+meets hold there.

@@ -264,29 +264,29 @@ databases were equal, and every stage reported the same figures. The
 excerpts are in ``clock_run11.txt``; the picture of the final database is
 ``routed_run11_small.png``.
 
-=====================================  ===================  ===================  ===================
-Figure                                 Run 9e (release 1.1)  Run 10e             Run 11
-=====================================  ===================  ===================  ===================
-hold buffers after the tree stage      5,275                1,730                1,781
-hold buffers after global route        5,532                1,820                1,872
-hold buffers, final                    5,644                5,173                2,773
-  of them SRAM / scan / port / logic   1,054/743/540/3,307  80/3,191/512/1,390   42/766/450/1,515
-global route overflow, wire length     0                    0, 502,792 um        0, 503,067 um
-detailed route time                    1 h 34 min           25 min 53 s          26 min 28 s
-detailed route violations by pass      13,628 ... 0         12,759 ... 0         12,760, 1,181, 555,
-                                                                                 19, 0
-clk insertion delay, SS (extracted)    437.4 ps             256.5 ps             254.7 ps
-clk skew, SS / FF (extracted)          154.9 ps / --        79.1 / 64.0 ps       86.1 / 65.8 ps
-delay buffers on clk                   chains of up to 10   21                   12
-port register offset, SS               10.5 ps              -21.7 ps             -21.2 ps
-clock pin slew, SS                     --                   47.5 ps              46.3 ps
-full load, standard cells              16.76 mW             14.90 mW             14.82 mW
-idle                                   1.43 mW              1.19 mW              1.23 mW
-half rate                              56.1%                55.5%                55.6%
-setup WNS, SS, sign-off                +23.2 ps             +26.4 ps             +15.0 ps
-worst hold, FF, sign-off (func/shift)  +4.9 / +5.3 ps       -8.5 / +13.2 ps      +11.3 / +11.3 ps
-sign-off power, IR drop                61.9 mW, 1.25%       60.2 mW, 1.49%       60.1 mW, 1.61%
-=====================================  ===================  ===================  ===================
+=====================================  ====================  ====================  ====================
+Figure                                 Run 9e (release 1.1)   Run 10e              Run 11
+=====================================  ====================  ====================  ====================
+hold buffers after the tree stage      5,275                 1,730                 1,781
+hold buffers after global route        5,532                 1,820                 1,872
+hold buffers, final                    5,644                 5,173                 2,773
+  of them SRAM / scan / port / logic   1,054/743/540/3,307   80/3,191/512/1,390    42/766/450/1,515
+global route overflow, wire length     0                     0, 502,792 um         0, 503,067 um
+detailed route time                    1 h 34 min            25 min 53 s           26 min 28 s
+detailed route violations by pass      13,628 ... 0          12,759 ... 0          12,760, 1,181, 555,
+                                                                                   19, 0
+clk insertion delay, SS (extracted)    437.4 ps              256.5 ps              254.7 ps
+clk skew, SS / FF (extracted)          154.9 ps / --         79.1 / 64.0 ps        86.1 / 65.8 ps
+delay buffers on clk                   chains of up to 10    21                    12
+port register offset, SS               10.5 ps               -21.7 ps              -21.2 ps
+clock pin slew, SS                     --                    47.5 ps               46.3 ps
+full load, standard cells              16.76 mW              14.90 mW              14.82 mW
+idle                                   1.43 mW               1.19 mW               1.23 mW
+half rate                              56.1%                 55.5%                 55.6%
+setup WNS, SS, sign-off                +23.2 ps              +26.4 ps              +15.0 ps
+worst hold, FF, sign-off (func/shift)  +4.9 / +5.3 ps        -8.5 / +13.2 ps       +11.3 / +11.3 ps
+sign-off power, IR drop                61.9 mW, 1.25%        60.2 mW, 1.49%        60.1 mW, 1.61%
+=====================================  ====================  ====================  ====================
 
 The hold buffer counts come from ``scripts/hold_buffers.py`` on the
 databases of each stage (run 9e's from section 3). Run 11's power comes
@@ -313,3 +313,97 @@ run 11's database with ``signoff run --record`` over the checks that give
 them (placement, routing, power, slack, constrained, exceptions), and
 committed (f0a6aaa); that commit changes no input of the flow or of the
 build. The release run follows in section 8.4.
+
+8.4 Release run
+---------------
+
+``signoff run signoff/hakodate_sic.toml --release`` ran on the clean
+checkout's final database after that checkout was moved to commit f0a6aaa
+(the recorded figures; no input of the flow changed, so ``make`` rebuilt
+nothing). It gave SIGNOFF PASS with the release bars: 30 checks passed,
+``lock`` and ``record`` among them, and antenna, rebuilt, levels and faults
+did not apply. It took 62 min at ``-j 6`` beside the four draws of section
+8.5. Its default draw of mutants caught 28 of 30 and 18 of 20, with the
+same four survivors as release 1.1 (``function.rst``). The excerpt is in
+``signoff_release12.txt``.
+
+8.5 Further draws of DRC windows and mutants
+--------------------------------------------
+
+``signoff run signoff/hakodate_sic.toml --only drc,mutants --seed N`` ran on
+the same final database at commit f0a6aaa for seeds 11 to 14, each with its
+own ``--out``, side by side with the release run. Each draw ran the deck on
+65 of the die's 325 windows (a grid of 25 by 13) and found no violation.
+The windows of each draw were read from the clip that the deck ran on
+(the box of the layout in each window's GDS on layer 21/0, mapped to the
+grid). Together with the release run's default draw, the five draws
+checked 184 distinct windows of the 325; the other 141 were not checked.
+
+=====  ============  ==================  ==================  =========
+Seed   DRC windows   Mutants, all        Mutants, control    Verdict
+=====  ============  ==================  ==================  =========
+11     65, clean     29 of 30 caught     17 of 20 caught     PASS
+12     65, clean     29 of 30 caught     20 of 20 caught     PASS
+13     65, clean     26 of 30 caught     14 of 20 caught     PASS, at
+                                                             both bars
+14     65, clean     30 of 30 caught     16 of 20 caught     PASS
+=====  ============  ==================  ==================  =========
+
+The bars are 26 of 30 and 14 of 20; the counts leave out the mutants that
+the check proved equivalent or set aside by its rules and redrew. Seed 13
+met both bars exactly, so the benches' margin on some draws is nil. The
+survivors are listed below, each with the reason that the benches miss it
+and the test that would catch it. The reasons are read from the mutated
+line and its near context in the RTL; their uses were not traced in full,
+and none was proved. The top-level bench and its
+cases are locked during this release, so none of these tests was added.
+
+====  ====  ==========================================  ==========================================  ==========================================
+Seed  No.   Mutant                                      Why no bench fails                          Test that would catch it
+====  ====  ==========================================  ==========================================  ==========================================
+11    26    ``burst_count != 0`` in the output gate's   the gate closes with exactly two bursts     a case that leaves two bursts queued while
+            enable loses bit 1                          queued and the output unit otherwise idle;  the output unit is idle and checks the
+                                                        no case reaches that state                  output words that follow
+11    91    the load condition of ``reciprocal`` in     the register then loads in every other      a check of ``reciprocal`` at the cycle
+            the solver is inverted                      cycle, and ``reciprocal_sum`` seems         after RECIPROCAL_CYCLE in a solver unit
+                                                        unchanged by the time it is read            bench, or a case whose sum changes then
+11    96    ``write_valid`` stuck at 1 in the output    the SRAM is enabled in every cycle, which   a bench that counts SRAM enables in idle
+            SRAM's enable                               costs power and changes no output           (power, not function)
+11    110   ``cycle == WRITE_CYCLE`` stuck at 1 in the  the address loads in every cycle, and the   a case in which ``pointer`` or ``window``
+            load of ``weight_address``                  value at the write equals the intended one  changes in the cycle after WRITE_CYCLE
+12    25    the reset term of the sequencer gate's      flops behind the gate miss the reset only   a reset asserted in mid-block with the
+            enable stuck at 0                           when the gate is closed during reset; the   sequencer gate closed, then a full block
+                                                        benches reset with the gate open            checked bit-exact
+13    8     ``scan_mode`` stuck at 1 in the APB reset   ``presetn`` then acts without its           a scan-mode case, or a check of the
+            synchronizer's bypass                       synchronizer; the benches release it        release of ``presetn`` against ``pclk``
+                                                        synchronously, so no output differs         in the four-state reset simulation
+13    9     ``burst_count != 0`` stuck at 1 in the      the output gate stays open; power only      a bench that checks the output gate closes
+            output gate's enable                                                                    in idle (power, not function)
+13    10    ``fire`` stuck at 1 in ``staging_read``     the staging SRAM is read in extra cycles    a check of the staging reads per block in
+                                                        whose data are not used                     the sequencer's unit bench
+13    14    ``scan_mode`` stuck at 1 at the pairs       the pairs gate never closes; power only     an idle-power or gate-closure assertion
+            gate's test enable
+13    97    ``descriptor_take`` stuck at 1 in the       the base loads in every cycle and equals    a case with a new descriptor queued while
+            sequencer's ``active_base`` load            the queued descriptor's while one block     the current block still runs
+                                                        runs
+13    99    ``burst_pop`` stuck at 0 in ``~burst_pop``  the count is off only when a burst arrives  a case with a burst arriving in the cycle
+            of the input's burst count                  in the very cycle another is popped         that another leaves
+13    100   ``phase == TABLE_CLEAR`` stuck at 1 in      the pairs gate stays open; power only       a gate-closure assertion in idle
+            ``pairs_enable``
+13    101   ``read_pending`` stuck at 1 in the          staging data load in every cycle and hold   a case with a stall between a staging read
+            staging data load                           the right word when used                    and the use of its data
+13    109   ``burst_count != 0`` stuck at 1 in the      ``time_now`` counts in every cycle; it      a case with a long gap between bursts
+            input's ``time_now`` count                  differs only across idle gaps that no case  that checks the time stamps after it
+                                                        has
+13    112   ``capture[2]`` stuck at 1 in the            bank 2's read data register loads in every  a case whose bank 2 read data change
+            workspace                                   cycle and holds the right word when used    before use, or a workspace unit bench
+14    97    the condition of the ``ym`` data stage in   the pair data register loads at other       a bins unit bench that checks ``ym_q``
+            the bins unit inverted                      phases; the value used appears the same     against the model at every product phase
+14    99    the load condition of ``floor_flag``        the flag is computed in every cycle from a  a case whose determinant changes after
+            stuck at 1                                  determinant that is stable when read        FLOOR_CYCLE before the flag is read
+14    108   bit 0 of the reset value of ``phase``       reset starts the sequencer in a neighbour   a check of the first block after reset
+            inverted                                    of CLEAR_START that reaches the same state  against the cleared tables
+14    111   ``write_enable_next[0]`` inverted in the    bank 0's write row is latched when no       a workspace bench with bank 0 writes that
+            workspace's write row load                  write follows; the write uses its own       are not back to back
+                                                        row
+====  ====  ==========================================  ==========================================  ==========================================
