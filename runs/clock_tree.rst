@@ -262,7 +262,11 @@ and ``make signoff`` at the default 8 threads, built the same layout: the
 routed databases had the same SHA-1, the DEFs written from both finished
 databases were equal, and every stage reported the same figures. The
 excerpts are in ``clock_run11.txt``; the picture of the final database is
-``routed_run11_small.png``.
+``routed_run11_small.png``. The worst setup path of each unit after global
+route and on the final database, by the flow's own report with its
+constraints, is in ``paths/run11_grt.txt`` and ``paths/run11.txt``; the
+flow's metric after global-route repair gave setup +12.4 ps and hold
++10.0 ps.
 
 =====================================  ====================  ====================  ====================
 Figure                                 Run 9e (release 1.1)   Run 10e              Run 11
