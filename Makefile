@@ -251,14 +251,16 @@ POWER_FAULT  = build/power/fault
 power:
 	python3 scripts/power_ratio.py --odb $(ODB) --work build/power/run
 
-# The check must fail on an idle run whose clock gates are all held open.
+# The check must fail on an idle run whose clock gates are all held open,
+# both on the ratio and, with no open items, on the idle goal.
 power-fault:
 	mkdir -p $(POWER_FAULT)
-	if python3 scripts/power_ratio.py --odb $(ODB) --work $(POWER_FAULT) \
+	if python3 scripts/power_ratio.py --odb $(ODB) --work $(POWER_FAULT) --pending /dev/null \
 	  --stimulus tests/faults/power_idle_ungated.sv > $(POWER_FAULT)/check.log; then \
 	  cat $(POWER_FAULT)/check.log; echo "power_ratio passed an ungated idle run"; exit 1; fi
 	cat $(POWER_FAULT)/check.log
 	grep -q '^POWER RATIO FAIL: .*idle [0-9.]*% > 15%' $(POWER_FAULT)/check.log
+	grep -q '^POWER RATIO FAIL: .*idle [0-9.]* mW over the goal of 1.0 mW' $(POWER_FAULT)/check.log
 
 # ==============================================================================
 # Clock tree check

@@ -30,6 +30,11 @@ CASES = ROOT / "tests/cases"
 DESIGN = json.loads((ROOT / "design.json").read_text())
 
 SRAM_ESTIMATE_W = 1.5e-3
+# Release 1.2's goal for idle power, standard cells without the bus stages.
+# A miss listed in signoff/pending under IDLE_GOAL_KEY is printed as open; a
+# listed goal that is met fails, so that the row is removed.
+IDLE_GOAL_W = 1.0e-3
+IDLE_GOAL_KEY = "power_ratio.idle_goal"
 ANNOTATION_MIN = 0.90
 THREADS = 4
 BLOCK_SAMPLES = 384
@@ -1146,6 +1151,16 @@ def measure(args, run, binary, masters, connections, cell_groups, work):
     return result
 
 
+def read_pending(path):
+    """Rows of the open-items file whose key names no sign-off check (no colon)."""
+    rows = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        fields = line.strip().split(None, 1)
+        if fields and not fields[0].startswith("#") and ":" not in fields[0]:
+            rows[fields[0]] = fields[1] if len(fields) > 1 else ""
+    return rows
+
+
 def shown(path):
     path = pathlib.Path(path)
     build = (ROOT / "build").resolve()
@@ -1164,6 +1179,8 @@ def main():
     parser.add_argument("--work", default="build/power/run", help="work folder")
     parser.add_argument("--stimulus", help="Verilog lines included in the window module")
     parser.add_argument("--report", help="hand-off power report to write (needs --odb)")
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="open items; a row under %s lists the idle goal as open" % IDLE_GOAL_KEY)
     args = parser.parse_args()
 
     work = (ROOT / args.work).resolve()
@@ -1331,6 +1348,22 @@ def main():
             for run in RUNS if run.limit is not None and ratios[run.test] > run.limit]
     if over:
         problems.append(", ".join(over) + " " + basis)
+    try:
+        pending = read_pending(ROOT / args.pending)
+    except OSError as error:
+        return verdict(False, f"the open items could not be read: {error}")
+    idle = 1e3 * results["idle"]["totals"]["std"][3]
+    goal = f"idle {idle:.3f} mW against the goal of {1e3 * IDLE_GOAL_W:.1f} mW"
+    if idle > 1e3 * IDLE_GOAL_W and IDLE_GOAL_KEY in pending:
+        print(f"\ngoal       OPEN  {goal} (pending: {pending[IDLE_GOAL_KEY]})")
+    elif idle > 1e3 * IDLE_GOAL_W:
+        print(f"\ngoal       FAIL  {goal}")
+        problems.append(f"idle {idle:.3f} mW over the goal of {1e3 * IDLE_GOAL_W:.1f} mW")
+    elif IDLE_GOAL_KEY in pending:
+        print(f"\ngoal       FAIL  {goal} is met, but {IDLE_GOAL_KEY} is still listed as pending")
+        problems.append(f"the idle goal is met but {IDLE_GOAL_KEY} is still listed as pending")
+    else:
+        print(f"\ngoal       PASS  {goal}")
     if args.report:
         write_report(args.report, args, results, ratios, bus_counts, gating, problems)
         print(f"Report written to {shown(args.report)}.")
