@@ -290,9 +290,11 @@ at a time.
 ========
 
 Release 1.2 is signed off: ``signoff run --release`` on run 11 gave
-SIGNOFF PASS, and ``make signoff`` from a clean checkout of commit 64f7f29
-passed every check but ``record``, whose figures were then recorded in
-commit f0a6aaa (``runs/clock_tree.rst``, section 8). Release 1.2 changes no RTL,
+SIGNOFF PASS, and ``make signoff`` from a clean checkout of commit df9dd46,
+whose flow inputs are those of the recorded commit f0a6aaa, gave SIGNOFF
+PASS with run 11's figures (``runs/clock_tree.rst``, sections 8 and 9).
+Idle power is 1.23 mW against the release's own goal of 1.0 mW; that goal
+is open. Release 1.2 changes no RTL,
 port, pin or constraint of release 1.1; it replaces the clock tree, which
 moves the insertion delays of section 3 and the power of section 4. The
 RTL passes its testbench bit-exact against the reference model. ``make

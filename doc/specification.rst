@@ -5,9 +5,11 @@ Hakodate-SIC self-interference canceller
 .. This file is the specification. Every number that the reference model,
    the RTL and the testbench share is given here once.
 
-Release 1.1: this specification describes the design, flow and sign-off of
-commit 9e342e5, signed off as run 9e (SIGNOFF PASS from ``make signoff`` and
-from the release run). Release 1.0 was commit 3901650 (run 8e).
+Release 1.2: this specification describes the design, flow and sign-off of
+commit f0a6aaa, signed off as run 11 (SIGNOFF PASS from the release run).
+Release 1.2 keeps release 1.1's RTL and replaces the flow's clock tree with
+the project's own (section 10.3). Release 1.1 was commit 9e342e5 (run 9e),
+release 1.0 commit 3901650 (run 8e).
 
 1 Design
 ========
@@ -783,22 +785,26 @@ of 1.5 mW for each macro in every run.
 
 The limits are idle at most 15% and half rate at most 60% of full load, for
 the standard cells without the bus stages, with at least 90% of the flops
-behind clock gates. The following table gives the figures of release 1.1
-(run 9e), which ``make views`` writes into the hand-off
+behind clock gates. The following table gives the figures of release 1.2
+(run 11), which ``make views`` writes into the hand-off
 power report ``hakodate_sic_power.rpt`` together with the SHA-256 of the
-database.
+database. Release 1.2 also had goals of its own, at most 15.9 mW at full
+load and at most 1.0 mW in idle; ``scripts/power_ratio.py`` checks the idle
+goal, which is missed and listed as open.
 
 ==========  ===============  =======  ==========  ===============
 Run         Standard cells   Ratio    Bus stages  SRAMs, estimate
 ==========  ===============  =======  ==========  ===============
-full load   16.76 mW         100%     2.10 mW     15 mW
-half rate   9.41 mW          56.1%    2.10 mW     15 mW
-idle        1.43 mW          8.5%     2.10 mW     15 mW
+full load   14.82 mW         100%     1.98 mW     15 mW
+half rate   8.24 mW          55.6%    1.98 mW     15 mW
+idle        1.23 mW          8.3%     1.98 mW     15 mW
 ==========  ===============  =======  ==========  ===============
 
-96.05% of the flops are behind clock gates. On run 7e, whose idle figure
-was 1.46 mW, the free-running clock branches drew 1.09 mW of it; that
-split was not measured again on runs 8e and 9e.
+96.05% of the flops are behind clock gates. In idle on run 11 the
+free-running clock tree drew 0.82 mW of the 1.23 mW: 0.37 mW in its
+21 taps, 0.19 mW in the trunk and 0.11 mW in the stand-ins of the unit
+stage. Release 1.1 (run 9e) drew 16.76 mW at full load and 1.43 mW in
+idle.
 
 14 Main sizes and margins
 =========================

@@ -411,3 +411,56 @@ Seed  No.   Mutant                                      Why no bench fails      
             workspace's write row load                  write follows; the write uses its own       are not back to back
                                                         row
 ====  ====  ==========================================  ==========================================  ==========================================
+
+9 Clean checkout and power by group
+===================================
+
+9.1 make signoff
+----------------
+
+A clean checkout of commit df9dd46, with an empty build folder, ran
+``make signoff`` at the default 8 threads from 20:10:26 to 20:57:38 UTC
+(47 min 12 s) to SIGNOFF PASS: 30 checks passed, ``lock`` and ``record``
+among them, with antenna, rebuilt, levels and faults not applicable; every
+own check and all 28 view checks passed. Its flow inputs and sign-off
+configuration are those of the recorded commit f0a6aaa. Its figures are
+run 11's: setup +14.98 ps, hold +11.29 ps, 42,816 timed endpoints, wire
+395,340 um, sign-off power 60.08 mW; clk insertion 254.7 ps, skew 86.1 ps,
+12 delay buffers, port offset -21.2 ps, pin slew 46.3 ps; power 14.815,
+8.237 and 1.226 mW. Detailed routing took 7 min 52 s on this machine,
+against 26 min 28 s for run 11 on the build machine of the previous
+session, so route times of the two are not comparable. The excerpt is
+``signoff_clean_df9dd46.txt``.
+
+9.2 Power by group
+------------------
+
+The breakdown of section 4, measured the same way on run 11's final
+database (the clean checkout's), is given in the following table in mW
+next to run 9e's. The excerpt is ``power_run11.txt``.
+
+===========================  ============  ============  ============  ============
+Group                        Run 9e full   Run 9e idle   Run 11 full   Run 11 idle
+===========================  ============  ============  ============  ============
+clock tree, free-running     1.061         1.061         0.822         0.822
+clock tree, behind gates     3.989         0.002         1.078         0.000
+clock gates                  0.163         0.046         1.488         0.091
+flops behind gates           4.819         0.020         4.834         0.020
+hold buffers                 0.439         0.110         0.218         0.112
+leakage                      0.089         0.119         0.079         0.106
+total                        16.762        1.432         14.815        1.226
+===========================  ============  ============  ============  ============
+
+The rows not shown (flops on free branches, synchronizers, other buffers
+and logic) make up the rest of each total. In idle, the free-running
+cells of ``clk`` drew 0.814 mW: 0.368 mW in 21 taps, 0.194 mW in the four
+trunk buffers, 0.110 mW in eight stand-ins of the unit stage, 0.048 mW in
+the two root buffers, 0.047 mW in seven leaf buffers and 0.037 mW in the
+two feeds of the staging SRAMs. On the clean checkout's tree-stage
+database, 163 group gates hang on the free branch with 1,550 flops; 96
+of them are the bytes of the input unit's cadence log, each with its own
+enable, so no gate copy can be saved among them. A clock gate's clock pin
+is 2.27 fF in the TT Liberty, against 0.49 fF for a flop's, so the free
+taps carry about 23 fF of gate pins each and were sized up to BUFx24 by the
+balance step. The idle goal of 1.0 mW is listed in ``signoff/pending``
+under ``power_ratio.idle_goal``.
