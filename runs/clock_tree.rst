@@ -464,3 +464,103 @@ is 2.27 fF in the TT Liberty, against 0.49 fF for a flop's, so the free
 taps carry about 23 fF of gate pins each and were sized up to BUFx24 by the
 balance step. The idle goal of 1.0 mW is listed in ``signoff/pending``
 under ``power_ratio.idle_goal``.
+
+10 Fourth idle trial: a unit gate over the cadence log (run 12)
+=================================================================
+
+10.1 Change
+-----------
+
+Section 9.2 found 96 of the 163 group gates on the free branch to be the
+bytes of the input unit's cadence log, each with its own enable and no
+unit gate above it. The log is written only by a staging write, at most
+once a sample. Run 12 adds a unit gate over the log's write pointer,
+shadow byte and 96 bytes, with the staging write (``write_valid``, a
+register) ORed with the reset as its enable and ``scan_mode`` on its test
+enable, as at the other unit gates; each byte keeps its own gate below it.
+The RTL change and its lines in the specification (sections 10.2 and 10.3)
+are ``run12_cadence_log_gate.patch``, commit e06477d on the branch
+``run12``; they are not part of release 1.2. The unit benches of the input
+and output units (with ``scan_mode`` tied low) and ``signoff run --only
+design,bench`` passed on it with the same latency, block and re-solve
+figures; the whole sign-off run below includes the bench, coverage,
+mutants and equivalence.
+
+10.2 Figures
+------------
+
+A clean checkout of e06477d with an empty build folder ran ``make
+signoff`` at the default 8 threads in 57 min. The excerpts are
+``run12.txt``.
+
+=====================================  ====================  ====================
+Figure                                 Run 11 (release 1.2)  Run 12 (trial)
+=====================================  ====================  ====================
+idle, tree stage, placement estimate   1.300 mW              0.956 mW
+free-running tree, idle, tree stage    0.884 mW              0.541 mW
+idle, final                            1.226 mW              0.922 mW
+full load, final                       14.815 mW             14.67 mW
+half rate, final                       55.6%                 54.6%
+hold buffers after the tree stage      1,781                 2,499
+hold buffers after global route        1,872                 3,047
+hold buffers, final                    2,773                 4,089
+  of them SRAM / scan / port / logic   42/766/450/1,515      253/827/917/2,092
+clk insertion delay, SS                254.7 ps              265.7 ps
+clk skew, SS                           86.1 ps               86.5 ps
+delay buffers on clk                   12                    12
+port register offset, SS               -21.2 ps              -22.1 ps
+setup WNS, SS, sign-off                +15.0 ps              +49.1 ps
+worst hold, FF, sign-off               +11.3 ps              +10.9 ps
+sign-off run                           SIGNOFF PASS          29 passed, FAIL on
+                                                             record alone (setup
+                                                             figure moved)
+=====================================  ====================  ====================
+
+The gate met the idle goal: 0.922 mW at the final database, 6.3% of full
+load. It broke the hold-buffer goal of at most 2,822 (half of run 9e's),
+which run 11 met. Two causes account for most of the 1,316 more buffers,
+read from the databases of both runs by following each hold buffer to the
+pins at the end of its chain:
+
+* Bus inputs. In run 11 the two branches of the first bus stage, which
+  captures ``dl_in``, lay -13.0 and -14.2 ps from the mean after the tree,
+  inside the 15 ps window, and only the two branches of the second stage
+  got a delay buffer. In run 12 the first stage's branches lay -14.9 and
+  -16.3 ps from the mean; both got a delay buffer (the first in a later
+  round, once the mean had moved), which put all 160 registers of the
+  first stage at the mean, about 15 ps later, and ``dl_in`` took 532 hold
+  buffers against 118.
+* SRAM inputs. The SRAM clocks of ``u_bank0``, ``u_bank2`` and
+  ``u_covariance_low`` lay 12 to 19 ps closer to the mean of their
+  registers than in run 11 (-33.6, -28.7 and -40.8 ps against -47.0,
+  -40.7 and -59.6 ps), and the chains that end at these SRAMs or at the
+  logic in front of them grew by about 460. All three are fed from the
+  same trunk buffer, whose net gained two loads; the feeds sit where they
+  sat in run 11. Whether the SRAM clocks arrived later or their registers
+  earlier was not traced.
+
+The synthesis of the new RTL gives a new placement, so how much of either
+cause comes from the gate itself, and how much from the placement, is not
+known.
+
+10.3 Bus-branch trials
+----------------------
+
+Two changes to the bus-branch step of the finishing script were tried on
+run 12's placement and stopped at the tree stage, where the step prints
+each branch: a smaller size at the branch top before any delay buffer
+(BUFx12 to BUFx10) moved the branches from -15.5 ps to -18.8 ps, earlier,
+and a larger size (BUFx12 to BUFx16f) moved them to -21.0 ps, earlier too;
+the top drives only a few taps, and BUFx12 is the slowest of the sizes
+there. Neither was run further, and the step is unchanged.
+
+10.4 Decision
+-------------
+
+Release 1.2 stays run 11: it meets every target of the job but the idle
+goal, and run 12 trades the idle goal for the hold-buffer goal. The idle
+goal stays open in ``signoff/pending``, with run 12's figure and its cost
+beside release 1.2's 1.23 mW. The next step is a bus-branch delay finer
+than one buffer (delaying only some of a branch's taps) and a look at the
+trunk net's wire delay to the SRAM feeds at the north edge, both judged at
+the tree stage on run 12's placement.
