@@ -534,14 +534,22 @@ pins at the end of its chain:
   ``u_covariance_low`` lay 12 to 19 ps closer to the mean of their
   registers than in run 11 (-33.6, -28.7 and -40.8 ps against -47.0,
   -40.7 and -59.6 ps), and the chains that end at these SRAMs or at the
-  logic in front of them grew by about 460. All three are fed from the
-  same trunk buffer, whose net gained two loads; the feeds sit where they
-  sat in run 11. Whether the SRAM clocks arrived later or their registers
-  earlier was not traced.
+  logic in front of them grew by about 460. The SRAM clocks arrived later,
+  and the registers did not move: an OpenROAD session on both tree-stage
+  databases with placement parasitics gave the input of ``u_bank0``'s
+  feed at 171.7 ps against 160.1 ps (``u_bank2`` 174.0 against 162.5,
+  ``u_covariance_low`` 176.0 against 164.5), with the mean of their
+  registers within 4 ps of run 11's and the output of the trunk buffer
+  within 1 ps. All three feeds sit at the north edge on the net of trunk
+  buffer ``hsic_clk_trunk1``, where they sat in run 11, and the new unit
+  gate ``u_input.u_log_gate.u_icg`` sits on the same net at (58.2,
+  113.2) um, the latest of its 26 loads at 166.9 ps: the gate's load on
+  the north part of that net made the SRAM feeds there about 11.5 ps
+  later, while the feeds of the south row (``u_bank1``, ``u_bank3``) moved
+  by under 1 ps.
 
-The synthesis of the new RTL gives a new placement, so how much of either
-cause comes from the gate itself, and how much from the placement, is not
-known.
+The first cause is a threshold that the branches of a new placement
+crossed; the second comes from the gate itself.
 
 10.3 Bus-branch trials
 ----------------------
@@ -560,7 +568,10 @@ there. Neither was run further, and the step is unchanged.
 Release 1.2 stays run 11: it meets every target of the job but the idle
 goal, and run 12 trades the idle goal for the hold-buffer goal. The idle
 goal stays open in ``signoff/pending``, with run 12's figure and its cost
-beside release 1.2's 1.23 mW. The next step is a bus-branch delay finer
-than one buffer (delaying only some of a branch's taps) and a look at the
-trunk net's wire delay to the SRAM feeds at the north edge, both judged at
-the tree stage on run 12's placement.
+beside release 1.2's 1.23 mW. The next steps are to keep the unit stage off
+the branch of a trunk net that feeds the north SRAMs (or to give those
+feeds a driver of their own, at the cost of idle power), and a bus-branch
+delay finer than one buffer (delaying only some of a branch's taps), each
+judged at the tree stage on run 12's placement. Even with both causes
+removed in full, run 12 would hold about 3,400 hold buffers, since its
+global-route repair added 548 against run 11's 91.
