@@ -496,7 +496,10 @@ crossing scheme.
 
 Clock gating is in two levels. A unit gate near the root stops each engine
 (transform lanes, per-bin engine, solver, output drain) between its phases,
-with its enable from the sequencer. Below it, every register group that is not
+with its enable from the sequencer. One more unit gate stops the input
+unit's cadence log (section 5.1), whose 96 bytes and write pointer load
+only on a staging write, at most once a sample; its enable is that write.
+Below it, every register group that is not
 loaded in every cycle has a load enable, which synthesis maps to a gate of its
 own, so the fine-grained gates follow their valid or enable. At least 90% of
 the flops sit behind a gate. Every gate uses the kit's integrated clock gate
@@ -537,7 +540,7 @@ The span is the half-perimeter of the box around a driver's loads. The
 script cuts the loads of each driver across the longer side of their box,
 into parts of equal count, until every part keeps to the limits of its
 stage, and places the driver at the centre of its part. A unit gate
-(sequencer, spectral, pairs, output) or a group gate that synthesis inferred
+(sequencer, spectral, pairs, output, cadence log) or a group gate that synthesis inferred
 gets one copy for each part, with the same enable and test enable. The
 group gate therefore drives its flops directly, and a leaf net never has a
 repeater. A stand-in of the unit stage or a tap that would drive a single

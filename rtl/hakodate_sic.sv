@@ -217,6 +217,7 @@ module hakodate_sic (
   sic_input u_input (
     .clk                     (clk),
     .rst                     (rst),
+    .scan_mode               (scan_mode),
     .in_valid                (in_valid),
     .in_rx_i                 (in_rx_i),
     .in_rx_q                 (in_rx_q),

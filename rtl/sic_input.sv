@@ -5,6 +5,7 @@
 module sic_input (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_mode,
 
   // sample port
   input  logic        in_valid,
@@ -388,6 +389,18 @@ module sic_input (
   logic [7:0] log_shadow_next;
   logic [7:0] log_read_byte;
   logic [2:0] log_read_select;
+  logic       log_clk;
+
+  // The log is written only by a staging write, at most once a sample, so
+  // its registers sit behind a unit gate of their own, below which each
+  // byte keeps its own enable. The reset is ORed in as at the other unit
+  // gates.
+  sic_clock_gate u_log_gate (
+    .clk         (clk),
+    .enable      (write_valid | rst),
+    .test_enable (scan_mode),
+    .gated_clk   (log_clk)
+  );
 
   // The byte being filled is kept in a shadow, so each write loads a whole
   // byte behind one enable.
@@ -396,20 +409,20 @@ module sic_input (
     log_shadow_next[log_write_index[2:0]] = write_gap;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge log_clk) begin
     if (rst)
       log_write_index <= 10'd0;
     else if (write_valid)
       log_write_index <= log_write_index == LOG_LAST ? 10'd0 : log_write_index + 10'd1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge log_clk) begin
     if (write_valid)
       log_shadow <= log_shadow_next;
   end
 
   for (genvar b = 0; b < LOG_BYTES; b++) begin : g_log
-    always_ff @(posedge clk) begin
+    always_ff @(posedge log_clk) begin
       if (write_valid && log_write_index[9:3] == b)
         log_bytes[b] <= log_shadow_next;
     end

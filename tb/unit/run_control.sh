@@ -14,8 +14,8 @@ status=0
 
 # bench name, then its sources
 benches=(
-  "sic_input_tb rtl/sic_input.sv rtl/sic_ram_256x64.sv macros/fakeram_256x64.v"
-  "sic_output_tb rtl/sic_input.sv rtl/sic_output.sv rtl/sic_ram_256x64.sv macros/fakeram_256x64.v"
+  "sic_input_tb rtl/sic_input.sv rtl/sic_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v rtl/sic_ram_256x64.sv macros/fakeram_256x64.v"
+  "sic_output_tb rtl/sic_input.sv rtl/sic_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v rtl/sic_output.sv rtl/sic_ram_256x64.sv macros/fakeram_256x64.v"
   "sic_registers_tb rtl/sic_registers.sv rtl/sic_sync.sv rtl/sic_reset_sync.sv"
 )
 

@@ -69,6 +69,7 @@ module sic_input_tb;
   sic_input dut (
     .clk                     (clk),
     .rst                     (rst),
+    .scan_mode               (1'b0),
     .in_valid                (in_valid),
     .in_rx_i                 (in_rx_i),
     .in_rx_q                 (in_rx_q),

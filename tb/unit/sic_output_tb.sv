@@ -65,6 +65,7 @@ module sic_output_tb;
   sic_input u_input (
     .clk                     (clk),
     .rst                     (rst),
+    .scan_mode               (1'b0),
     .in_valid                (in_valid),
     .in_rx_i                 (in_rx_i),
     .in_rx_q                 (in_rx_q),
