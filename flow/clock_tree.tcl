@@ -396,12 +396,22 @@ proc ::hsic_build {port} {
   set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
   set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
   set quarters {}
-  foreach node [concat $unit_nodes $sram_nodes] {
+  set sram_quarters {}
+  foreach node $unit_nodes {
     lassign $node x y
     dict lappend quarters [expr {$x >= $middle_x}][expr {$y >= $middle_y}] $node
   }
+  foreach node $sram_nodes {
+    lassign $node x y
+    dict lappend sram_quarters [expr {$x >= $middle_x}][expr {$y >= $middle_y}] $node
+  }
   set root_loads {}
   set trunk_index 0
+  # The SRAM feeds of a quarter get a trunk buffer of their own among them,
+  # so that no unit-stage load on the quarter's trunk net delays them.
+  dict for {quarter loads} $sram_quarters {
+    lappend root_loads [::hsic_buffer $loads [::hsic_level trunk master] "hsic_${port}_sramtrunk[incr trunk_index]" trunk]
+  }
   dict for {quarter loads} $quarters {
     set trunk [::hsic_buffer $loads [::hsic_level trunk master] "hsic_${port}_trunk[incr trunk_index]" trunk]
     if {[dict size $quarters] > 1} {
