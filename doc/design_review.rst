@@ -299,4 +299,44 @@ and a check is ``scripts/check_clock.py``.
      - low
      - The taps are cut by unit and region below the unit gate copies, so
        a closed unit stops its taps.
-     - trial 7; idle power of the final database not yet measured
+     - trial 7; on run 11's final database the free-running tree drew
+       0.82 of the 1.23 mW idle power (DR-27)
+
+4 Found in the runs
+===================
+
+DR-27 and DR-28 were found after release 1.2 on the databases of runs 11
+and 12, each shown by the measurement in its row, and are fixed in release
+1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 24 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-27
+     - On run 11, 163 group gates hang on the free branch, 96 of them the
+       bytes of the input unit's cadence log, each with its own enable and
+       no unit gate above it. A clock gate's clock pin is 2.27 fF against a
+       flop's 0.49 fF, and the free taps that drive them were sized up to
+       BUFx24, so the free-running tree drew 0.82 of the 1.23 mW idle
+       power, over release 1.2's goal of 1.0 mW.
+     - medium
+     - A unit gate over the cadence log, opened by the staging write
+       (specification, section 10.2).
+     - the idle goal of ``scripts/power_ratio.py``; runs 12 and 13
+   * - DR-28
+     - On run 12, that gate sat on the north part of the net of trunk
+       buffer ``hsic_clk_trunk1``, which also fed the clock gates of the
+       north SRAMs. Their clocks came about 11.5 ps later, and the hold
+       buffers at and in front of those SRAMs grew by about 460, to 4,089
+       in all against the goal of 2,822.
+     - medium
+     - The SRAM clock gates of each quarter get an SRAM trunk buffer of
+       their own (specification, section 10.3).
+     - run 13: SRAM offsets of the clock stage, hold buffers by class
+       from ``scripts/hold_buffers.py``

@@ -528,9 +528,11 @@ of delay buffers balances the two.
 =====  ==========================  ======================================  ==========  =====
 Stage  Cell                        Drives                                  Loads       Span
 =====  ==========================  ======================================  ==========  =====
-root   BUFx24, one for each half   the trunk buffers of its half           2           --
-trunk  BUFx24, one for each        the unit stage and the SRAM clock       --          --
-       quarter                     gates of its quarter
+root   BUFx24, one for each half   the trunk buffers of its half           2 or 3      --
+trunk  BUFx24, one for each        the unit stage of its quarter           --          --
+       quarter
+SRAM   BUFx24, one for each        the SRAM clock gates of its quarter     --          --
+trunk  quarter with SRAMs
 unit   unit gate or BUFx12         taps of one unit in one region          at most 4   40 um
 tap    BUFx16f                     the group stage of one unit and region  at most 10  70 um
 group  group gate or BUFx8         flop clock pins                         at most 16  28 um
@@ -559,11 +561,16 @@ unit also stops its tap nets. Only the root, the trunk, the stand-ins of
 the free branch and the clock pins of the gates run in idle.
 
 Each SRAM clock pin gets a copy of its unit gate beside it (a buffer for
-the staging SRAMs, which are on the free branch), fed from the trunk. Its
-clock therefore arrives two stages (unit and tap) before the flops that
-drive and capture it, about 70 ps at SS and 45 ps at FF, so that most of
-the 50 ps hold time of the SRAM inputs is met by the clock rather than by
-hold buffers, and the read data arrive earlier too.
+the staging SRAMs, which are on the free branch), fed from the SRAM trunk
+buffer of its quarter, which sits among the feeds and drives nothing else,
+so that no load of the unit stage on a trunk net delays the SRAM clocks.
+The balance step sizes it with the trunk stage. Its clock therefore
+arrives two stages (unit and tap) before the flops that drive and capture
+it, 56 to 105 ps at SS after the tree, so that the 50 ps hold time of the
+SRAM inputs is met by the clock rather than by hold buffers, and the read
+data arrive earlier too. On one placement a unit gate on the north part of
+a trunk net that also fed SRAMs made three SRAM clocks about 11.5 ps later
+and cost about 460 hold buffers.
 
 After the tree is built, the stages are balanced by size. From the trunk
 down, a driver whose output arrives more than 4 ps before the upper quartile
