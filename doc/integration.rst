@@ -69,15 +69,15 @@ Clock       Functional  Shift      Drives
 
 The clock insertion delay that the top balances against is the mean clock
 arrival at the macro's port registers, to which the port budgets count. The
-following table gives it from the sign-off run of release 1.2 (run 11,
-``runs/clock_tree.rst``, section 8), with the largest offset of a port
+following table gives it from the sign-off run of release 1.3 (run 13,
+``runs/clock_tree.rst``, section 11), with the largest offset of a port
 register from that mean.
 
 =========  ==========  ==========  ==========  ====================
 Clock      SS          TT          FF          Offset at SS
 =========  ==========  ==========  ==========  ====================
-``clk``    254.7 ps    196.2 ps    163.5 ps    21.2 ps of 418
-``pclk``   174.1 ps    126.1 ps    98.7 ps     32.7 ps of 70
+``clk``    253.1 ps    195.4 ps    163.2 ps    24.7 ps of 418
+``pclk``   175.4 ps    127.2 ps    99.6 ps     30.7 ps of 70
 =========  ==========  ==========  ==========  ====================
 
 The macro is closed with a clock uncertainty of 30 ps for setup and 8 ps for
@@ -103,7 +103,7 @@ decodes the same 12-bit register map and returns the same ``ID``, so the top
 tells them apart by their APB selects.
 
 The power of one instance from its own testbench activity, at TT with
-extracted parasitics on the final database of release 1.2 (run 11), is given
+extracted parasitics on the final database of release 1.3 (run 13), is given
 in the following table. The bus stages toggle with the bus in every mode, so
 their power is the same in idle. The SRAM column is the estimate of 1.5 mW
 for each of the ten SRAMs, because the SRAM Liberty has placeholder power
@@ -112,15 +112,17 @@ data.
 ==========  ===============  ==========  ===============
 Run         Standard cells   Bus stages  SRAMs, estimate
 ==========  ===============  ==========  ===============
-full load   14.82 mW         1.98 mW     15 mW
-half rate   8.24 mW          1.98 mW     15 mW
-idle        1.23 mW          1.98 mW     15 mW
+full load   14.57 mW         2.09 mW     15 mW
+half rate   7.94 mW          2.09 mW     15 mW
+idle        0.87 mW          2.09 mW     15 mW
 ==========  ===============  ==========  ===============
 
-The standard cells in idle draw 8.3% and at half rate 55.6% of their full
-load, and 96.05% of the flops are behind clock gates. Release 1.1 (run 9e)
-drew 16.76 mW at full load and 1.43 mW in idle; the difference is the
-project's own clock tree of release 1.2.
+The standard cells in idle draw 6.0% and at half rate 54.5% of their full
+load, and 96.05% of the flops are behind clock gates. Release 1.2 (run 11)
+drew 14.82 mW at full load and 1.23 mW in idle, release 1.1 (run 9e)
+16.76 mW and 1.43 mW; release 1.2 brought the project's own clock tree, and
+release 1.3 a unit gate over the input unit's cadence log and trunk buffers
+of their own for the SRAM clocks.
 
 5 Downlink bus
 ==============
@@ -145,21 +147,20 @@ joined by M5 straps over each macro.
 
 The requirement of at most 3% static drop per rail is shared between the
 macro and the chip's grid. Measured from the macro's pins at the testbench
-workload (60.1 mW at TT), the macro itself uses 1.43% on ``VDD`` (10.0 mV)
-and 1.61% on ``VSS`` (11.3 mV), both worst beside the clock trunk buffer
-``hsic_clk_trunk1``, in the sign-off run of release 1.2 (run 11). The top's
-drop to the pins must therefore stay within 1.57% of 0.7 V on ``VDD`` and
-1.39% on ``VSS``.
+workload (60.0 mW at TT), the macro itself uses 1.41% on ``VDD`` (9.9 mV)
+and 1.38% on ``VSS`` (9.6 mV), both worst beside the clock trunk buffer
+``hsic_clk_trunk3``, in the sign-off run of release 1.3 (run 13). The top's
+drop to the pins must therefore stay within 1.59% of 0.7 V on ``VDD`` and
+1.62% on ``VSS``.
 
-The 60.1 mW of that run and the table of section 4 (14.82 + 1.98 + 15 mW)
-count differently. The sign-off's figure is 15.36 mW for all standard cells,
-bus stages included, on the sign-off's own simulated workload, and 44.72 mW
-for the ten SRAMs, read from its per-instance power report of release 1.1
-(run 9e) and unchanged in release 1.2:
-29.72 mW from the SRAM Liberty, whose power data are placeholders (1.82 mW
+The 60.0 mW of that run and the table of section 4 (14.57 + 2.09 + 15 mW)
+count differently. The sign-off's figure is 15.22 mW for all standard cells,
+bus stages included, on the sign-off's own simulated workload, and 44.73 mW
+for the ten SRAMs, read from its per-instance power report of run 13:
+29.73 mW from the SRAM Liberty, whose power data are placeholders (1.82 mW
 for a 256x128 SRAM, 2.79 to 2.82 mW for a 256x64 and 3.95 to 3.96 mW for
-a 128x64 register file), plus the estimate of 1.5 mW for each SRAM that the
-sign-off configuration adds on top (15 mW). Section 4 counts the SRAMs by
+a 128x64 register file, as read on release 1.1), plus the estimate of
+1.5 mW for each SRAM that the sign-off configuration adds on top (15 mW). Section 4 counts the SRAMs by
 the estimate alone and the standard cells from the project's own testbench
 workloads. The drop above therefore rests on about 30 mW more SRAM power
 than the table, which makes it the larger, safer figure for sizing the

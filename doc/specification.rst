@@ -5,11 +5,12 @@ Hakodate-SIC self-interference canceller
 .. This file is the specification. Every number that the reference model,
    the RTL and the testbench share is given here once.
 
-Release 1.2: this specification describes the design, flow and sign-off of
-commit f0a6aaa, signed off as run 11 (SIGNOFF PASS from the release run).
-Release 1.2 keeps release 1.1's RTL and replaces the flow's clock tree with
-the project's own (section 10.3). Release 1.1 was commit 9e342e5 (run 9e),
-release 1.0 commit 3901650 (run 8e).
+Release 1.3: this specification describes the design, flow and sign-off of
+release 1.3, built as run 13; the README gives its commit and its sign-off
+runs. Release 1.3 adds to release 1.2 a unit gate over the input unit's
+cadence log (section 10.2) and a trunk buffer for the SRAM clock gates of
+each quarter (section 10.3). Release 1.2 was commit f0a6aaa (run 11),
+release 1.1 commit 9e342e5 (run 9e), release 1.0 commit 3901650 (run 8e).
 
 1 Design
 ========
@@ -498,7 +499,10 @@ crossing scheme.
 
 Clock gating is in two levels. A unit gate near the root stops each engine
 (transform lanes, per-bin engine, solver, output drain) between its phases,
-with its enable from the sequencer. Below it, every register group that is not
+with its enable from the sequencer. One more unit gate stops the input
+unit's cadence log (section 5.1), whose 96 bytes and write pointer load
+only on a staging write, at most once a sample; its enable is that write.
+Below it, every register group that is not
 loaded in every cycle has a load enable, which synthesis maps to a gate of its
 own, so the fine-grained gates follow their valid or enable. At least 90% of
 the flops sit behind a gate. Every gate uses the kit's integrated clock gate
@@ -527,9 +531,11 @@ of delay buffers balances the two.
 =====  ==========================  ======================================  ==========  =====
 Stage  Cell                        Drives                                  Loads       Span
 =====  ==========================  ======================================  ==========  =====
-root   BUFx24, one for each half   the trunk buffers of its half           2           --
-trunk  BUFx24, one for each        the unit stage and the SRAM clock       --          --
-       quarter                     gates of its quarter
+root   BUFx24, one for each half   the trunk buffers of its half           2 or 3      --
+trunk  BUFx24, one for each        the unit stage of its quarter           --          --
+       quarter
+SRAM   BUFx24, one for each        the SRAM clock gates of its quarter     --          --
+trunk  quarter with SRAMs
 unit   unit gate or BUFx12         taps of one unit in one region          at most 4   40 um
 tap    BUFx16f                     the group stage of one unit and region  at most 10  70 um
 group  group gate or BUFx8         flop clock pins                         at most 16  28 um
@@ -539,7 +545,7 @@ The span is the half-perimeter of the box around a driver's loads. The
 script cuts the loads of each driver across the longer side of their box,
 into parts of equal count, until every part keeps to the limits of its
 stage, and places the driver at the centre of its part. A unit gate
-(sequencer, spectral, pairs, output) or a group gate that synthesis inferred
+(sequencer, spectral, pairs, output, cadence log) or a group gate that synthesis inferred
 gets one copy for each part, with the same enable and test enable. The
 group gate therefore drives its flops directly, and a leaf net never has a
 repeater. A stand-in of the unit stage or a tap that would drive a single
@@ -554,15 +560,21 @@ macro columns divide the die into regions: a channel between the middles of
 two neighbouring columns (one at each side of the field), and the stretch
 of the south strip under each channel. The taps are cut by unit and region,
 and the unit gate copies sit at the taps that they drive, so that a closed
-unit also stops its tap nets. Only the root, the trunk, the stand-ins of
-the free branch and the clock pins of the gates run in idle.
+unit also stops its tap nets. Only the root, the trunk and SRAM trunk
+buffers, the stand-ins of the free branch and the clock pins of the gates
+run in idle.
 
 Each SRAM clock pin gets a copy of its unit gate beside it (a buffer for
-the staging SRAMs, which are on the free branch), fed from the trunk. Its
-clock therefore arrives two stages (unit and tap) before the flops that
-drive and capture it, about 70 ps at SS and 45 ps at FF, so that most of
-the 50 ps hold time of the SRAM inputs is met by the clock rather than by
-hold buffers, and the read data arrive earlier too.
+the staging SRAMs, which are on the free branch), fed from the SRAM trunk
+buffer of its quarter, which sits among the feeds and drives nothing else,
+so that no load of the unit stage on a trunk net delays the SRAM clocks.
+The balance step sizes it with the trunk stage. Its clock therefore
+arrives two stages (unit and tap) before the flops that drive and capture
+it, 56 to 105 ps at SS after the tree, so that the 50 ps hold time of the
+SRAM inputs is met by the clock rather than by hold buffers, and the read
+data arrive earlier too. On one placement a unit gate on the north part of
+a trunk net that also fed SRAMs made three SRAM clocks about 11.5 ps later
+and cost about 460 hold buffers.
 
 After the tree is built, the stages are balanced by size. From the trunk
 down, a driver whose output arrives more than 4 ps before the upper quartile
@@ -785,26 +797,24 @@ of 1.5 mW for each macro in every run.
 
 The limits are idle at most 15% and half rate at most 60% of full load, for
 the standard cells without the bus stages, with at least 90% of the flops
-behind clock gates. The following table gives the figures of release 1.2
-(run 11), which ``make views`` writes into the hand-off
+behind clock gates. The following table gives the figures of release 1.3
+(run 13), which ``make views`` writes into the hand-off
 power report ``hakodate_sic_power.rpt`` together with the SHA-256 of the
-database. Release 1.2 also had goals of its own, at most 15.9 mW at full
-load and at most 1.0 mW in idle; ``scripts/power_ratio.py`` checks the idle
-goal, which is missed and listed as open.
+database. Release 1.2 set goals of at most 15.9 mW at full load and at most
+1.0 mW in idle; ``scripts/power_ratio.py`` checks the idle goal.
 
 ==========  ===============  =======  ==========  ===============
 Run         Standard cells   Ratio    Bus stages  SRAMs, estimate
 ==========  ===============  =======  ==========  ===============
-full load   14.82 mW         100%     1.98 mW     15 mW
-half rate   8.24 mW          55.6%    1.98 mW     15 mW
-idle        1.23 mW          8.3%     1.98 mW     15 mW
+full load   14.57 mW         100%     2.09 mW     15 mW
+half rate   7.94 mW          54.5%    2.09 mW     15 mW
+idle        0.87 mW          6.0%     2.09 mW     15 mW
 ==========  ===============  =======  ==========  ===============
 
-96.05% of the flops are behind clock gates. In idle on run 11 the
-free-running clock tree drew 0.82 mW of the 1.23 mW: 0.37 mW in its
-21 taps, 0.19 mW in the trunk and 0.11 mW in the stand-ins of the unit
-stage. Release 1.1 (run 9e) drew 16.76 mW at full load and 1.43 mW in
-idle.
+96.05% of the flops are behind clock gates. In idle on run 13 the
+free-running clock tree drew 0.51 mW of the 0.87 mW. Release 1.2 (run 11)
+drew 14.82 mW at full load and 1.23 mW in idle, release 1.1 (run 9e)
+16.76 mW and 1.43 mW.
 
 14 Main sizes and margins
 =========================

@@ -575,3 +575,78 @@ delay finer than one buffer (delaying only some of a branch's taps), each
 judged at the tree stage on run 12's placement. Even with both causes
 removed in full, run 12 would hold about 3,400 hold buffers, since its
 global-route repair added 548 against run 11's 91.
+
+11 Run 13: release 1.3
+======================
+
+11.1 Changes
+------------
+
+Run 13 is run 12 with one change to the clock script, from the second
+cause of section 10.2: the SRAM clock gates of each quarter get an SRAM
+trunk buffer of their own, placed among them and fed from the root, so
+that no load of the unit stage on a trunk net delays them (specification,
+section 10.3; review DR-28). It keeps run 12's RTL (the unit gate over the
+cadence log, DR-27) and run 12's synthesis, floorplan and placement, whose
+stage keys are unchanged, and was built from the clock tree stage on, at
+8 threads. At the tree stage the SRAM clocks lay 56 to 105 ps before the
+mean of their registers (run 12: 28 to 69 ps, run 11: 40 to 67 ps), and
+the bus branches lay -10.1 to -11.6 ps from the mean, inside the 15 ps
+window, so no bus branch was delayed. The excerpts are ``run13.txt``.
+
+11.2 Figures
+------------
+
+=====================================  ====================  ====================  ====================
+Figure                                 Run 9e (release 1.1)  Run 11 (release 1.2)  Run 13 (release 1.3)
+=====================================  ====================  ====================  ====================
+hold buffers after the tree stage      5,275                 1,781                 1,272
+hold buffers after global route        5,532                 1,872                 1,560
+hold buffers, final                    5,644                 2,773                 2,105
+  of them SRAM / scan / port / logic   1,054/743/540/3,307   42/766/450/1,515      0/800/589/716
+detailed route violations by pass      13,628 ... 0          12,760, 1,181, 555,   13,114, 1,216, 727,
+                                                             19, 0                 8, 0
+detailed route time                    1 h 34 min            26 min 28 s           7 min 6 s (faster
+                                                                                   build machine)
+clk insertion delay, SS                437.4 ps              254.7 ps              253.1 ps
+clk skew, SS                           154.9 ps              86.1 ps               86.5 ps
+delay buffers on clk                   chains of up to 10    12                    18
+port register offset, SS               10.5 ps               -21.2 ps              -24.7 ps
+clock pin slew, SS                     --                    46.3 ps               49.0 ps
+full load, standard cells              16.76 mW              14.82 mW              14.57 mW
+idle                                   1.43 mW               1.23 mW               0.870 mW
+half rate                              56.1%                 55.6%                 54.5%
+free-running tree, idle                1.061 mW              0.822 mW              0.512 mW
+setup WNS, SS, sign-off                +23.2 ps              +15.0 ps              +55.4 ps
+worst hold, FF, sign-off               +4.9 ps               +11.3 ps              +11.0 ps
+sign-off power, IR drop VDD / VSS      61.9 mW, 1.25%        60.1 mW, 1.43/1.61%   60.0 mW, 1.41/1.38%
+=====================================  ====================  ====================  ====================
+
+Run 13 meets every target of the job: at most 300 ps of insertion delay,
+100 ps of skew and 20 delay buffers, no leaf repeater, port offsets within
+30 ps, pin slew within its limit, hold buffers at every stage at most half
+of run 9e's, worst hold at least +10 ps at FF in both modes, full load at
+most 15.9 mW and idle at most 1.0 mW. The delay buffers rose from 12 to
+18: the finishing step gave the port register groups other than the bus
+14 delay buffers in three rounds (run 11: 6) and the single register of
+the last port branch 2; the cause of the larger count was not traced. The
+worst hold at FF is the path from ``u_pairs.u_bins.covariance_write_data``
+into SRAM ``u_covariance_low`` at +11.0 ps. ``make signoff`` on run 13 ran
+to SIGNOFF FAIL on ``record`` alone (the setup figure moved from +15.0 to
++55.4 ps), with 29 checks, every own check and all 28 view checks passed;
+``signoff run --record`` then recorded its figures.
+
+11.3 Power by group
+-------------------
+
+===========================  ============  ============  ============  ============
+Group                        Run 11 full   Run 11 idle   Run 13 full   Run 13 idle
+===========================  ============  ============  ============  ============
+clock tree, free-running     0.822         0.822         0.512         0.512
+clock tree, behind gates     1.078         0.000         1.156         0.000
+clock gates                  1.488         0.091         1.501         0.057
+flops behind gates           4.834         0.020         4.845         0.020
+hold buffers                 0.218         0.112         0.186         0.106
+leakage                      0.079         0.106         0.077         0.102
+total                        14.815        1.226         14.569        0.870
+===========================  ============  ============  ============  ============
