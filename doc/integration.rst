@@ -290,17 +290,17 @@ at a time.
 9 Status
 ========
 
-Release 1.2 is signed off: ``signoff run --release`` on run 11 gave
-SIGNOFF PASS, and ``make signoff`` from a clean checkout of commit df9dd46,
-whose flow inputs are those of the recorded commit f0a6aaa, gave SIGNOFF
-PASS with run 11's figures (``runs/clock_tree.rst``, sections 8 and 9).
-Idle power is 1.23 mW against the release's own goal of 1.0 mW; that goal
-is open. Release 1.2 changes no RTL,
-port, pin or constraint of release 1.1; it replaces the clock tree, which
-moves the insertion delays of section 3 and the power of section 4. The
-RTL passes its testbench bit-exact against the reference model. ``make
-views`` wrote the views from run 11's final database and all 28 of its
-checks passed. Hold at FF has +11.3 ps of margin inside the macro in both
-modes (into SRAM ``u_spectral.u_bank0``), so a top whose flat timing sees up
-to 10 ps more hold demand at the macro's pins than the block alone still
-meets hold there.
+Release 1.3 is signed off: ``make signoff`` from a clean checkout of
+commit 263ee6e and ``signoff run --release`` on its final database (run 13)
+gave SIGNOFF PASS (``runs/clock_tree.rst``, section 11). Release 1.3 changes
+no port, pin or constraint of release 1.2. It adds a unit gate over the
+input unit's cadence log in the RTL, which the core's function does not
+see, and a trunk buffer of their own for the SRAM clocks, which moves the
+insertion delays of section 3 by under 2 ps and the power of section 4.
+The RTL passes its testbench bit-exact against the reference model. ``make
+views`` wrote the views from run 13's final database and all 28 of its
+checks passed. Hold at FF has +11.0 ps of margin inside the macro in both
+modes (into SRAM ``u_pairs.u_covariance_low``), so a top whose flat timing
+sees up to 10 ps more hold demand at the macro's pins than the block alone
+still meets hold there. Release 1.2 (commit f0a6aaa, run 11) remains
+signed off as it was.

@@ -650,3 +650,20 @@ hold buffers                 0.218         0.112         0.186         0.106
 leakage                      0.079         0.106         0.077         0.102
 total                        14.815        1.226         14.569        0.870
 ===========================  ============  ============  ============  ============
+
+11.4 Sign-off of release 1.3
+----------------------------
+
+A clean checkout of commit 263ee6e, with an empty build folder, ran
+``make signoff`` at the default 8 threads from 23:52:48 UTC to 01:10:41 UTC
+(1 h 17 min 53 s) to SIGNOFF PASS: 30 checks passed, ``lock`` and ``record``
+among them, every own check and all 28 view checks. It built run 13's
+layout: its placed database had the same SHA-1 as run 13's, the DEF of
+its final database was equal to run 13's, and its figures are run 13's
+(``signoff_clean_263ee6e.txt``). A seeded
+draw and CI ran beside it for part of the time. ``signoff run --release``
+on that checkout's final database then gave SIGNOFF PASS with the release
+bars, 30 checks passed, in 20 min 29 s (``signoff_release13.txt``). One
+seeded draw of DRC windows and mutants on run 13 (``--seed 11``) passed
+with 29 of 30 and 17 of 20 mutants caught and the four survivors that
+release 1.2 had in the same draw (``seed11_run13.txt``).
