@@ -130,7 +130,8 @@ check: place
 	openroad -no_splash -exit -python scripts/check_floorplan.py \
 	  --results $(RESULTS) --config flow/config.mk
 
-# Worst setup path of each unit at the slow corner. TIMING_STAGE=6_final
+# Worst setup path of each unit at the slow corner and, on a routed
+# database, worst hold path at the fast one. TIMING_STAGE=6_final
 # times the final database with its SPEF.
 TIMING_STAGE   ?= 3_place
 TIMING_VARIANT ?= $(if $(filter 6_%,$(TIMING_STAGE)),eco,base)

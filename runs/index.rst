@@ -29,7 +29,40 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold      Overflow  DRC    
 10e  ECO, sign-off               +26.4     0         -8.5      0         0         57.0k  242.5 x 121.2 um
 11   global route, splits        +12.4     n/a       +10.0     0         n/a       57.0k  242.5 x 121.2 um
 11e  ECO, sign-off               +15.0     0         +11.3     0         0         57.0k  242.5 x 121.2 um, 58.7%
+11c  clean checkout, sign-off    +15.0     0         +11.3     0         0         57.0k  242.5 x 121.2 um, 58.7%
+12   routed, log gate            +6.0      0         +9.1      0         0         56.8k  242.5 x 121.2 um, 58.8%
+12e  ECO, final, sign-off        +49.1     0         +10.9     0         0         56.8k  242.5 x 121.2 um, 59.1%
+13   routed, SRAM trunks         +10.4     0         +8.6      0         0         56.8k  242.5 x 121.2 um, 58.4%
+13e  ECO, final, sign-off        +55.4     0         +11.0     0         0         56.8k  242.5 x 121.2 um, 58.6%
+13c  clean checkout, sign-off    +55.4     0         +11.0     0         0         56.8k  242.5 x 121.2 um, 58.6%
 ===  ==========================  ========  ========  ========  ========  ========  =====  ============================
+
+Run 13c is ``make signoff`` on a clean checkout of commit 263ee6e (release
+1.3) from an empty build folder. Its placed database had the same SHA-1 as
+run 13's and its final DEF equalled run 13's, so its figures are run 13e's,
+and it passed with ``record`` (``signoff_clean_263ee6e.txt``). ``signoff run
+--release`` on it passed too (``signoff_release13.txt``). Run 13e is run 13
+through the ECO and finishing stages with its whole sign-off run, which
+failed ``record`` alone because the setup figure moved (``run13.txt``). Run
+13 is run 12 with a trunk buffer of their own for the SRAM clock gates of
+each quarter (commit c51e99d). It was built from a copy of run 12's build
+from the clock tree stage on, since synthesis, floorplan and placement kept
+their stage keys (``clock_tree.rst``, section 11). Run 12e is run 12 through
+the ECO and finishing stages with its whole sign-off run, which also failed
+``record`` alone. Run 12 is release 1.2 with a unit gate over the cadence
+log (commit e06477d on the branch ``run12``, ``run12_cadence_log_gate.patch``),
+built from an empty build folder and not released (``clock_tree.rst``,
+section 10, and ``run12.txt``). Run 11c is ``make signoff`` on a clean
+checkout of commit df9dd46 (release 1.2, with the flow inputs of f0a6aaa)
+from an empty build folder. It built run 11's layout and gave run 11e's
+figures (``signoff_clean_df9dd46.txt``, ``clock_tree.rst`` section 9).
+
+In these six rows the figures of the routed runs are the flow's after
+global-route repair, with the DRC count of the detailed router and the
+utilization of global routing. Those of the other rows are the sign-off
+command's, with the DRC count of its ``routing`` check and the utilization of
+the final database from the flow's report. Every overflow is that of global
+routing. No figure of these rows is missing.
 
 Run 11 is run 10 with the tree's single loads split and the ECO stage's own reference register, scan inputs out of the functional hold repair and margins of 14 and 13 ps (commit 64f7f29); a clean checkout of the same commit built the same layout from an empty build folder, and its figures are the sign-off command's (``clock_tree.rst``, section 8). Run 10e is run 10 through the ECO and finishing stages (commit 8c348fb). Run 10 is the RTL and placement of release 1.1 with the project's own clock tree in place of the tree builder's, through global routing; its timing is the flow's after global-route repair, with hold at margin 10 ps with both corners loaded (``clock_tree.rst``). Run 9 is the RTL of commit 94651d7, whose carry-save registers keep only
 the row bits that can be set (54.3% starting utilization), built from an
@@ -84,7 +117,21 @@ Records
   and of the release run on run 8e (release 1.0).
 * ``signoff_run9e.txt``, ``signoff_release9e.txt``: the same on run 9e
   (release 1.1).
-* ``paths/``: the worst setup path of each unit, by run.
+* ``paths/``: the worst setup path of each unit, by run, and for run 13 the
+  worst hold path too.
+* ``clock_tree.rst``: runs 10 to 13, the project's own clock tree, run 12's
+  trial, release 1.3 and the causes of its two open clock items.
+* ``run12.txt``, ``run12_cadence_log_gate.patch``: excerpts of run 12 and its
+  change.
+* ``run13.txt``: excerpts of run 13.
+* ``signoff_clean_df9dd46.txt``, ``signoff_release12_df9dd46.txt``:
+  ``make signoff`` and the release run on the clean checkout of release 1.2.
+* ``signoff_clean_263ee6e.txt``, ``signoff_release13.txt``,
+  ``seed11_run13.txt``: the same on the clean checkout of release 1.3, and
+  one seeded draw of DRC windows and mutants on run 13.
+* ``paths.rst``: what limits the worst setup and hold path of each unit of
+  run 13.
+* ``probes/``: probe scripts of the records of runs 12 and 13.
 
 Run 4 is run 2 with the 16 scan chains stitched after global placement
 (lengths 621 or 622 on ``clk`` and 224 on ``pclk``). It passed every step of
