@@ -17,7 +17,8 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=half_rate", "+test=idle", "+test=core_reset",
                  "+test=apb_reset", "+test=settings", "+test=long_burst", "+test=random_bursts",
-                 "+test=numeric", "+test=registers", "+test=rate_mid_burst"]
+                 "+test=numeric", "+test=registers", "+test=rate_mid_burst",
+                 "+test=sequences"]
   },
   "spec": "doc/specification.rst",
   "model": "model/hakodate_sic/core.py",

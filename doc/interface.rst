@@ -129,17 +129,33 @@ without PSTRB or PPROT, so every write sets all 32 bits of its register. An
 access has a setup phase (``apb_psel`` high, ``apb_penable`` low) and an
 access phase (both high), and it completes at the ``pclk`` edge at which
 ``apb_pready`` is high in the access phase. A write takes effect at that edge.
-``apb_prdata`` and ``apb_pslverr`` are valid only at that edge.
+``apb_prdata`` and ``apb_pslverr`` are valid only at that edge. A read changes
+no register, so two reads of a register return the same value unless a write,
+a status update or a reset comes between them.
 
 ``apb_paddr[11:0]`` is a byte address of 32-bit registers. The registers are
 at the word-aligned offsets of section 5, and every other offset, unaligned
 ones included, is unmapped.
 
 The access phase has no wait state in normal operation, so an access takes
-two ``pclk`` cycles. While ``presetn`` is low, ``apb_pready`` is held low and
-no access completes. An access that starts in the first cycle after
+two ``pclk`` cycles. An access that starts in the first cycle after
 ``presetn`` rises is held with ``apb_pready`` low for up to three ``pclk``
 cycles and then completes normally.
+
+Because ``presetn`` is synchronized (section 9), ``apb_pready`` is held low
+and no access completes from the fifth rising ``pclk`` edge after ``presetn``
+falls until the slave leaves reset. An access that completes at one of the
+first four edges after the fall completes normally, with the register values
+from before the reset.
+
+The slave leaves reset at the third rising ``pclk`` edge after ``presetn``
+rises, where the first edge that samples ``presetn`` high counts as the
+first. An access whose setup phase comes at or before that third edge
+completes at the fifth edge, with the data and ``apb_pslverr`` of the same
+access after the reset, and a write then takes effect. This holds as well
+for an access that starts while ``presetn`` is still low, provided it starts
+at least six ``pclk`` cycles after ``presetn`` fell. Later accesses complete
+as in normal operation.
 
 4.2 Errors
 ----------
@@ -300,8 +316,13 @@ Bits    Field              Access  Reset       Meaning
 
 ``BLOCK_MAX`` holds the longest block since the last core reset, from the
 start of its forward transform to the write of its last output word, as the
-following table gives. Its value depends on the stalls met and is not
-predicted by the reference model.
+following table gives. It reads 0 from a core reset until the first block
+after that reset has written its last output word. After a full block has
+written its last output word, it reads at least 4,970 and at most 5,400. The
+lower bound is the total of the block schedule in specification section 4.1
+less its two stall lines, and the upper bound is the block budget. The exact
+value depends on the stalls met, so the reference model predicts only these
+bounds.
 
 ======  =================  ======  ==========  ================================
 Bits    Field              Access  Reset       Meaning
@@ -411,6 +432,15 @@ on ``pclk``, from ``scan_in[i]`` to ``scan_out[i]``, at 100 MHz on both
 clocks. The chains are stitched by the flow, so in the RTL ``scan_en`` and
 ``scan_in`` are unused and ``scan_out`` is tied low. In functional operation
 ``scan_out`` is not defined.
+
+The shift mode is entered with both resets low. A reset that stays low
+until ``scan_mode`` has fallen keeps its domain in reset, and its release
+then acts as section 9 gives. A reset that is released while ``scan_mode``
+is high leaves its domain undefined, since every clock gate is then open.
+The registers and outputs of that domain are not defined until the reset
+has been asserted again, with ``scan_mode`` low, for at least four cycles of
+its clock. The core domain becomes ready only once the APB side has left
+such a reset.
 
 9 Resets
 ========

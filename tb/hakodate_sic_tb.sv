@@ -28,6 +28,9 @@ module hakodate_sic_tb;
   localparam logic [7:0] OP_APB_LOW      = 8'h05;
   localparam logic [7:0] OP_APB_HIGH     = 8'h06;
   localparam logic [7:0] OP_END          = 8'h07;
+  localparam logic [7:0] OP_SCAN_HIGH    = 8'h08;
+  localparam logic [7:0] OP_SCAN_LOW     = 8'h09;
+  localparam int         SCAN_SETTLE     = 3;
 
   localparam logic [11:0] BLOCK_MAX_ADDR = 12'h01C;
   localparam logic [11:0] SOLVER_ADDR    = 12'h020;
@@ -319,14 +322,29 @@ module hakodate_sic_tb;
     logic [31:0]  data;
     logic [31:0]  mask;
     bit           slverr;
+    int           edge_due;
+    bit           bounded;
+    bit           chained;
   } access_t;
 
   access_t apb_requests [$];
   bit      apb_busy;
   int      apb_waits_max;
+  int      release_edges;
 
-  task automatic apb_transfer(input access_t request, output logic [31:0] rdata,
-                              output logic slverr, output bit timeout);
+  // rising pclk edges since presetn last rose, the first edge after the rise being 1
+  initial begin : release_counter
+    release_edges = 0;
+    forever begin
+      @(posedge pclk);
+      release_edges++;
+    end
+  end
+
+  // With hold set the task returns before the completion edge and leaves apb_psel
+  // high, so that the next transfer's setup phase follows that edge directly.
+  task automatic apb_transfer(input access_t request, input bit hold, output logic [31:0] rdata,
+                              output logic slverr, output bit timeout, output int done_edge);
     int waits;
     @(negedge pclk);
     apb_psel    = 1'b1;
@@ -345,11 +363,14 @@ module hakodate_sic_tb;
       @(negedge pclk);
       waits++;
     end
-    timeout = apb_pready !== 1'b1;
-    rdata   = apb_prdata;
-    slverr  = apb_pslverr;
+    timeout   = apb_pready !== 1'b1;
+    rdata     = apb_prdata;
+    slverr    = apb_pslverr;
+    done_edge = release_edges + 1;
     if (waits > apb_waits_max)
       apb_waits_max = waits;
+    if (hold && !timeout)
+      return;
 
     @(negedge pclk);
     apb_psel    = 1'b0;
@@ -437,6 +458,9 @@ module hakodate_sic_tb;
     logic [31:0] rdata;
     logic        slverr;
     bit          timeout;
+    int          done_edge;
+    bit          hold;
+    logic [31:0] value;
 
     apb_psel      = 1'b0;
     apb_penable   = 1'b0;
@@ -452,7 +476,8 @@ module hakodate_sic_tb;
       if (apb_requests.size() != 0) begin
         request  = apb_requests.pop_front();
         apb_busy = 1'b1;
-        apb_transfer(request, rdata, slverr, timeout);
+        hold     = apb_requests.size() != 0 && apb_requests[0].chained;
+        apb_transfer(request, hold, rdata, slverr, timeout, done_edge);
         if (timeout)
           fail($sformatf("APB access to 0x%03h got no apb_pready in %0d pclk cycles",
                          request.addr, READY_TIMEOUT));
@@ -463,7 +488,18 @@ module hakodate_sic_tb;
                 fail($sformatf("event %0d (cycle %0d): %s 0x%03h apb_pslverr %0d, expected %0d",
                                request.index + 1, event_cycle(request.index),
                                request.write ? "write" : "read", request.addr, slverr, request.slverr));
-              if (!request.write && (rdata & request.mask) !== (request.data & request.mask))
+              if (request.edge_due > 0 && done_edge != request.edge_due)
+                fail($sformatf("event %0d (cycle %0d): %s 0x%03h completed at pclk edge %0d after presetn rose, expected %0d",
+                               request.index + 1, event_cycle(request.index),
+                               request.write ? "write" : "read", request.addr, done_edge, request.edge_due));
+              value = rdata & request.mask;
+              if (!request.write && request.bounded) begin
+                if ($isunknown(value) || value < 32'(request.data[15:0]) || value > 32'(request.data[31:16]))
+                  fail($sformatf("event %0d (cycle %0d): read 0x%03h gave %0d under mask 0x%08h, expected %0d to %0d",
+                                 request.index + 1, event_cycle(request.index), request.addr,
+                                 value, request.mask, request.data[15:0], request.data[31:16]));
+              end
+              else if (!request.write && value !== (request.data & request.mask))
                 fail($sformatf("event %0d (cycle %0d): read 0x%03h gave 0x%08h, expected 0x%08h under mask 0x%08h",
                                request.index + 1, event_cycle(request.index), request.addr,
                                rdata, request.data, request.mask));
@@ -494,6 +530,7 @@ module hakodate_sic_tb;
   logic [159:0] dl_history [0:1];
   int           dl_edges;
   int           dl_checked;
+  int           dl_skip;
 
   function automatic logic [159:0] random_word();
     return {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
@@ -507,12 +544,19 @@ module hakodate_sic_tb;
     scan_in    = 16'h0;
     dl_edges   = 0;
     dl_checked = 0;
+    dl_skip    = 0;
     dl_in      = random_word();
     dl_history[0] = dl_in;
     dl_history[1] = dl_in;
     forever begin
       @(negedge clk);
-      if (dl_edges >= 3) begin
+
+      // dl_out is not defined in the shift mode and until both stages have reloaded
+      if (scan_mode !== 1'b0)
+        dl_skip = SCAN_SETTLE;
+      else if (dl_skip > 0)
+        dl_skip--;
+      else if (dl_edges >= 3) begin
         dl_checked++;
         if (dl_out !== dl_history[1])
           fail($sformatf("edge %0d from start: dl_out %h, expected %h", dl_edges + 1, dl_out, dl_history[1]));
@@ -667,7 +711,12 @@ module hakodate_sic_tb;
         OP_CORE_LOW:  rst_n   = 1'b0;
         OP_CORE_HIGH: rst_n   = 1'b1;
         OP_APB_LOW:   presetn = 1'b0;
-        OP_APB_HIGH:  presetn = 1'b1;
+        OP_APB_HIGH: begin
+          presetn       = 1'b1;
+          release_edges = 0;
+        end
+        OP_SCAN_HIGH: scan_mode = 1'b1;
+        OP_SCAN_LOW:  scan_mode = 1'b0;
         default: ;
       endcase
   endtask
@@ -677,14 +726,17 @@ module hakodate_sic_tb;
     while (event_index < event_count && event_cycle(event_index) == cycle) begin
       case (event_op(event_index))
         OP_WRITE, OP_READ: begin
-          request.kind   = EVENT_ACCESS;
-          request.index  = event_index;
-          request.write  = event_op(event_index) == OP_WRITE;
-          request.addr   = events[event_index][75:64];
-          request.data   = events[event_index][63:32];
-          request.mask   = events[event_index][31:0];
-          request.slverr = events[event_index][80];
-          if (!apb_idle())
+          request.kind     = EVENT_ACCESS;
+          request.index    = event_index;
+          request.write    = event_op(event_index) == OP_WRITE;
+          request.addr     = events[event_index][75:64];
+          request.data     = events[event_index][63:32];
+          request.mask     = events[event_index][31:0];
+          request.slverr   = events[event_index][80];
+          request.edge_due = events[event_index][81] ? int'(events[event_index][87:84]) : 0;
+          request.bounded  = events[event_index][82];
+          request.chained  = events[event_index][83];
+          if (!apb_idle() && !request.chained)
             fail($sformatf("event %0d (cycle %0d): APB still busy", event_index + 1, cycle));
           apb_requests.push_back(request);
         end
@@ -692,7 +744,7 @@ module hakodate_sic_tb;
           reset_ops.push_back(event_op(event_index));
           reset_fall_cycle = cycle;
         end
-        OP_CORE_HIGH, OP_APB_LOW:
+        OP_CORE_HIGH, OP_APB_LOW, OP_SCAN_HIGH, OP_SCAN_LOW:
           reset_ops.push_back(event_op(event_index));
         OP_APB_HIGH: begin
           reset_ops.push_back(event_op(event_index));
@@ -724,13 +776,16 @@ module hakodate_sic_tb;
 
   task automatic poll_solver();
     access_t request;
-    request.kind   = SOLVER_POLL;
-    request.index  = -1;
-    request.write  = 1'b0;
-    request.addr   = SOLVER_ADDR;
-    request.data   = 32'h0;
-    request.mask   = 32'h0;
-    request.slverr = 1'b0;
+    request.kind     = SOLVER_POLL;
+    request.index    = -1;
+    request.write    = 1'b0;
+    request.addr     = SOLVER_ADDR;
+    request.data     = 32'h0;
+    request.mask     = 32'h0;
+    request.slverr   = 1'b0;
+    request.edge_due = 0;
+    request.bounded  = 1'b0;
+    request.chained  = 1'b0;
     apb_requests.push_back(request);
   endtask
 
@@ -827,7 +882,8 @@ module hakodate_sic_tb;
     if (polling) begin
       poll_solver();
       apb_requests.push_back('{kind: BLOCK_MAX_READ, index: -1, write: 1'b0, addr: BLOCK_MAX_ADDR,
-                               data: 32'h0, mask: 32'h0, slverr: 1'b0});
+                               data: 32'h0, mask: 32'h0, slverr: 1'b0, edge_due: 0,
+                               bounded: 1'b0, chained: 1'b0});
     end
     tail = 0;
     while (!apb_idle() && tail < TAIL_LIMIT) begin

@@ -9,10 +9,11 @@ import sys
 
 from . import registers as reg
 from .arith import to_unsigned
-from .core import (G_MIN, OP_APB_RESET_HIGH, OP_APB_RESET_LOW, OP_END, OP_READ,
-                   OP_RESET_HIGH, OP_RESET_LOW, OP_WRITE, Event, Model, Sample,
-                   latency, sample_gap)
-from .signals import FullScale, Leakage, SilentReference, Tone
+from .core import (APB_SPACING, CHAIN_STEP, FLAG_CHAIN, FLAG_EDGE, G_MIN,
+                   OP_APB_RESET_HIGH, OP_APB_RESET_LOW, OP_END, OP_READ, OP_RESET_HIGH,
+                   OP_RESET_LOW, OP_SCAN_HIGH, OP_SCAN_LOW, OP_WRITE, READY_DELAY, Event,
+                   Model, Sample, latency, sample_gap)
+from .signals import FullScale, Leakage, Nyquist, SilentReference, Tone
 
 COMMAND = "python3 -m hakodate_sic.cases ../tests/cases (run from model/)"
 FIRST_SAMPLE = 1000
@@ -61,13 +62,23 @@ class Run:
             self.sample(cycle, source)
         return cycles
 
-    def write(self, cycle, addr, data):
-        self.events.append(Event(cycle, OP_WRITE, addr=addr, data=data & ALL))
+    def write(self, cycle, addr, data, flags=0):
+        self.events.append(Event(cycle, OP_WRITE, flags=flags, addr=addr, data=data & ALL))
         return cycle + 100
 
-    def read(self, cycle, addr, mask=ALL):
-        self.events.append(Event(cycle, OP_READ, addr=addr, mask=mask))
+    def read(self, cycle, addr, mask=ALL, flags=0):
+        self.events.append(Event(cycle, OP_READ, flags=flags, addr=addr, mask=mask))
         return cycle + 100
+
+    def chain(self, cycle, accesses):
+        # back-to-back transfers queued in one cycle, apb_psel held high between them
+        for index, (op, addr, data) in enumerate(accesses):
+            flags = FLAG_CHAIN if index else 0
+            if op == OP_WRITE:
+                self.write(cycle, addr, data, flags)
+            else:
+                self.read(cycle, addr, flags=flags)
+        return cycle + APB_SPACING + CHAIN_STEP * (len(accesses) - 1)
 
     def configure(self, cycle, settings, apply=True):
         cycle = self.write(cycle, reg.CONFIG, settings.config)
@@ -83,10 +94,14 @@ class Run:
     def end(self, cycle):
         self.op(cycle, OP_END)
 
-    def last_output_cycle(self):
+    def model_outputs(self):
         model = Model()
         events = sorted(self.events + [Event(1 << 30, OP_END)], key=lambda e: e.cycle)
         outputs, _ = model.run(sorted(self.samples, key=lambda s: s.cycle), events)
+        return outputs
+
+    def last_output_cycle(self):
+        outputs = self.model_outputs()
         return outputs[-1][0] if outputs else 0
 
     # ==========================================================================
@@ -511,9 +526,277 @@ def case_registers():
     return run
 
 
+# ==============================================================================
+# Sequences
+# ==============================================================================
+
+FULL_SWEEP = list(range(-16, -3))
+HALF_SWEEP = list(range(-14, 3))
+WRAP_GAP = (1 << 17) + 16
+RESET_OFFSETS = (1000, 4200, 7500, 11300)
+RELEASE_OFFSETS = (-90, -40, -15, 0, 10)
+FALL_OFFSETS = (2, 20)
+ISSUE_LEAD = 10
+
+LATE_GAP = 20
+NYQUIST_LEVEL = 4096
+LATE_LOADING = 0x000FFFFF
+REGISTER_CHAIN = ((OP_WRITE, reg.CONFIG, 0x00001640), (OP_READ, reg.CONFIG, 0),
+                  (OP_WRITE, reg.SCALE, 0x0003007F), (OP_READ, reg.SCALE, 0),
+                  (OP_READ, reg.ID, 0), (OP_WRITE, reg.LOADING, 0x00004567),
+                  (OP_READ, reg.LOADING, 0))
+
+HALF = reg.make_settings(rate_half=1, forget_shift=3, forward_mask=0x01F, inverse_mask=0x00F)
+WIDE = reg.make_settings(forget_shift=3, forward_mask=0x03F, inverse_mask=0x007)
+UNSCALED = reg.make_settings(forget_shift=0, floor_shift=1, forward_mask=0x000,
+                             inverse_mask=0x1FF)
+OTHER = reg.make_settings(forget_shift=5, floor_shift=2, batch_half=1, forward_mask=0x00F,
+                          inverse_mask=0x01F, loading=100)
+SHIFTED = reg.make_settings(forget_shift=6, floor_shift=2, batch_half=1, forward_mask=0x0F8,
+                            inverse_mask=0x1F0, loading=300)
+
+
+def _quiet_reset(run, target):
+    # first cycle from target with no sample after it and no output next to it
+    cycles = [s.cycle for s in run.samples]
+    outputs = [c for c, _ in run.model_outputs()]
+    for r in range(target, target + 2000):
+        if any(r < c <= r + 8 for c in cycles):
+            continue
+        if any(r - 1 <= c <= r + 12 for c in outputs):
+            continue
+        return r
+    raise ValueError("no reset point")
+
+
+def _queued_bursts(run, source, cycle):
+    # three half-rate bursts pending at once, then two full-rate bursts behind them
+    run.configure(cycle, HALF)
+    start = cycle + 1000
+    last = None
+    for count in (5, 3, 7):
+        cycles = run.burst(start, count, source, rate_half=1)
+        last = cycles[-1]
+        start = last + G_MIN
+    run.configure(last + 200, TRACKING)
+    for count in (4, 2):
+        cycles = run.burst(start, count, source)
+        start = cycles[-1] + G_MIN
+    return cycles[-1]
+
+
+def _bursts_around_outputs(run, source, last):
+    # each one-sample burst arrives around the output of an earlier one
+    start = last + G_MIN
+    run.sample(start, source)
+    for offset in FULL_SWEEP:
+        start += latency(0) + offset
+        run.sample(start, source)
+
+    run.configure(start + 200, HALF)
+    before = start + G_MIN
+    run.sample(before, source)
+    after = before + latency(1) // 2
+    run.sample(after, source)
+    for offset in HALF_SWEEP:
+        before, after = after, before + latency(1) + offset
+        run.sample(after, source)
+    return after
+
+
+def _queued_block(run, source, last):
+    # a padded block triggered while the full block before it is processed
+    start = last + G_MIN
+    cycles = run.burst(start, 384 + 1, source)
+
+    start = cycles[-1] + G_MIN
+    cycles = run.burst(start, 384 + 20, source)
+    trigger = trigger_cycles(cycles, 0)[0]
+    run.configure(trigger - 400, SHIFTED, apply=False)
+    run.write(trigger + 20, reg.APPLY, 1)
+
+    start = cycles[-1] + G_MIN
+    cycles = run.burst(start, 384 + 40, source)
+    trigger = trigger_cycles(cycles, 0)[0]
+    run.configure(trigger - 900, OTHER, apply=False)
+    run.write(trigger + 150, reg.APPLY, 1)
+
+    start = cycles[-1] + G_MIN
+    cycles = run.burst(start, 2 * 384 + 200, source)
+    triggers = trigger_cycles(cycles, 0)
+    run.configure(triggers[1] - 1500, TRACKING, apply=False)
+    run.write(triggers[1] + 150, reg.APPLY, 1)
+    return cycles[-1]
+
+
+def _settings_kept(run, source, last):
+    # new loading applied between a padded block's trigger and the end of the full
+    # block before it, then an APB reset that the core must not see
+    run.configure(last + 200, WIDE)
+    first = run.burst(last + G_MIN, 384 + 2, source)
+    trigger = trigger_cycles(first, 0)[0]
+    run.write(trigger + 900, reg.LOADING, LATE_LOADING)
+    run.write(trigger + 1000, reg.APPLY, 1)
+
+    low = trigger + 2500
+    run.op(low, OP_APB_RESET_LOW)
+    run.op(low + 200, OP_APB_RESET_HIGH)
+
+    # a write to CONFIG, then two reads of SCALE that must agree
+    cycle = run.write(low + 300, reg.CONFIG, ALL)
+    cycle = run.read(cycle, reg.SCALE)
+    cycle = run.read(cycle, reg.SCALE)
+    run.chain(cycle, REGISTER_CHAIN)
+
+    second = run.burst(first[-1] + G_MIN, 384, source)
+    run.read(first[-1] + latency(0) + 300, reg.BLOCK_MAX)
+    return second[-1]
+
+
+def _unscaled_nyquist(run, last):
+    # both spectra of the mirror bin of slot 0 saturate, so its conjugate product clamps
+    run.configure(last + 200, UNSCALED)
+    cycles = run.burst(last + G_MIN, 3 * 384, Nyquist(NYQUIST_LEVEL))
+    run.configure(cycles[-1] + 200, TRACKING)
+    return cycles[-1]
+
+
+def _discarded_samples(run, source, last):
+    # a sample LATE_GAP after the last accepted one is early at full rate and short at half rate
+    cycles = run.burst(last + G_MIN, 8, source)
+    run.sample(cycles[-1] + LATE_GAP, source)
+    cycle = run.read(cycles[-1] + 2000, reg.STATUS, STICKY)
+    cycle = run.write(cycle, reg.STATUS, STICKY)
+    run.configure(cycle, HALF)
+
+    cycles = run.burst(cycles[-1] + G_MIN, 8, source, rate_half=1)
+    run.sample(cycles[-1] + LATE_GAP, source)
+    cycle = run.read(cycles[-1] + 2000, reg.STATUS, STICKY)
+    cycle = run.write(cycle, reg.STATUS, STICKY)
+    run.configure(cycle, TRACKING)
+    return cycles[-1]
+
+
+def _resets_in_block(run, source, last):
+    # core resets while a block is processed long after its last sample
+    start = last + G_MIN
+    for offset in RESET_OFFSETS:
+        cycles = run.burst(start, 384 + 40, source)
+        trigger = trigger_cycles(cycles, 0)[0]
+        reset = _quiet_reset(run, trigger + offset)
+        run.op(reset, OP_RESET_LOW)
+        release = reset + 100
+        run.op(release, OP_RESET_HIGH)
+        start = release + READY_DELAY + 100
+        cycles = run.burst(start, 384, source)
+        trigger = trigger_cycles(cycles, 0)[0]
+        run.read(trigger + 400, reg.BLOCKS)
+        start = cycles[-1] + G_MIN
+
+    # core reset in idle, long enough for the status to follow
+    reset = cycles[-1] + latency(0) + 3000
+    run.op(reset, OP_RESET_LOW)
+    run.write(reset + 300, reg.APPLY, 1)
+    run.read(reset + 1100, reg.STATUS, reg.STATUS_CORE_READY)
+    run.op(reset + 1400, OP_RESET_HIGH)
+
+    # the core is not ready while it clears its RAMs, so this apply is refused
+    run.write(reset + 1600, reg.APPLY, 1)
+    run.read(reset + 2500, reg.BLOCKS)
+    run.read(reset + 2600, reg.BLOCK_MAX)
+    cycles = run.burst(reset + 2700, 2 * 384, source)
+    run.read(cycles[-1] + latency(0) + 300, reg.BLOCK_MAX)
+    return cycles[-1]
+
+
+def _presetn_release(run, last):
+    # accesses held over the release of presetn, then the shift mode
+    cycle = last + latency(0) + 1000
+    cycle = run.write(cycle, reg.CONFIG, OTHER.config)
+    cycle = run.write(cycle, reg.SCALE, OTHER.scale)
+    for offset in RELEASE_OFFSETS:
+        rise = cycle + 300
+        run.op(rise - 150, OP_APB_RESET_LOW)
+        run.op(rise, OP_APB_RESET_HIGH)
+        if offset == -40:
+            run.write(rise + offset, reg.LOADING, OTHER.loading_word, flags=FLAG_EDGE)
+        else:
+            run.read(rise + offset, reg.CONFIG, flags=FLAG_EDGE)
+        cycle = run.read(rise + 200, reg.LOADING)
+        cycle = run.read(cycle, reg.ID)
+        cycle = run.write(cycle, reg.CONFIG, OTHER.config)
+
+    # reads under way when presetn falls
+    for offset in FALL_OFFSETS:
+        start = cycle + 200
+        run.read(start, reg.CONFIG)
+        run.op(start + offset, OP_APB_RESET_LOW)
+        run.op(start + offset + 200, OP_APB_RESET_HIGH)
+        cycle = run.read(start + offset + 400, reg.CONFIG)
+        cycle = run.write(cycle, reg.CONFIG, OTHER.config)
+
+    # presetn released in the shift mode and asserted again after it, rst_n low throughout
+    cycle += 400
+    run.op(cycle, OP_RESET_LOW)
+    run.op(cycle + 100, OP_APB_RESET_LOW)
+    run.op(cycle + 200, OP_SCAN_HIGH)
+    run.op(cycle + 300, OP_APB_RESET_HIGH)
+    run.op(cycle + 700, OP_SCAN_LOW)
+    run.op(cycle + 800, OP_APB_RESET_LOW)
+    run.op(cycle + 900, OP_APB_RESET_HIGH)
+    release = cycle + 1000
+    run.op(release, OP_RESET_HIGH)
+    cycle = run.read(release + 1100, reg.CONFIG)
+    cycle = run.read(cycle, reg.SCALE)
+    cycle = run.read(cycle, reg.LOADING)
+    cycle = run.read(cycle, reg.STATUS, ALL)
+    return run.configure(cycle, TRACKING)
+
+
+def _burst_at_last_issue(run, source, cycle):
+    # second burst accepted as the last output of the first is issued, then a gap
+    # that is 16 modulo every counter width up to 17 bits
+    first = run.burst(cycle + 200, 400, source)
+    second = run.burst(first[-1] + latency(0) - ISSUE_LEAD, 400, source)
+    last = second[-1] + latency(0)
+    cycle = run.read(last + 21000, reg.SOLVER)
+    cycle = run.read(cycle, reg.BLOCKS)
+    run.read(cycle, reg.STATUS, reg.STATUS_CORE_READY | STICKY)
+    cycles = run.burst(second[-1] + WRAP_GAP, 384, source)
+    return cycles[-1]
+
+
+def case_sequences():
+    run = Run("sequences", 112, "Sequences that the other cases never apply: bursts queued for "
+              "the output side, one-sample bursts arriving around the output of an earlier "
+              "burst, a padded block queued behind a full block with new settings, a loading "
+              "applied after a padded block's trigger and settings kept over an APB reset, "
+              "reads of SCALE after a write to CONFIG, back-to-back transfers, an unscaled "
+              "Nyquist tone, late samples at both rates, core resets while a block is "
+              "processed and in idle with an apply during the RAM clear, BLOCK_MAX before "
+              "and after blocks, accesses held over the release of presetn and reads under "
+              "way at its fall, presetn released in the shift mode, and a burst accepted as "
+              "the last output of the burst before it is issued, followed by a gap of "
+              "2**17 + 16 cycles.")
+    source = default_leakage(run.rng)
+    run.read(SETUP + 400, reg.BLOCK_MAX)
+    last = _queued_bursts(run, source, SETUP)
+    last = _bursts_around_outputs(run, source, last)
+    run.configure(last + 200, TRACKING)
+    last = _queued_block(run, source, last)
+    last = _settings_kept(run, source, last)
+    last = _unscaled_nyquist(run, last)
+    last = _discarded_samples(run, source, last)
+    last = _resets_in_block(run, source, last)
+    cycle = _presetn_release(run, last)
+    last = _burst_at_last_issue(run, source, cycle)
+    run.end(last + latency(0) + 50)
+    return run
+
+
 CASES = (case_workload, case_half_rate, case_idle, case_core_reset, case_apb_reset,
          case_settings, case_rate_mid_burst, case_long_burst, case_random_bursts,
-         case_numeric, case_registers)
+         case_numeric, case_registers, case_sequences)
 
 
 def main(argv):

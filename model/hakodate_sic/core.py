@@ -37,6 +37,27 @@ RESET_SAMPLE_GUARD = 8
 APPLY_IN_RESET_MARGIN = 200
 APPLY_AFTER_RESET = 800
 
+# Accesses held over the release of presetn, in clk cycles and pclk edges
+HELD_AFTER_FALL = 60
+HELD_BEFORE_RISE = 200
+HELD_AFTER_RISE = 10
+HELD_COMPLETION = 60
+RELEASE_EDGE = 5
+
+# A read whose access is under way when presetn falls completes before the reset acts
+FALL_AFTER_READ = 28
+
+# Back-to-back transfers, each allowed four pclk cycles
+CHAIN_STEP = 40
+
+# BLOCK_MAX bounds once a full block has ended: the phases of specification
+# section 4.1 without its stall lines, and the block budget
+BLOCK_MAX_LOW = 4970
+BLOCK_MAX_HIGH = 5400
+
+# A block cannot end sooner after its trigger than its forward, per-bin and inverse phases
+BLOCK_SHORTEST = 2304 + 1292 + 1152
+
 OP_WRITE = 0x01
 OP_READ = 0x02
 OP_RESET_LOW = 0x03
@@ -44,6 +65,14 @@ OP_RESET_HIGH = 0x04
 OP_APB_RESET_LOW = 0x05
 OP_APB_RESET_HIGH = 0x06
 OP_END = 0x07
+OP_SCAN_HIGH = 0x08
+OP_SCAN_LOW = 0x09
+
+FLAG_EDGE = 0x02
+FLAG_RANGE = 0x04
+FLAG_CHAIN = 0x08
+
+CHAIN_REGISTERS = (reg.ID, reg.CONFIG, reg.SCALE, reg.LOADING)
 
 ZERO = (0, 0)
 
@@ -104,8 +133,18 @@ class Model:
         self.burst_early = 0
         self.apb_in_reset = False
         self.last_apb_event = None
+        self.last_apb_read = False
+        self.apb_spacing = APB_SPACING
         self.accepted_applies = []
         self.apb_reset_edges = []
+        self.apb_reset_low = None
+        self.apb_reset_high = None
+        self.held_accesses = []
+
+        # shift mode
+        self.scan_mode = False
+        self.released_in_scan = set()
+        self.undefined = set()
 
         # core side
         self.settings = reg.DEFAULTS
@@ -136,6 +175,7 @@ class Model:
     def _clear_core(self):
         self._clear_tables()
         self.blocks = 0
+        self.block_ends = []
         self.burst = None
         self.last_rate = None
 
@@ -189,6 +229,8 @@ class Model:
             raise ModelError(f"sample at cycle {t} right after rst_n falls")
         if self.reset_high + 2 <= t < self.reset_high + READY_DELAY:
             raise ModelError(f"sample at cycle {t} in the unspecified window after rst_n rises")
+        if self.scan_mode or "core" in self.undefined:
+            raise ModelError(f"sample at cycle {t} while the core state is not defined")
         if not self._ready(t):
             self.counts["ignored"] += 1
             return
@@ -258,6 +300,9 @@ class Model:
             self.outputs.append((due, cleaned_time[HISTORY + n]))
             self.sources[due] = burst.block[n][0]
 
+        # the last output word is written before the last output is due
+        self.block_ends.append((cycle, due, count == BLOCK_NEW))
+
         self.pointer = run_batch(self.covariance, self.weights, self.pointer,
                                  settings.batch_size, settings.loading, settings.floor_shift)
         self.batches = (self.batches + 1) & 0xFFFF
@@ -286,6 +331,8 @@ class Model:
         self.reset_edges.append(cycle)
         self.pending = []
         self._clear_core()
+        if not self.scan_mode:
+            self.undefined.discard("core")
 
     def _core_reset_high(self, cycle):
         if not self.in_reset:
@@ -295,12 +342,16 @@ class Model:
         self.ready_from = cycle + READY_DELAY
         self.reset_edges.append(cycle)
         self.settings = self.applied
-        if self.apb_in_reset:
+        if self.scan_mode:
+            self.released_in_scan.add("core")
+        elif self.apb_in_reset or "apb" in self.undefined:
             raise ModelError("core reset ends during the APB reset")
 
     def _apb_reset_low(self, cycle):
-        if self.last_apb_event is not None and cycle - self.last_apb_event < APB_SPACING:
-            raise ModelError(f"APB reset at cycle {cycle} during an access")
+        if self.last_apb_event is not None and cycle - self.last_apb_event < self.apb_spacing:
+            single = self.apb_spacing == APB_SPACING
+            if not (single and self.last_apb_read and cycle - self.last_apb_event <= FALL_AFTER_READ):
+                raise ModelError(f"APB reset at cycle {cycle} during an access")
         for start in self.accepted_applies:
             if cycle - APPLY_BUSY_SETTLE < start <= cycle:
                 raise ModelError(f"APB reset at cycle {cycle} while an apply may be busy")
@@ -308,7 +359,10 @@ class Model:
             if _within(times, cycle - STATUS_SETTLE, cycle):
                 raise ModelError(f"APB reset at cycle {cycle} next to a sticky event")
         self.apb_in_reset = True
+        self.apb_reset_low = cycle
         self.apb_reset_edges.append(cycle)
+        if not self.scan_mode:
+            self.undefined.discard("apb")
         self.config = reg.CONFIG_DEFAULT
         self.scale = reg.SCALE_DEFAULT
         self.loading = reg.LOADING_DEFAULT
@@ -318,20 +372,77 @@ class Model:
 
     def _apb_reset_high(self, cycle):
         self.apb_in_reset = False
+        self.apb_reset_high = cycle
         self.apb_reset_edges.append(cycle)
+        if self.scan_mode:
+            self.released_in_scan.add("apb")
+        for start in self.held_accesses:
+            if cycle - start > HELD_BEFORE_RISE:
+                raise ModelError(f"access at cycle {start} held too long by the APB reset")
+        if self.held_accesses:
+            self.last_apb_event = cycle + HELD_COMPLETION
+        self.held_accesses = []
+
+    def _scan_high(self, cycle):
+        if not (self.in_reset and self.apb_in_reset):
+            raise ModelError(f"scan_mode rises at cycle {cycle} outside both resets")
+        self.scan_mode = True
+
+    def _scan_low(self, cycle):
+        if not self.scan_mode:
+            raise ModelError(f"scan_mode falls at cycle {cycle} outside the shift mode")
+        self.scan_mode = False
+        self.undefined |= self.released_in_scan
+        self.released_in_scan = set()
 
     # ==========================================================================
     # APB accesses
     # ==========================================================================
 
-    def _apb_start(self, cycle):
-        if self.apb_in_reset:
-            raise ModelError(f"APB access at cycle {cycle} during the APB reset")
-        if self.last_apb_event is not None and cycle - self.last_apb_event < APB_SPACING:
+    def _chained(self, event):
+        cycle = event.cycle
+        if cycle != self.last_apb_event or self.apb_in_reset or self.held_accesses:
+            raise ModelError(f"back-to-back access at cycle {cycle} without an access "
+                             f"before it in the same cycle")
+        if self.apb_reset_high is not None and cycle <= self.apb_reset_high + HELD_AFTER_RISE:
+            raise ModelError(f"back-to-back access at cycle {cycle} held by the APB reset")
+        if event.addr & 0xFFF not in CHAIN_REGISTERS or event.flags & FLAG_EDGE:
+            raise ModelError(f"back-to-back access at cycle {cycle} to {event.addr:#05x}")
+        self.last_apb_read = event.op == OP_READ
+        self.apb_spacing += CHAIN_STEP
+        return FLAG_CHAIN
+
+    def _apb_start(self, event):
+        cycle = event.cycle
+        if self.scan_mode or "apb" in self.undefined:
+            raise ModelError(f"APB access at cycle {cycle} while the APB side is not defined")
+        if event.flags & FLAG_CHAIN:
+            return self._chained(event)
+        self.last_apb_read = event.op == OP_READ
+        if self.last_apb_event is not None and cycle - self.last_apb_event < self.apb_spacing:
             raise ModelError(f"APB access at cycle {cycle} too close to the one before")
         self.last_apb_event = cycle
+        self.apb_spacing = APB_SPACING
+        held = False
+        if self.apb_in_reset:
+            if cycle < self.apb_reset_low + HELD_AFTER_FALL:
+                raise ModelError(f"APB access at cycle {cycle} next to the fall of presetn")
+            self.held_accesses.append(cycle)
+            held = True
+        elif self.apb_reset_high is not None and cycle <= self.apb_reset_high + HELD_AFTER_RISE:
+            held = True
+
+        # an access held by the APB reset completes at a fixed pclk edge after the rise
+        if event.flags & FLAG_EDGE:
+            if not held:
+                raise ModelError(f"completion edge asked for the access at cycle {cycle}, "
+                                 f"which presetn does not hold")
+            return FLAG_EDGE | (RELEASE_EDGE << 4)
+        return 0
 
     def _apply(self, cycle):
+        if self.apb_in_reset or _within(self.apb_reset_edges, cycle - STATUS_SETTLE, cycle):
+            raise ModelError(f"apply at cycle {cycle} before core_ready is refreshed after an APB reset")
         core_busy = self.in_reset or cycle < self.reset_high + CLEAR_CYCLES - 6
         if self.reset_low is not None and core_busy:
             if cycle < self.reset_low + APPLY_IN_RESET_MARGIN:
@@ -347,7 +458,7 @@ class Model:
         return 0
 
     def _write(self, event):
-        self._apb_start(event.cycle)
+        timing = self._apb_start(event)
         addr = event.addr & 0xFFF
         data = event.data & 0xFFFFFFFF
         error = 0
@@ -370,7 +481,7 @@ class Model:
                         self.burst_early = 0
         elif addr not in reg.MAPPED:
             error = 1
-        return replace(event, flags=error)
+        return replace(event, flags=error | timing)
 
     def _check_sticky_quiet(self, bit, cycle):
         if _within(self.sticky_times[bit], cycle - STATUS_SETTLE, cycle + STATUS_HOLD):
@@ -384,13 +495,23 @@ class Model:
         if settle and _within(self.trigger_times, cycle - settle, cycle + STATUS_HOLD):
             raise ModelError(f"{what} read at cycle {cycle} next to a block trigger")
 
+    def _block_max(self, cycle):
+        # 0 until a block after the core reset may have ended, bounds once a full block has
+        if not any(trigger + BLOCK_SHORTEST <= cycle + STATUS_HOLD
+                   for trigger, _, _ in self.block_ends):
+            return 0, 0
+        if any(full and end <= cycle - STATUS_SETTLE for _, end, full in self.block_ends):
+            return BLOCK_MAX_LOW | BLOCK_MAX_HIGH << 16, FLAG_RANGE
+        raise ModelError(f"BLOCK_MAX read at cycle {cycle} while a block may be ending")
+
     def _read(self, event):
-        self._apb_start(event.cycle)
+        timing = self._apb_start(event)
         cycle = event.cycle
         addr = event.addr & 0xFFF
         mask = event.mask & 0xFFFFFFFF
         error = 0
         value = 0
+        bounds = 0
         if addr == reg.ID:
             value = reg.IDENTIFIER
         elif addr == reg.CONFIG:
@@ -424,14 +545,17 @@ class Model:
             value = self.blocks & 0xFFFF
         elif addr == reg.BLOCK_MAX:
             if mask:
-                raise ModelError("BLOCK_MAX cannot be predicted and is read with mask 0 only")
+                self._check_status_copy(cycle, "BLOCK_MAX")
+                value, bounds = self._block_max(cycle)
         elif addr == reg.SOLVER:
             if mask:
                 self._check_status_copy(cycle, "SOLVER", settle=SOLVER_SETTLE)
             value = self.pointer | (self.batches << 8)
         else:
             error = 1
-        return replace(event, flags=error, data=value & mask, mask=mask)
+        if bounds:
+            return replace(event, flags=error | timing | bounds, data=value, mask=mask)
+        return replace(event, flags=error | timing, data=value & mask, mask=mask)
 
     # ==========================================================================
     # Run
@@ -462,6 +586,10 @@ class Model:
                 self._apb_reset_low(cycle)
             elif item.op == OP_APB_RESET_HIGH:
                 self._apb_reset_high(cycle)
+            elif item.op == OP_SCAN_HIGH:
+                self._scan_high(cycle)
+            elif item.op == OP_SCAN_LOW:
+                self._scan_low(cycle)
             elif item.op == OP_END:
                 if item is not events[-1]:
                     raise ModelError("end of run before the last event")
@@ -478,4 +606,6 @@ class Model:
             raise ModelError(f"output due at cycle {self.outputs[-1][0]} after the end {end}")
         if self.burst is not None and self.burst.block:
             raise ModelError("the run ends before the last padded block is triggered")
+        if self.scan_mode or self.held_accesses:
+            raise ModelError("the run ends in the shift mode or with an access held")
         return self.outputs, resolved

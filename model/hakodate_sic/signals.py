@@ -73,3 +73,15 @@ class SilentReference:
     def __call__(self):
         rx = complex(self.rng.gauss(0.0, self.spread), self.rng.gauss(0.0, self.spread))
         return _quantize(rx), (0, 0)
+
+
+class Nyquist:
+    # rx = ref, alternating between -level and +level on both parts
+    def __init__(self, level):
+        self.level = level
+        self.n = 0
+
+    def __call__(self):
+        value = -self.level if self.n % 2 == 0 else self.level
+        self.n += 1
+        return (value, value), (value, value)

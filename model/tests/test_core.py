@@ -5,8 +5,11 @@
 import unittest
 
 from hakodate_sic import registers as reg
-from hakodate_sic.core import (G_MIN, OP_END, OP_READ, OP_RESET_HIGH, OP_RESET_LOW,
-                               OP_WRITE, Event, Model, ModelError, Sample, latency)
+from hakodate_sic.core import (BLOCK_MAX_HIGH, BLOCK_MAX_LOW, FLAG_CHAIN, FLAG_EDGE,
+                               FLAG_RANGE, G_MIN, OP_APB_RESET_HIGH, OP_APB_RESET_LOW,
+                               OP_END, OP_READ, OP_RESET_HIGH, OP_RESET_LOW, OP_SCAN_HIGH,
+                               OP_SCAN_LOW, OP_WRITE, Event, Model, ModelError, Sample,
+                               latency)
 
 START = 1000
 
@@ -207,6 +210,96 @@ class ResetTest(unittest.TestCase):
             run([2300], events)
 
 
+class HeldAccessTest(unittest.TestCase):
+    def pulse(self, accesses, low=1000, high=1150):
+        events = [write(500, reg.CONFIG, 0x1250),
+                  Event(low, OP_APB_RESET_LOW), Event(high, OP_APB_RESET_HIGH)]
+        return run([], events + accesses, end=3000)
+
+    def test_access_over_the_release_completes_at_fifth_edge(self):
+        accesses = [Event(1110, OP_READ, flags=FLAG_EDGE, addr=reg.CONFIG, mask=0xFFFFFFFF),
+                    read(1400, reg.CONFIG)]
+        _, _, resolved = self.pulse(accesses)
+        reads = [e for e in resolved if e.op == OP_READ]
+        self.assertEqual([(e.data, e.flags) for e in reads],
+                         [(reg.CONFIG_DEFAULT, 0x52), (reg.CONFIG_DEFAULT, 0)])
+
+    def test_write_held_by_the_reset_takes_effect(self):
+        accesses = [Event(1100, OP_WRITE, flags=FLAG_EDGE, addr=reg.LOADING, data=77),
+                    read(1400, reg.LOADING)]
+        _, _, resolved = self.pulse(accesses)
+        self.assertEqual([e.flags for e in resolved if e.op == OP_WRITE], [0, 0x52])
+        self.assertEqual([e.data for e in resolved if e.op == OP_READ], [77])
+
+    def test_unflagged_access_keeps_its_flags(self):
+        _, _, resolved = self.pulse([read(1150, reg.ID)])
+        self.assertEqual([e.flags for e in resolved if e.op == OP_READ], [0])
+
+    def test_edge_outside_the_release_is_refused(self):
+        with self.assertRaises(ModelError):
+            self.pulse([Event(1200, OP_READ, flags=FLAG_EDGE, addr=reg.ID, mask=1)])
+
+    def test_access_next_to_the_fall_is_refused(self):
+        with self.assertRaises(ModelError):
+            self.pulse([read(1030, reg.ID)])
+
+    def test_read_under_way_at_the_fall_returns_old_value(self):
+        events = [write(500, reg.CONFIG, 0x1250), read(1000, reg.CONFIG),
+                  Event(1020, OP_APB_RESET_LOW), Event(1220, OP_APB_RESET_HIGH),
+                  read(1400, reg.CONFIG)]
+        _, _, resolved = run([], events, end=3000)
+        self.assertEqual([e.data for e in resolved if e.op == OP_READ], [0x1250, reg.CONFIG_DEFAULT])
+
+    def test_write_or_late_fall_during_an_access_is_refused(self):
+        for access, fall in ((write(1000, reg.CONFIG, 1), 1010), (read(1000, reg.ID), 1040)):
+            with self.assertRaises(ModelError):
+                run([], [access, Event(fall, OP_APB_RESET_LOW),
+                         Event(fall + 200, OP_APB_RESET_HIGH)], end=3000)
+
+    def test_apply_after_the_release_is_refused(self):
+        with self.assertRaises(ModelError):
+            self.pulse([write(1300, reg.APPLY, 1)])
+
+
+class ShiftModeTest(unittest.TestCase):
+    def episode(self, more, samples=()):
+        events = [Event(2000, OP_RESET_LOW), Event(2100, OP_APB_RESET_LOW),
+                  Event(2200, OP_SCAN_HIGH), Event(2300, OP_APB_RESET_HIGH),
+                  Event(2700, OP_SCAN_LOW)]
+        return run(list(samples), events + more, end=60000)
+
+    def test_reset_again_after_the_shift_mode(self):
+        more = [Event(2800, OP_APB_RESET_LOW), Event(2900, OP_APB_RESET_HIGH),
+                Event(3000, OP_RESET_HIGH), read(3300, reg.CONFIG)]
+        model, outputs, resolved = self.episode(more, steady(4000, 384))
+        self.assertEqual(len(outputs), 384)
+        self.assertEqual([e.data for e in resolved if e.op == OP_READ], [reg.CONFIG_DEFAULT])
+        self.assertEqual(model.counts["blocks"], 1)
+
+    def test_access_before_the_apb_reset_is_refused(self):
+        with self.assertRaises(ModelError):
+            self.episode([read(2800, reg.ID)])
+
+    def test_core_release_before_the_apb_reset_is_refused(self):
+        with self.assertRaises(ModelError):
+            self.episode([Event(2800, OP_RESET_HIGH)])
+
+    def test_core_released_in_the_shift_mode_must_be_reset(self):
+        events = [Event(2000, OP_RESET_LOW), Event(2100, OP_APB_RESET_LOW),
+                  Event(2200, OP_SCAN_HIGH), Event(2300, OP_APB_RESET_HIGH),
+                  Event(2400, OP_RESET_HIGH), Event(2700, OP_SCAN_LOW),
+                  Event(2800, OP_APB_RESET_LOW), Event(2900, OP_APB_RESET_HIGH)]
+        with self.assertRaises(ModelError):
+            run(steady(4000, 10), events, end=30000)
+        again = events + [Event(3000, OP_RESET_LOW), Event(3100, OP_RESET_HIGH)]
+        _, outputs, _ = run(steady(4000, 10), again, end=30000)
+        self.assertEqual(len(outputs), 10)
+
+    def test_shift_mode_outside_the_resets_is_refused(self):
+        with self.assertRaises(ModelError):
+            run([], [Event(2000, OP_SCAN_HIGH), Event(2100, OP_SCAN_LOW)], end=3000)
+
+
 class RegisterTest(unittest.TestCase):
     def test_fields_and_errors(self):
         events = [write(100, reg.CONFIG, 0xFFFFFFFF), read(200, reg.CONFIG),
@@ -217,9 +310,90 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(reads, [(0x1771, 0), (0, 1), (0, 0), (0x53494301, 0)])
         self.assertEqual(resolved[2].flags, 1)
 
-    def test_block_max_is_never_checked(self):
+    def test_reads_leave_the_registers(self):
+        events = [write(100, reg.CONFIG, 0xFFFFFFFF), read(200, reg.SCALE),
+                  read(300, reg.SCALE)]
+        _, _, resolved = run([], events, end=1000)
+        self.assertEqual([e.data for e in resolved if e.op == OP_READ],
+                         [reg.SCALE_DEFAULT, reg.SCALE_DEFAULT])
+
+
+class BlockMaxTest(unittest.TestCase):
+    def reads(self, cycles, events):
+        _, _, resolved = run(cycles, events, end=60000)
+        return [(e.data, e.flags) for e in resolved if e.op == OP_READ]
+
+    def test_zero_until_a_block_may_have_ended(self):
+        cycles = steady(START, 384)
+        events = [read(900, reg.BLOCK_MAX), read(cycles[-1] + 4600, reg.BLOCK_MAX)]
+        self.assertEqual(self.reads(cycles, events), [(0, 0), (0, 0)])
+
+    def test_bounds_once_a_full_block_has_ended(self):
+        cycles = steady(START, 384)
+        events = [read(cycles[-1] + latency(0) + 300, reg.BLOCK_MAX)]
+        bounds = BLOCK_MAX_LOW | BLOCK_MAX_HIGH << 16
+        self.assertEqual(self.reads(cycles, events), [(bounds, FLAG_RANGE)])
+
+    def test_padded_block_alone_gives_no_bounds(self):
+        cycles = steady(START, 100)
         with self.assertRaises(ModelError):
-            run([], [read(100, reg.BLOCK_MAX)], end=1000)
+            run(cycles, [read(cycles[-1] + latency(0) + 300, reg.BLOCK_MAX)], end=60000)
+
+    def test_read_while_a_block_may_end_is_refused(self):
+        cycles = steady(START, 384)
+        with self.assertRaises(ModelError):
+            run(cycles, [read(cycles[-1] + 6000, reg.BLOCK_MAX)], end=60000)
+
+    def test_zero_again_after_a_core_reset(self):
+        cycles = steady(START, 384)
+        reset = cycles[-1] + latency(0) + 1000
+        events = [Event(reset, OP_RESET_LOW), Event(reset + 400, OP_RESET_HIGH),
+                  read(reset + 1500, reg.BLOCK_MAX)]
+        self.assertEqual(self.reads(cycles, events), [(0, 0)])
+
+    def test_mask_zero_is_not_checked(self):
+        cycles = steady(START, 384)
+        events = [read(cycles[-1] + 6000, reg.BLOCK_MAX, mask=0)]
+        self.assertEqual(self.reads(cycles, events), [(0, 0)])
+
+
+class ChainTest(unittest.TestCase):
+    def chained(self, cycle, op, addr, data=0):
+        mask = 0xFFFFFFFF if op == OP_READ else 0
+        return Event(cycle, op, flags=FLAG_CHAIN, addr=addr, data=data, mask=mask)
+
+    def test_each_transfer_returns_its_own_register(self):
+        events = [write(500, reg.CONFIG, 0x1640),
+                  self.chained(500, OP_READ, reg.CONFIG),
+                  self.chained(500, OP_WRITE, reg.SCALE, 0x0003007F),
+                  self.chained(500, OP_READ, reg.SCALE),
+                  self.chained(500, OP_READ, reg.ID)]
+        _, _, resolved = run([], events, end=2000)
+        self.assertEqual([e.flags for e in resolved if e.op != OP_END], [0] + [FLAG_CHAIN] * 4)
+        self.assertEqual([e.data for e in resolved if e.op == OP_READ],
+                         [0x1640, 0x0003007F, reg.IDENTIFIER])
+
+    def test_chain_needs_an_access_in_its_cycle(self):
+        with self.assertRaises(ModelError):
+            run([], [write(500, reg.CONFIG, 1), self.chained(510, OP_READ, reg.CONFIG)],
+                end=2000)
+
+    def test_chain_to_a_status_register_is_refused(self):
+        with self.assertRaises(ModelError):
+            run([], [read(500, reg.ID), self.chained(500, OP_READ, reg.STATUS)], end=2000)
+
+    def test_next_access_waits_for_the_whole_chain(self):
+        chain = [read(500, reg.ID), self.chained(500, OP_READ, reg.CONFIG),
+                 self.chained(500, OP_READ, reg.SCALE)]
+        with self.assertRaises(ModelError):
+            run([], chain + [read(620, reg.ID)], end=2000)
+        run([], chain + [read(680, reg.ID)], end=2000)
+
+    def test_apb_reset_during_a_chain_is_refused(self):
+        chain = [read(500, reg.ID), self.chained(500, OP_READ, reg.CONFIG)]
+        with self.assertRaises(ModelError):
+            run([], chain + [Event(520, OP_APB_RESET_LOW), Event(720, OP_APB_RESET_HIGH)],
+                end=2000)
 
 
 if __name__ == "__main__":
