@@ -308,6 +308,49 @@ faults:
 	! python3 scripts/check_vt.py tests/faults/vt_slvt_heavy.v
 	! python3 scripts/check_isolation.py tests/faults/isolation_free_running.sv --top isolation_free_running
 	! python3 scripts/reset_xcheck.py --netlist tests/faults/reset_unreset.v --top reset_unreset
+	! python3 scripts/unit_verdicts.py tests/faults/unit_verdicts_bad.txt --pending /dev/null \
+	  --benches sic_input_tb sic_output_tb sic_registers_tb
+
+# ==============================================================================
+# Unit benches
+# ==============================================================================
+
+# The runners work side by side, one build job each. Their exit codes are
+# left to unit_verdicts.py, which reads every bench's verdict against the
+# open items, so that a listed failure is reported as open.
+UNIT_RUNNERS  = control pair_engine sequencer datapath
+UNIT_JOBS    ?= 4
+UNIT_PENDING ?= signoff/pending
+UNIT_OUT      = build/unit
+UNIT_FAULT    = build/unit_fault
+UNIT_PATCHES ?= $(sort $(wildcard tests/faults/mutants/*.patch))
+
+.PHONY: unit unit-fault
+
+unit:
+	mkdir -p $(UNIT_OUT)
+	rm -f $(UNIT_OUT)/verdicts.txt $(UNIT_OUT)/*/verdicts.txt
+	for runner in $(UNIT_RUNNERS); do tb/unit/run_$$runner.sh --list || exit 1; done > $(UNIT_OUT)/benches.txt
+	$(MAKE) --no-print-directory -j$(UNIT_JOBS) --output-sync=target $(addprefix unit-runner-,$(UNIT_RUNNERS))
+	for runner in $(UNIT_RUNNERS); do cat $(UNIT_OUT)/$$runner/verdicts.txt 2> /dev/null; done > $(UNIT_OUT)/verdicts.txt
+	python3 scripts/unit_verdicts.py $(UNIT_OUT)/verdicts.txt --pending $(UNIT_PENDING) \
+	  --benches $$(cat $(UNIT_OUT)/benches.txt)
+
+unit-runner-%:
+	BUILD_JOBS=1 tb/unit/run_$*.sh 2>&1 | tee $(UNIT_OUT)/$*.log
+
+# Each mutant patch is applied to its own copy of rtl/ and must make every
+# bench that it names fail. A patch that does not apply, or that one of its
+# benches passes, fails the target.
+unit-fault:
+	rm -rf $(UNIT_FAULT)
+	mkdir -p $(UNIT_FAULT)
+	date +%s > $(UNIT_FAULT)/started
+	@printf '%s\n' $(UNIT_PATCHES) | xargs -P $(UNIT_JOBS) -n 1 tb/unit/run_mutant.sh $(UNIT_FAULT) \
+	  | tee $(UNIT_FAULT)/results.txt
+	@echo "$$(grep -c '^caught ' $(UNIT_FAULT)/results.txt) of $(words $(UNIT_PATCHES)) patches caught in" \
+	  "$$(( $$(date +%s) - $$(cat $(UNIT_FAULT)/started) )) s"
+	test $$(grep -c '^caught ' $(UNIT_FAULT)/results.txt) -eq $(words $(UNIT_PATCHES))
 
 # ==============================================================================
 # Continuous integration
@@ -346,6 +389,7 @@ ci-sources:
 	@scripts/ci_step.sh $(CI_OUT) carry_save_spans python3 scripts/carry_save_spans.py --check
 	@scripts/ci_step.sh $(CI_OUT) reset_rtl python3 scripts/reset_xcheck.py
 	@scripts/ci_step.sh $(CI_OUT) faults $(MAKE) --no-print-directory faults
+	@scripts/ci_step.sh $(CI_OUT) unit nice -n 5 $(MAKE) --no-print-directory unit
 
 ci-function:
 	@scripts/ci_step.sh $(CI_OUT) function nice -n 10 \
@@ -419,6 +463,8 @@ signoff-checks:
 	python3 scripts/reset_xcheck.py
 	python3 scripts/reset_xcheck.py --netlist $(RESULTS)/1_2_yosys.v
 	python3 scripts/check_clock.py --odb $(FINAL)/6_final.odb
+	$(MAKE) --no-print-directory unit
+	$(MAKE) --no-print-directory unit-fault
 
 # A missed limit is left to check_views, which reads the report.
 signoff-power:

@@ -151,11 +151,11 @@ from before the reset.
 The slave leaves reset at the third rising ``pclk`` edge after ``presetn``
 rises, where the first edge that samples ``presetn`` high counts as the
 first. An access whose setup phase comes at or before that third edge
-completes at the fifth edge, with the data and ``apb_pslverr`` of the same
-access after the reset, and a write then takes effect. This holds as well
-for an access that starts while ``presetn`` is still low, provided it starts
-at least six ``pclk`` cycles after ``presetn`` fell. Later accesses complete
-as in normal operation.
+completes at the fifth edge at the latest, with the data and
+``apb_pslverr`` of the same access after the reset, and a write then takes
+effect. This holds as well for an access that starts while ``presetn`` is
+still low, provided it starts at least six ``pclk`` cycles after ``presetn``
+fell. Later accesses complete as in normal operation.
 
 4.2 Errors
 ----------

@@ -488,8 +488,10 @@ module hakodate_sic_tb;
                 fail($sformatf("event %0d (cycle %0d): %s 0x%03h apb_pslverr %0d, expected %0d",
                                request.index + 1, event_cycle(request.index),
                                request.write ? "write" : "read", request.addr, slverr, request.slverr));
-              if (request.edge_due > 0 && done_edge != request.edge_due)
-                fail($sformatf("event %0d (cycle %0d): %s 0x%03h completed at pclk edge %0d after presetn rose, expected %0d",
+              // The due edge is a latest one, since it allows for the wait
+              // state that the normal access of section 4.1 does not have.
+              if (request.edge_due > 0 && done_edge > request.edge_due)
+                fail($sformatf("event %0d (cycle %0d): %s 0x%03h completed at pclk edge %0d after presetn rose, expected by %0d",
                                request.index + 1, event_cycle(request.index),
                                request.write ? "write" : "read", request.addr, done_edge, request.edge_due));
               value = rdata & request.mask;

@@ -305,6 +305,21 @@ def rank_one_covariance(rng):
     return cov
 
 
+def floor_neighbour_covariance(rng, high, loading):
+    """C = 0 with a determinant a little above the floor of shift 5, or with
+    powers so large that the floor exceeds the determinant of a low slot."""
+    cov = pairs.Covariance()
+    if high:
+        cov.pk = rng.randint(1 << 21, (1 << 22) - 1)
+        cov.pm = rng.randint(1 << 21, (1 << 22) - 1)
+    else:
+        cov.pk = rng.randint(100, 400) - loading
+        cov.pm = rng.randint(100, 400) - loading
+    for name in CROSS[1:]:
+        setattr(cov, name, (rng.randint(-(1 << 16), 1 << 16), rng.randint(-(1 << 16), 1 << 16)))
+    return cov
+
+
 def tie_covariance(rng, loading):
     """C = 0 and S2, S3 powers of two, so that W2k and W1m are exact ties."""
     while True:
@@ -438,6 +453,12 @@ def special(path, coverage, rng):
         scenario.preload(slot, cov, pairs.Weights())
     scenario.solve(1, 1, False)
     scenario.solve(0, 1, False)
+
+    # small determinants above their own floor next to slots with a high floor
+    for slot in range(SLOTS):
+        scenario.preload(slot, floor_neighbour_covariance(rng, slot % 2 == 1, 16), pairs.Weights())
+    scenario.solve(16, 5, False)
+    scenario.solve(16, 5, False)
 
     # exact ties in the weight rounding
     for slot in range(SLOTS):

@@ -4,38 +4,28 @@
 # -----------------------------------------------------------------------------
 set -uo pipefail
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/control
-mkdir -p "$build"
-cd "$root"
+runner=control
+source "$(dirname "$0")/benches.sh"
 
-options="--binary --timing --assert -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL"
-status=0
+summary="scenario|checked|apply|status|access|settings|wait|gates|idle|reset"
+input="$rtl/sic_input.sv $rtl/sic_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v $rtl/sic_ram_256x64.sv
+       macros/fakeram_256x64.v"
+registers="$rtl/sic_registers.sv $rtl/sic_sync.sv $rtl/sic_reset_sync.sv"
+top="$(ls $rtl/*.sv) tb/models/ICGx1_ASAP7_75t_R.v macros/fakeram_256x64.v macros/fakeram_256x128.v
+     macros/fakeregfile_128x64.v"
 
-# bench name, then its sources
-benches=(
-  "sic_input_tb rtl/sic_input.sv rtl/sic_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v rtl/sic_ram_256x64.sv macros/fakeram_256x64.v"
-  "sic_output_tb rtl/sic_input.sv rtl/sic_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v rtl/sic_output.sv rtl/sic_ram_256x64.sv macros/fakeram_256x64.v"
-  "sic_registers_tb rtl/sic_registers.sv rtl/sic_sync.sv rtl/sic_reset_sync.sv"
-)
+# input and output units
+verilator_bench sic_input_tb "$summary" $input
+verilator_bench sic_output_tb "$summary" $input $rtl/sic_output.sv
+verilator_bench sic_output_loads_tb "$summary" $input $rtl/sic_output.sv
 
-# A bench that does not build, crashes or prints no verdict fails
-for entry in "${benches[@]}"; do
-  read -r bench sources <<< "$entry"
-  if ! verilator $options --top-module "$bench" -Mdir "$build/$bench" \
-         "tb/unit/$bench.sv" $sources > "$build/$bench.build.log" 2>&1; then
-    echo "$bench: build failed, see $build/$bench.build.log"
-    status=1
-    continue
-  fi
-  "$build/$bench/V$bench" ${PLUSARGS:-} > "$build/$bench.log" 2>&1
-  grep -E "^(scenario|checked|apply|status|access)" "$build/$bench.log"
-  if grep -q "TEST PASS" "$build/$bench.log"; then
-    echo "$bench: PASS"
-  else
-    grep -E "ERROR|Error" "$build/$bench.log" | head -10
-    echo "$bench: FAIL"
-    status=1
-  fi
-done
+# register file
+verilator_bench sic_registers_tb "$summary" $registers
+verilator_bench sic_registers_access_tb "$summary" $registers
+verilator_bench sic_registers_wait_tb "$summary" $registers
+
+# unit gates of the macro top
+verilator_bench hakodate_sic_gates_tb "$summary" $top
+verilator_bench hakodate_sic_gate_cycles_tb "$summary" $top
+
 exit $status

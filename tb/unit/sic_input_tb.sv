@@ -490,6 +490,55 @@ module sic_input_tb;
   end
 
   // ===========================================================================
+  // Staging clear and read registers
+  // ===========================================================================
+
+  // Every row of both staging banks must be written with zero between the
+  // clear start and the done pulse.
+  bit low_cleared  [256];
+  bit high_cleared [256];
+
+  always @(posedge clk) begin
+    if (!rst && clear_seen == 0) begin
+      if (dut.u_staging_low.enable && dut.u_staging_low.write && dut.u_staging_low.write_data == 64'd0)
+        low_cleared[dut.u_staging_low.address] <= 1'b1;
+      if (dut.u_staging_high.enable && dut.u_staging_high.write && dut.u_staging_high.write_data == 64'd0)
+        high_cleared[dut.u_staging_high.address] <= 1'b1;
+    end
+  end
+
+  function automatic int rows_cleared();
+    int rows;
+    rows = 0;
+    for (int r = 0; r < 256; r++)
+      rows += int'(low_cleared[r] && high_cleared[r]);
+    return rows;
+  endfunction
+
+  // The staging data registers load only in the cycle after a staging read.
+  logic [1:0]   read_edges;
+  logic [127:0] data_last;
+  bit           data_known;
+
+  always @(posedge clk) begin
+    if (rst)
+      read_edges <= 2'b00;
+    else
+      read_edges <= {read_edges[0], staging_read};
+  end
+
+  always @(negedge clk) begin
+    if (rst) begin
+      data_known = 1'b0;
+    end else begin
+      if (data_known && !read_edges[1] && {staging_data_low, staging_data_high} !== data_last)
+        fail("staging data registers loaded with no staging read");
+      data_last  = {staging_data_low, staging_data_high};
+      data_known = 1'b1;
+    end
+  end
+
+  // ===========================================================================
   // Main sequence
   // ===========================================================================
 
@@ -521,8 +570,11 @@ module sic_input_tb;
       drive(edge_index + 1);
       @(negedge clk);
       check_cycle(edge_index);
-      if (staging_clear_done === 1'b1)
+      if (staging_clear_done === 1'b1) begin
+        if (clear_seen == 0 && rows_cleared() != 256)
+          fail($sformatf("staging clear done with %0d of 256 rows cleared", rows_cleared()));
         clear_seen++;
+      end
     end
     repeat (600) @(negedge clk);
 

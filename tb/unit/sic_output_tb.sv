@@ -190,6 +190,7 @@ module sic_output_tb;
   block_t      blocks   [$];
   output_t     outputs  [$];
   logic [63:0] accepted [$];
+  int          burst_samples [$];
   int          rate_change_at [$];
   bit          rate_change_to [$];
 
@@ -233,6 +234,7 @@ module sic_output_tb;
       period          = burst_rate_half ? 32 : 16;
       latency         = 383 * (period + 1) + 5440;
       bursts++;
+      burst_samples.push_back(0);
     end else if (gap < period || gap > period + 1) begin
       discarded++;
       return;
@@ -241,6 +243,7 @@ module sic_output_tb;
       block_first = accepted.size();
     block_count++;
     accepted.push_back(data);
+    burst_samples[$]++;
     has_last = 1'b1;
     last_at  = at;
     outputs.push_back('{at + latency - 1, data[63:32]});
@@ -296,6 +299,12 @@ module sic_output_tb;
     put_burst(1152, 1'b0, GAP_MIN, 1'b0, 2);
     put_burst(800, 1'b1, GAP_MIN, 1'b0, 2);
     put_burst(900, 1'b0, GAP_MIN, 1'b0, 1);
+
+    // A first sample whose acceptance meets the issue of the last sample of
+    // the burst before, at full rate and after a half-rate burst
+    put_burst(300, 1'b0, latency - 10, 1'b0);
+    put_burst(200, 1'b1, GAP_MIN, 1'b0);
+    put_burst(100, 1'b0, latency - 10, 1'b0);
 
     for (int b = 0; b < seed_bursts; b++)
       put_burst(int'($urandom_range(1, 900)), 1'($urandom_range(0, 1)),
@@ -412,6 +421,28 @@ module sic_output_tb;
   end
 
   // ===========================================================================
+  // Output RAM accesses
+  // ===========================================================================
+
+  // The output RAM is enabled only to write a drained word or to read the
+  // word of an even sample, so it is counted against the scenario.
+  int ram_writes;
+  int ram_reads;
+
+  always @(posedge clk) begin
+    if (!rst && u_output.u_output_ram.enable === 1'b1) begin
+      if (u_output.u_output_ram.write === 1'b1)
+        ram_writes <= ram_writes + 1;
+      else
+        ram_reads <= ram_reads + 1;
+    end
+  end
+
+  function automatic int words_of(input int samples);
+    return (samples + 1) / 2;
+  endfunction
+
+  // ===========================================================================
   // Output check
   // ===========================================================================
 
@@ -444,8 +475,12 @@ module sic_output_tb;
   initial begin : main
     int random_bursts;
     int end_at;
+    int words_written;
+    int words_read;
 
     errors        = 0;
+    ram_writes    = 0;
+    ram_reads     = 0;
     arrival_index = 0;
     output_index  = 0;
     outputs_seen  = 0;
@@ -455,6 +490,12 @@ module sic_output_tb;
       random_bursts = 12;
     build_scenario(random_bursts);
     end_at = outputs[outputs.size() - 1].at + 100;
+    words_written = 0;
+    words_read    = 0;
+    foreach (blocks[i])
+      words_written += words_of(blocks[i].count);
+    foreach (burst_samples[i])
+      words_read += words_of(burst_samples[i]);
     $display("scenario: %0d arrivals, %0d accepted, %0d discarded, %0d bursts, %0d blocks, drain at %0d",
              arrivals.size(), accepted.size(), discarded, bursts, blocks.size(), drain_at);
 
@@ -477,8 +518,12 @@ module sic_output_tb;
       fail($sformatf("%0d of %0d outputs seen", outputs_seen, outputs.size()));
     if (output_busy !== 1'b0 || burst_count !== 3'd0)
       fail("streamer not idle at the end");
+    if (ram_writes != words_written || ram_reads != words_read)
+      fail($sformatf("output RAM enabled for %0d writes and %0d reads, expected %0d and %0d",
+                     ram_writes, ram_reads, words_written, words_read));
     $display("checked %0d outputs, %0d blocks, longest block %0d cycles, drain stalls up to %0d",
              outputs_seen, blocks_done, block_longest, drain_stalls_max);
+    $display("checked %0d output RAM writes and %0d reads", ram_writes, ram_reads);
     if (errors == 0)
       $display("TEST PASS");
     else

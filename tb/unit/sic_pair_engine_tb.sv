@@ -47,6 +47,10 @@ module sic_pair_engine_tb;
 
   int passed = 0;
   int failed = 0;
+  int slot_loads = 0;
+  int floor_changes = 0;
+  int reciprocal_changes = 0;
+  int weight_address_changes = 0;
 
   task automatic check(input logic condition, input string what);
     if (condition)
@@ -324,6 +328,8 @@ module sic_pair_engine_tb;
     end
 
     $display("longest per-bin phase %0d cycles, longest batch %0d cycles", bins_cycles, solve_cycles);
+    $display("load rules: %0d slot loads, %0d floor, %0d reciprocal and %0d weight address changes",
+             slot_loads, floor_changes, reciprocal_changes, weight_address_changes);
     $display("sic_pair_engine: %0d passed, %0d failed", passed, failed);
     $finish;
   end
@@ -348,6 +354,75 @@ module sic_pair_engine_tb;
       if (solve_done && !solve_busy)
         check(1'b0, "solve_done without solve_busy");
     end
+  end
+
+  // ===========================================================================
+  // Load rules
+  // ===========================================================================
+
+  // A change between two edges is legal only if the load condition held in
+  // the earlier cycle, since an extra load opens the group clock gate.
+  localparam int FLOOR_CYCLE      = 7;
+  localparam int RECIPROCAL_CYCLE = 20;
+
+  logic         pair_data_valid = 1'b0;
+  logic [255:0] slot_before;
+  logic         slot_load_before = 1'b0;
+  logic         floor_before;
+  logic         floor_load_before = 1'b0;
+  logic [16:0]  reciprocal_before;
+  logic         reciprocal_load_before = 1'b0;
+  logic [7:0]   weight_address_before;
+
+  always @(posedge clk) begin
+    pair_data_valid <= read_pipe[PAIR_LATENCY-2];
+  end
+
+  always @(posedge clk) begin
+    logic [255:0] slot_now;
+    logic         solver_stage_a;
+    logic [4:0]   solver_cycle;
+    slot_now = {dut.u_bins.yk_i, dut.u_bins.yk_q, dut.u_bins.xk_i, dut.u_bins.xk_q,
+                dut.u_bins.ym_i, dut.u_bins.ym_q, dut.u_bins.xm_i, dut.u_bins.xm_q,
+                dut.u_bins.weights};
+    solver_stage_a = dut.u_solver.stage_a;
+    solver_cycle   = dut.u_solver.cycle;
+
+    if (!rst) begin
+      if (slot_now !== slot_before) begin
+        if (slot_load_before)
+          slot_loads++;
+        else
+          check(1'b0, "slot data register loaded without pair data");
+      end
+      if (dut.u_solver.floor_flag !== floor_before) begin
+        if (floor_load_before)
+          floor_changes++;
+        else
+          check(1'b0, "floor_flag changed outside the floor cycle");
+      end
+      if (dut.u_solver.reciprocal !== reciprocal_before) begin
+        if (reciprocal_load_before)
+          reciprocal_changes++;
+        else
+          check(1'b0, "reciprocal changed outside the reciprocal cycle");
+      end
+      // The weight address is registered with its write strobe
+      if (dut.u_solver.weight_address !== weight_address_before) begin
+        if (dut.u_solver.weight_write === 1'b1)
+          weight_address_changes++;
+        else
+          check(1'b0, "solver weight_address changed without a weight write");
+      end
+    end
+
+    slot_before            <= slot_now;
+    slot_load_before       <= pair_data_valid;
+    floor_before           <= dut.u_solver.floor_flag;
+    floor_load_before      <= solver_stage_a && solver_cycle == 5'(FLOOR_CYCLE);
+    reciprocal_before      <= dut.u_solver.reciprocal;
+    reciprocal_load_before <= solver_stage_a && solver_cycle == 5'(RECIPROCAL_CYCLE);
+    weight_address_before  <= dut.u_solver.weight_address;
   end
 
   initial begin

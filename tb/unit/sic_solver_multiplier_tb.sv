@@ -97,4 +97,22 @@ module sic_solver_multiplier_tb;
     end
   end
 
+  // ===========================================================================
+  // Row register enables
+  // ===========================================================================
+
+  // An extra load of the reduced rows or the product leaves every value as it
+  // was, because the rows before them hold, so the enables are compared with
+  // the issue instead.
+  always @(posedge clk) begin
+    if (!rst && expected_valid[LATENCY-1] !== 1'bx) begin
+      if (dut.reduce_valid !== expected_valid[1] || dut.sum_valid !== expected_valid[2]) begin
+        failed++;
+        if (failed < 10)
+          $display("FAIL row enables %b %b, issued %b %b", dut.reduce_valid, dut.sum_valid,
+                   expected_valid[1], expected_valid[2]);
+      end
+    end
+  end
+
 endmodule

@@ -16,24 +16,21 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from hakodate_sic.arith import to_unsigned              # noqa: E402
 from hakodate_sic.transform import forward, inverse    # noqa: E402
 
-BUILD = os.path.join(ROOT, "build", "spectral")
-BINARY = os.path.join(BUILD, "obj", "Vsic_spectral_tb")
-ICARUS_IMAGE = os.path.join(BUILD, "sic_spectral_tb.vvp")
+# RTL names the folder that the units are read from, so that a patched copy can run
+UNITS = os.environ.get("RTL", "rtl")
 
-SOURCES = [
-    "tb/unit/sic_spectral_tb.sv",
-    "rtl/sic_spectral.sv",
-    "rtl/sic_fft_sequencer.sv",
-    "rtl/sic_butterfly_address.sv",
-    "rtl/sic_butterfly.sv",
-    "rtl/sic_product_sum.sv",
-    "rtl/sic_bank_map.sv",
-    "rtl/sic_workspace.sv",
-    "rtl/sic_pair_map.sv",
-    "rtl/sic_twiddle_rom.sv",
-    "rtl/sic_regfile_128x64.sv",
-    "macros/fakeregfile_128x64.v",
-]
+SOURCES = ["tb/unit/sic_spectral_tb.sv"] + [os.path.join(UNITS, name) for name in (
+    "sic_spectral.sv",
+    "sic_fft_sequencer.sv",
+    "sic_butterfly_address.sv",
+    "sic_butterfly.sv",
+    "sic_product_sum.sv",
+    "sic_bank_map.sv",
+    "sic_workspace.sv",
+    "sic_pair_map.sv",
+    "sic_twiddle_rom.sv",
+    "sic_regfile_128x64.sv",
+)] + ["macros/fakeregfile_128x64.v"]
 
 # Cycle counts from the start pulse: the first butterfly issues 2 cycles
 # later, and the done pulse comes 12 cycles after the last one. The eight
@@ -135,15 +132,15 @@ def write_stimulus(cases, directory):
 # Build, run and compare
 # ==============================================================================
 
-def build(simulator):
+def build(simulator, work, jobs):
     sources = [os.path.join(ROOT, name) for name in SOURCES]
     if simulator == "verilator":
         command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-DECLFILENAME",
-                   "-Wno-UNUSEDSIGNAL", "--top-module", "sic_spectral_tb", "-Mdir", os.path.join(BUILD, "obj"),
-                   "-j", "4"] + sources
+                   "-Wno-UNUSEDSIGNAL", "--top-module", "sic_spectral_tb", "-Mdir", os.path.join(work, "obj"),
+                   "-j", str(jobs)] + sources
     else:
         command = ["iverilog", "-g2012", "-gsupported-assertions", "-s", "sic_spectral_tb",
-                   "-o", ICARUS_IMAGE] + sources
+                   "-o", os.path.join(work, "sic_spectral_tb.vvp")] + sources
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0:
         sys.stderr.write(result.stdout + result.stderr)
@@ -244,16 +241,22 @@ def main():
     parser.add_argument("--gap", type=int, default=20, help="idle percent on the per-bin and drain ports")
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
     parser.add_argument("--no-build", action="store_true")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "spectral"), help="build folder")
+    parser.add_argument("--build-jobs", type=int, default=4)
     arguments = parser.parse_args()
+    work = os.path.abspath(arguments.work)
 
     rng = random.Random(arguments.seed)
     cases = make_case(rng, arguments.blocks, arguments.busy, arguments.gap)
-    directory = os.path.join(BUILD, f"case_{arguments.seed}")
+    directory = os.path.join(work, f"case_{arguments.seed}")
     write_stimulus(cases, directory)
     if not arguments.no_build:
-        build(arguments.simulator)
+        build(arguments.simulator, work, arguments.build_jobs)
     result_path = os.path.join(directory, f"result_{arguments.simulator}.txt")
-    command = [BINARY] if arguments.simulator == "verilator" else ["vvp", "-n", ICARUS_IMAGE]
+    if arguments.simulator == "verilator":
+        command = [os.path.join(work, "obj", "Vsic_spectral_tb")]
+    else:
+        command = ["vvp", "-n", os.path.join(work, "sic_spectral_tb.vvp")]
     run = subprocess.run(command + [f"+stimulus={directory}", f"+result={result_path}",
                                     f"+blocks={arguments.blocks}", f"+seed={arguments.seed}"],
                          capture_output=True, text=True, timeout=3600)
