@@ -5,12 +5,19 @@ Hakodate-SIC self-interference canceller
 .. This file is the specification. Every number that the reference model,
    the RTL and the testbench share is given here once.
 
-Release 1.3: this specification describes the design, flow and sign-off of
-release 1.3, built as run 13; the README gives its commit and its sign-off
-runs. Release 1.3 adds to release 1.2 a unit gate over the input unit's
-cadence log (section 10.2) and a trunk buffer for the SRAM clock gates of
-each quarter (section 10.3). Release 1.2 was commit f0a6aaa (run 11),
-release 1.1 commit 9e342e5 (run 9e), release 1.0 commit 3901650 (run 8e).
+Release 1.4: this specification describes the design, flow and sign-off of
+release 1.4, built as run 13; the README gives its commit and its sign-off
+runs. Release 1.4 has the RTL, flow and layout of release 1.3 and adds
+verification: a twelfth run of the top-level testbench with sequences that
+no earlier run applied, and unit testbench checks of clock gates, SRAM
+enables and register loads that the top-level testbench cannot see. Its
+design misses one statement of the Hakodate-SIC interface, section 4.1: every
+APB access completes with one wait state where that section gives none (the
+README lists it as open). Release 1.3 adds to release 1.2 a unit gate over
+the input unit's cadence log (section 10.2) and a trunk buffer for the SRAM
+clock gates of each quarter (section 10.3). Release 1.3 was commit 263ee6e
+(run 13), release 1.2 commit f0a6aaa (run 11), release 1.1 commit 9e342e5
+(run 9e), release 1.0 commit 3901650 (run 8e).
 
 1 Design
 ========
@@ -342,7 +349,8 @@ samples once both are done, with the applied settings in use. A sample in
 the first cycle after ``rst_n`` rises is always ignored. A sample 600 or more
 cycles after ``rst_n`` rises is always handled as section 5.2 gives, provided
 the APB side is not in reset. Between the two, whether a sample is ignored is
-not specified.
+not specified. No phase of a block, the output drain included, starts after
+a core reset before a block is triggered.
 
 6.2 APB reset
 -------------
@@ -441,6 +449,8 @@ weights       ``fakeram_256x128``     1      four weights of a slot a word
 output        ``fakeram_256x64``      1      ring of 512 cleaned samples
 ============  ======================  =====  ====================================
 
+Each SRAM is enabled only in the cycles in which it is read or written.
+
 9.1 Staging
 -----------
 
@@ -505,7 +515,9 @@ only on a staging write, at most once a sample; its enable is that write.
 Below it, every register group that is not
 loaded in every cycle has a load enable, which synthesis maps to a gate of its
 own, so the fine-grained gates follow their valid or enable. At least 90% of
-the flops sit behind a gate. Every gate uses the kit's integrated clock gate
+the flops sit behind a gate. In idle, with no sample arriving and no output
+pending, every unit gate is closed and the input unit's time base for burst
+start times holds. Every gate uses the kit's integrated clock gate
 with ``scan_mode`` on its test enable.
 
 The synchronized reset is ORed into every gate enable and lasts at least three
