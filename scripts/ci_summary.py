@@ -6,7 +6,7 @@ import pathlib
 import sys
 import time
 
-STEPS = ["model", "isolation", "carry_save_spans", "reset_rtl", "faults", "function", "flow",
+STEPS = ["model", "isolation", "carry_save_spans", "reset_rtl", "faults", "unit", "function", "flow",
          "early", "floorplan", "gating", "vt", "scan_shift", "reset_netlist"]
 
 folder = pathlib.Path(sys.argv[1])
