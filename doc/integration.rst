@@ -290,9 +290,20 @@ at a time.
 9 Status
 ========
 
-Release 1.3 is signed off: ``make signoff`` from a clean checkout of
-commit 263ee6e and ``signoff run --release`` on its final database (run 13)
-gave SIGNOFF PASS (``runs/clock_tree.rst``, section 11). Release 1.3 changes
+Release 1.4 (commit 8c68fa9) is signed off: ``make signoff`` from a clean
+checkout gave SIGNOFF PASS and built run 13's layout again, with its final
+DEF and netlist byte-identical (``runs/release14.rst``). It changes no port,
+pin, constraint, view or figure of release 1.3, and adds verification
+only. The new tests found that every APB access completes with one wait
+state, where section 4.1 of the Hakodate-SIC interface gives none, so an
+access takes three ``pclk`` cycles instead of two. An APB master that
+honours ``apb_pready``, as AMBA APB requires, works with the macro as it
+is, and the fix is left to a later release. The release run is recorded in
+``runs/signoff_release14.txt``.
+
+Release 1.3 (commit 263ee6e, run 13) is signed off: ``make signoff`` from a
+clean checkout and ``signoff run --release`` on its final database gave
+SIGNOFF PASS (``runs/clock_tree.rst``, section 11). Release 1.3 changes
 no port, pin or constraint of release 1.2. It adds a unit gate over the
 input unit's cadence log in the RTL, which the core's function does not
 see, and a trunk buffer of their own for the SRAM clocks, which moves the

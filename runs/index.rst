@@ -35,7 +35,14 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold      Overflow  DRC    
 13   routed, SRAM trunks         +10.4     0         +8.6      0         0         56.8k  242.5 x 121.2 um, 58.4%
 13e  ECO, final, sign-off        +55.4     0         +11.0     0         0         56.8k  242.5 x 121.2 um, 58.6%
 13c  clean checkout, sign-off    +55.4     0         +11.0     0         0         56.8k  242.5 x 121.2 um, 58.6%
+13d  clean checkout, 1.4         +55.4     0         +11.0     0         0         56.8k  242.5 x 121.2 um, 58.6%
 ===  ==========================  ========  ========  ========  ========  ========  =====  ============================
+
+Run 13d is ``make signoff`` on a clean checkout of commit 8c68fa9 (release
+1.4) from an empty build folder. Release 1.4 changes only the testbenches,
+so the flow's inputs are those of run 13. Its final DEF and netlist are
+byte-identical to run 13's and its GDS equal in content, and its figures
+are run 13e's (``signoff_clean_8c68fa9.txt``, ``release14.rst``).
 
 Run 13c is ``make signoff`` on a clean checkout of commit 263ee6e (release
 1.3) from an empty build folder. Its placed database had the same SHA-1 as
@@ -131,6 +138,9 @@ Records
   one seeded draw of DRC windows and mutants on run 13.
 * ``paths.rst``: what limits the worst setup and hold path of each unit of
   run 13.
+* ``release14.rst``, ``signoff_clean_8c68fa9.txt``, ``signoff_release14.txt``,
+  ``drc_windows.txt``: release 1.4, its mutant and DRC draws, unit checks,
+  clean-checkout ``make signoff`` and release run.
 * ``probes/``: probe scripts of the records of runs 12 and 13.
 
 Run 4 is run 2 with the 16 scan chains stitched after global placement
