@@ -56,7 +56,7 @@ and in the Hakodate-SIC interface, sections 4.1, 5.9 and 8.
 2 Remaining survivors
 =====================
 
-The 46 survivors of the eleven release 1.4 draws were read in the RTL
+The 50 survivors of the eleven release 1.4 draws were read in the RTL
 and run with every testbench run. None changes a port under a legal
 input sequence that the reading found, so the top-level testbench, which
 may not look inside ``dut``, cannot catch them. Those that cost power are
