@@ -202,16 +202,21 @@ judges. The following table gives the windows checked.
 Draws                       Windows checked
 ==========================  ===================================
 default and seed 11         114 of 325
-51 draws                    280 of 325
+68 draws                    286 of 325
 ==========================  ===================================
 
 The draw weights the windows by their content, so that a window over an
 SRAM, which the check reads as its LEF pins, is seldom drawn: the last
-draws each added one new window or none. 45 windows were never
-checked. Of these, 27 lie over the SRAMs for more than 99% of their
-area (the die has 40 such windows), 10 for half of it or more, and
-8 for less. ``drc_windows.txt`` lists them with their share. The
+draws each added one new window or none. 39 windows were never
+checked. Of these, 25 lie over the SRAMs for more than 99% of their
+area (the die has 40 such windows), 9 for half of it or more, and
+5 for less. ``drc_windows.txt`` lists them with their share. The
 unchecked windows stay open.
+
+Six further draws (seeds 64, 65, 66, 78, 99 and 100) did not finish and are
+left out. The cache disk of the build machine filled with the draws' clips
+at about 06:17 UTC, so that their clips or logs could not be written
+(errno 28), and they were not run again. The draws were then stopped.
 
 6 Clean checkout and release run
 ================================
