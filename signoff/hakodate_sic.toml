@@ -71,7 +71,7 @@ scheme = "synchroniser"
 from   = ["u_registers.config_request", "u_registers.config_ack", "u_registers.reload_request",
           "u_registers.status_request", "u_registers.status_ack", "u_sequencer.core_ready"]
 modes  = ["func"]
-reason = "request and acknowledge levels of the settings and status handshakes, and the core-ready level, each through a three-stage synchronizer"
+reason = "request and acknowledge levels of the settings and status handshakes, and the core-ready level, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
