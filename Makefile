@@ -134,7 +134,7 @@ synth floorplan place cts route eco final: %: $(STAMPS)/%.done
 # the apb variant. The copy is written afresh each time, and the stage keys
 # follow the content of its files, not their dates.
 ECO_SRC      = build/eco/src
-ECO_PATCHES  = eco/apb_ready.patch
+ECO_PATCHES  = eco/apb_ready.patch eco/apb_ready_tests.patch
 ECO_COPY     = rtl tb tests model scripts macros constraints flow signoff design.json Makefile
 ECO_VERILOG  = $(patsubst $(CURDIR)/rtl/%,$(CURDIR)/$(ECO_SRC)/rtl/%,$(VERILOG_FILES))
 APB          = $(WORK_HOME)/results/asap7/hakodate_sic/apb
@@ -437,25 +437,32 @@ CI_FLOW  = NUM_CORES=$(CI_CORES) SKIP_REPORT_METRICS=1
 .PHONY: ci ci-sources ci-function ci-placed ci-flow ci-early ci-floorplan \
         ci-gating ci-vt ci-scan-shift ci-reset-netlist
 
+# The checks of the sources and the function run on the patched copy of the
+# ECO, so they judge release 1.5's RTL and tests. The flow and the checks on
+# the placed database build release 1.4's frozen sources, which the ECO
+# starts from.
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/*.verdict $(CI_OUT)/*.seconds
 	@date +%s > $(CI_OUT)/started
+	-@scripts/ci_step.sh $(CI_OUT) eco_src $(MAKE) --no-print-directory eco-src
 	-@$(MAKE) --no-print-directory -j3 --output-sync=target ci-placed ci-function ci-sources
 	@python3 scripts/ci_summary.py $(CI_OUT)
 
 ci-sources:
 	@scripts/ci_step.sh $(CI_OUT) model \
-	  sh -c 'cd model && python3 -m unittest discover -s tests'
-	@scripts/ci_step.sh $(CI_OUT) isolation python3 scripts/check_isolation.py
-	@scripts/ci_step.sh $(CI_OUT) carry_save_spans python3 scripts/carry_save_spans.py --check
-	@scripts/ci_step.sh $(CI_OUT) reset_rtl python3 scripts/reset_xcheck.py
-	@scripts/ci_step.sh $(CI_OUT) faults $(MAKE) --no-print-directory faults
-	@scripts/ci_step.sh $(CI_OUT) unit nice -n 5 $(MAKE) --no-print-directory unit
+	  sh -c 'cd $(ECO_SRC)/model && python3 -m unittest discover -s tests'
+	@scripts/ci_step.sh $(CI_OUT) isolation python3 $(ECO_SRC)/scripts/check_isolation.py
+	@scripts/ci_step.sh $(CI_OUT) carry_save_spans python3 $(ECO_SRC)/scripts/carry_save_spans.py --check
+	@scripts/ci_step.sh $(CI_OUT) reset_rtl python3 $(ECO_SRC)/scripts/reset_xcheck.py
+	@scripts/ci_step.sh $(CI_OUT) faults $(MAKE) --no-print-directory -C $(ECO_SRC) faults
+	@scripts/ci_step.sh $(CI_OUT) unit nice -n 5 $(MAKE) --no-print-directory -C $(ECO_SRC) unit
+	@scripts/ci_step.sh $(CI_OUT) eco_reset_netlist sh -c '$(MAKE) --no-print-directory \
+	  $(STAMPS)/apb_synth.done $(CI_FLOW) && python3 $(ECO_SRC)/scripts/reset_xcheck.py --netlist $(APB)/1_2_yosys.v'
 
 ci-function:
 	@scripts/ci_step.sh $(CI_OUT) function nice -n 10 \
-	  signoff run signoff/hakodate_sic.toml --only lock,design,bench,coverage,mutants \
+	  signoff run signoff/hakodate_sic_eco.toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_CORES) --out $(CI_OUT)/function
 
 # The checks on the database start only after a flow that passed, and are

@@ -42,9 +42,9 @@ reference model.
      - Four-phase request and acknowledge, acted on at a rising request
        only. An APB reset raises no request. An apply is refused with
        ``apb_pslverr`` once the core reset has passed its synchronizer and
-       cleared ``core_ready`` as the APB side holds it, at most 100 ``clk``
-       plus four ``pclk`` cycles after ``rst_n`` falls
-       (*Hakodate-SIC interface*, section 6.1). An apply accepted before
+       cleared ``core_ready`` as the APB side holds it, at most five ``clk``
+       plus three ``pclk`` cycles after ``rst_n`` falls
+       (*Hakodate-SIC interface*, section 6.1; the bound is DR-33's). An apply accepted before
        then is not lost, because the core reloads the applied settings when
        its reset ends.
      - runs ``apb_reset`` and ``core_reset``
@@ -340,3 +340,90 @@ and 12, each shown by the measurement in its row, and are fixed in release
        their own (specification, section 10.3).
      - run 13: SRAM offsets of the clock stage, hold buffers by class
        from ``scripts/hold_buffers.py``
+
+5 Review of the APB fix
+=======================
+
+The fix of release 1.5, in which the register file answers an APB access at
+the edge that ends its setup phase, was reviewed before the ECO by a
+reviewer who had no part in it and got the requirements, the fixed RTL and
+the interface. The review worked back-to-back accesses, a STATUS read
+against a status update, an APPLY against a busy settings handshake,
+unmapped addresses, accesses around the rise and the fall of ``presetn``,
+and 3,000 random back-to-back accesses, edge by edge in a simulation of the
+register file, and found the fix itself correct in every case. It reported
+the faults DR-29 to DR-34, of the documents and the tests, which the
+following table gives. A unit test is a check of ``make unit`` and a mutant
+a patch of ``make unit-fault``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 24 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-29
+     - An APPLY completes at the third or fourth ``pclk`` edge after
+       ``presetn`` falls, or at the second when the fall came three or
+       more ``clk`` cycles before the first. It ends with ``apb_pslverr``
+       low, but the core never takes its settings, because the core half
+       of the handshake is already held in reset. Release 1.4 loses the
+       same completions.
+     - medium
+     - No RTL change, since an answer given before the reset is seen
+       cannot be taken back. The interface states the outcome in section
+       10 and points to it from sections 4.1 and 6.1.
+     - unit test ``sic_registers_tb``, six passes around the fall
+   * - DR-30
+     - The check of a W1C of STATUS meeting a new sticky event forced the
+       event one edge after the write's setup-phase edge, where the fixed
+       register file has already cleared the bit, so a register file in
+       which the clear wins passed it.
+     - medium
+     - The forced event meets the write at its setup-phase edge, a second
+       pass puts it one edge earlier, where the write must clear the bit,
+       and the forced snapshot is held at 0 until a real status send.
+     - unit test ``sic_registers_tb``; mutant ``control__w1c_clear_wins``
+   * - DR-31
+     - Two mutant patches of the register file no longer applied to the
+       fixed RTL, and ``control__answered_lost``, once rebased, changed no
+       access that follows AMBA APB, since the live ``apb_penable`` is low
+       in the cycle after every completion.
+     - low
+     - All three patches rebased with the same mutation. The interface
+       states that an access phase held past its completion is not
+       answered again, and a step of the access test holds it for four
+       edges.
+     - unit test ``sic_registers_access_tb``; mutants
+       ``control__answered_lost``, ``control__scale_read_load`` and
+       ``control__forward_mask_follow``
+   * - DR-32
+     - The interface said that a write takes effect at its completion edge
+       and that an APPLY is decided when the write completes. Both happen
+       one edge earlier, at the edge that ends the setup phase, in release
+       1.4 too.
+     - low
+     - Sections 4.1, 6.1 and 10 of the interface and section 7.2 of the
+       specification name that edge.
+     - unit tests ``sic_registers_tb`` (DR-30) and ``sic_registers_wait_tb``
+   * - DR-33
+     - The interface gave ``core_ready`` a reset value of 0 and had it cross
+       through the status transfer. It has a two-stage synchronizer of its
+       own that no reset clears, so the first access after an APB reset
+       reads 1 from a ready core and an APPLY there is accepted. The
+       signoff configuration called that synchronizer three-stage.
+     - low
+     - Sections 5.1, 5.7, 6.1, 6.3 and 9 of the interface, section 7.3 of
+       the specification and the crossing reason state what the RTL does.
+     - unit test ``sic_registers_tb``: ``core_ready`` at the first access
+       after an APB reset, and an APPLY refused 35 ns after ``rst_n`` falls
+   * - DR-34
+     - The README, the integration notes and the specification still said
+       that every APB access has one wait state.
+     - low
+     - Rewritten for release 1.5.
+     - the documents of release 1.5
+

@@ -128,34 +128,50 @@ The slave follows AMBA APB with ``apb_pready`` and ``apb_pslverr`` and
 without PSTRB or PPROT, so every write sets all 32 bits of its register. An
 access has a setup phase (``apb_psel`` high, ``apb_penable`` low) and an
 access phase (both high), and it completes at the ``pclk`` edge at which
-``apb_pready`` is high in the access phase. A write takes effect at that edge.
-``apb_prdata`` and ``apb_pslverr`` are valid only at that edge. A read changes
-no register, so two reads of a register return the same value unless a write,
-a status update or a reset comes between them.
+``apb_pready`` is high in the access phase. ``apb_prdata`` and
+``apb_pslverr`` are valid only at that edge. A read changes no register, so
+two reads of a register return the same value unless a write, a status update
+or a reset comes between them.
 
 ``apb_paddr[11:0]`` is a byte address of 32-bit registers. The registers are
 at the word-aligned offsets of section 5, and every other offset, unaligned
 ones included, is unmapped.
 
-The access phase has no wait state in normal operation, so an access takes
-two ``pclk`` cycles. An access that starts in the first cycle after
-``presetn`` rises is held with ``apb_pready`` low for up to three ``pclk``
-cycles and then completes normally.
+The access phase has no wait state in normal operation. An access whose
+setup phase is sampled at rising ``pclk`` edge ``S`` completes at edge
+``S + 1``, so it takes two ``pclk`` cycles. A write takes effect at edge
+``S``, the edge that ends its setup phase, one edge before it completes.
+Every access is answered once. An access phase that the master holds past its
+completion edge, which APB does not allow, keeps ``apb_pready`` low and takes
+no second effect until a new setup phase or an idle cycle.
 
-Because ``presetn`` is synchronized (section 9), ``apb_pready`` is held low
-and no access completes from the fifth rising ``pclk`` edge after ``presetn``
-falls until the slave leaves reset. An access that completes at one of the
-first four edges after the fall completes normally, with the register values
-from before the reset.
+Around an APB reset the edges are counted from the first rising ``pclk`` edge
+that samples the new level of ``presetn``, which is edge 1. Because
+``presetn`` is synchronized in three stages (section 9), the reset acts at
+every edge from the fourth after the fall to the third after the rise, and
+the slave answers again from the fourth edge after the rise. The following
+table gives the completion of an access by the edge of its setup phase.
 
-The slave leaves reset at the third rising ``pclk`` edge after ``presetn``
-rises, where the first edge that samples ``presetn`` high counts as the
-first. An access whose setup phase comes at or before that third edge
-completes at the fifth edge at the latest, with the data and
-``apb_pslverr`` of the same access after the reset, and a write then takes
-effect. This holds as well for an access that starts while ``presetn`` is
-still low, provided it starts at least six ``pclk`` cycles after ``presetn``
-fell. Later accesses complete as in normal operation.
+=====================================  =========================================
+Setup phase                            Completion
+=====================================  =========================================
+edge 1 to 3 after the fall             normal, at edge 2 to 4 after the fall,
+                                       with the register values from before
+                                       the reset (for ``APPLY`` see
+                                       section 10)
+edge 4 after the fall or later, with   exactly at edge 5 after the rise, with
+``presetn`` still low                  the data and ``apb_pslverr`` of the
+                                       same access after the reset
+edge 1 to 4 after the rise             exactly at edge 5 after the rise, as
+                                       above
+edge 5 after the rise or later         normal
+=====================================  =========================================
+
+No access therefore completes after the fourth edge after the fall until the
+fifth edge after the rise. A write held by the reset takes effect at the
+fourth edge after the rise, one edge before it completes, and is kept. An
+access that starts in the first cycle after the rise completes with three
+wait states.
 
 4.2 Errors
 ----------
@@ -181,7 +197,8 @@ write of 0 to ``APPLY.apply``       no error, no effect
 ----------------
 
 The registers are listed in the following table. Reserved bits read as zero
-and writes to them are ignored. The reset values are those after an APB reset.
+and writes to them are ignored. The reset values are those after an APB reset,
+which leaves ``STATUS.core_ready`` as it is (section 5.7).
 
 ======  =============  ======  =====================================  ==========
 Offset  Name           Access  Contents                               Reset
@@ -191,7 +208,7 @@ Offset  Name           Access  Contents                               Reset
 0x008   ``SCALE``      RW      forward and inverse halving masks      0x000F001F
 0x00C   ``LOADING``    RW      diagonal loading                       0x00000010
 0x010   ``APPLY``      WO      transfer of the settings to the core   0x00000000
-0x014   ``STATUS``     RO/W1C  apply and core state, sticky errors    0x00000000
+0x014   ``STATUS``     RO/W1C  apply and core state, sticky errors    see 5.7
 0x018   ``BLOCKS``     RO      block count                            0x00000000
 0x01C   ``BLOCK_MAX``  RO      longest block                          0x00000000
 0x020   ``SOLVER``     RO      solver pointer and batch count         0x00000000
@@ -286,7 +303,7 @@ as the following table gives.
 Bits    Field              Access  Reset       Meaning
 ======  =================  ======  ==========  ================================
 0       ``apply_busy``     RO      0           1 while an apply is transferred
-1       ``core_ready``     RO      0           1 while the core accepts samples
+1       ``core_ready``     RO      none        1 while the core accepts samples
 7:2     --                 --      0           reserved
 8       ``gap_short``      W1C     0           a sample came with ``G < N``
 9       ``burst_early``    W1C     0           a sample came with
@@ -297,6 +314,8 @@ Bits    Field              Access  Reset       Meaning
 Writing 1 to ``gap_short`` or ``burst_early`` clears it, and writing 0 leaves
 it. Writes to bits 0 and 1 are ignored. The sticky bits are held on the APB
 side, so a core reset leaves them, while an APB reset clears them.
+``core_ready`` follows the core through an APB reset (section 6.3), so it
+reads 1 at the first access after that reset if the core is ready.
 
 5.8 BLOCKS
 ----------
@@ -355,9 +374,10 @@ Bits    Field              Access  Reset       Meaning
 A write of 1 to ``APPLY.apply`` copies the register file into the applied
 settings, which are held in the ``pclk`` domain, and sends them to the core by
 a four-phase request and acknowledge. ``STATUS.apply_busy`` reads 1 until the
-acknowledge has returned. The outcome is decided on the APB side when the
-write completes, from ``apply_busy`` and ``core_ready`` as the APB side holds
-them, as the following table gives.
+acknowledge has returned. The outcome is decided on the APB side at the edge
+that ends the setup phase of the write, one edge before it completes
+(section 4.1), from ``apply_busy`` and ``core_ready`` as the APB side holds
+them just before that edge, as the following table gives.
 
 ==============================  ============================================
 Condition                       Outcome
@@ -367,13 +387,19 @@ apply busy                      no effect, ``apb_pslverr`` high
 core in reset or not ready      no effect, ``apb_pslverr`` high
 ==============================  ============================================
 
-The APB side learns of a core reset, and of the end of one, through the status
-transfer of section 6.3. An apply that starts within 100 ``clk`` cycles plus
-four ``pclk`` cycles after ``rst_n`` falls can therefore still be accepted.
-The core then takes the new settings through its reload when its reset ends,
-so the result agrees with ``apb_pslverr`` in both cases. For the same reason,
-an apply soon after ``presetn`` rises ends with ``apb_pslverr`` high until
-``STATUS.core_ready`` has been refreshed.
+The APB side learns of a core reset, and of the end of one, from
+``STATUS.core_ready`` (section 6.3). The core leaves the ready state at the
+fourth or fifth ``clk`` edge after ``rst_n`` falls, so an apply whose setup
+phase comes within five ``clk`` cycles plus three ``pclk`` cycles after the
+fall can still be accepted, and a later one is refused. The core then takes
+the new settings through its reload when its reset ends, so the result agrees
+with ``apb_pslverr`` in both cases. An APB reset leaves ``core_ready`` as it
+is, so an apply at the first access after that reset is decided from the
+state of the core like any other.
+
+An apply that completes at the second, third or fourth edge after ``presetn``
+falls is an exception to the table above. It ends with ``apb_pslverr`` low,
+and section 10 gives whether its settings reach the core.
 
 The applied settings change only through an accepted apply or an APB reset.
 After a core reset the core reloads the applied settings, never the register
@@ -405,12 +431,16 @@ of that window.
 6.3 Status
 ----------
 
-``STATUS.apply_busy`` is a bit of the APB side. ``core_ready``, ``BLOCKS``,
-``BLOCK_MAX``, ``SOLVER`` and the sticky events are copies of core values that
-cross to the ``pclk`` domain by a four-phase request and acknowledge. They
-follow the core within 100 ``clk`` cycles plus four ``pclk`` cycles. Each copy
-changes at one ``pclk`` edge, so a read returns the value before or after an
-update and never a mix of the two.
+``STATUS.apply_busy`` is a bit of the APB side. ``STATUS.core_ready`` is
+taken into the ``pclk`` domain by a two-stage synchronizer of its own, which
+no reset clears. An access whose setup phase comes three or more ``pclk``
+cycles after the ready state of the core changes reads the new value.
+
+``BLOCKS``, ``BLOCK_MAX``, ``SOLVER`` and the sticky events are copies of core
+values that cross to the ``pclk`` domain by a four-phase request and
+acknowledge. They follow the core within 100 ``clk`` cycles plus four ``pclk``
+cycles. Each copy changes at one ``pclk`` edge, so a read returns the value
+before or after an update and never a mix of the two.
 
 7 Downlink bus
 ==============
@@ -460,7 +490,7 @@ Edge                              Effect at the ports
                                   the applied settings, the sticky bits and
                                   ``dl_out`` are unchanged.
 ``rst_n`` low                     ``in_valid`` is ignored and ``core_ready`` reads
-                                  0 once the status has followed.
+                                  0 (section 6.1).
 ``rst_n`` rises                   The core clears the staging, covariance and
                                   weight RAMs in 256 cycles and reloads the
                                   applied settings. A sample in the first cycle
@@ -473,10 +503,11 @@ Edge                              Effect at the ports
                                   the applied settings return to their defaults,
                                   no request is raised, and the core keeps the
                                   settings it holds.
-``presetn`` rises                 An access in the first cycle after the rise is
-                                  held for up to three ``pclk`` cycles. Status
-                                  copies are valid again after 100 ``clk`` cycles
-                                  plus four ``pclk`` cycles.
+``presetn`` rises                 An access whose setup phase comes before the
+                                  fifth ``pclk`` edge after the rise completes
+                                  at that edge (section 4.1). Status copies are
+                                  valid again after 100 ``clk`` cycles plus four
+                                  ``pclk`` cycles.
 ================================  ================================================
 
 The core reloads its settings from the APB side, so after a core reset it
@@ -496,13 +527,23 @@ the output relies on.
 
    * - Requests
      - Outcome
-   * - W1C write and a new sticky event in the same ``pclk`` cycle
-     - The bit stays set (set wins).
+   * - W1C write and a new sticky event taken at the same ``pclk`` edge,
+       the edge that ends the setup phase of the write (section 4.1)
+     - The bit stays set (set wins). An event taken one edge earlier is
+       cleared by the write.
    * - ``APPLY`` while an apply is busy
      - ``apb_pslverr`` high and no effect. The transfer in flight goes on.
    * - ``APPLY`` during a core reset
      - ``apb_pslverr`` high and no effect, with the window after ``rst_n``
        falls that section 6.1 gives.
+   * - ``APPLY`` that completes at the second, third or fourth ``pclk`` edge
+       after ``presetn`` falls, with the edges counted as in section 4.1
+     - ``apb_pslverr`` low, but the core does not take the settings. The
+       applied copy returns to its defaults with the reset, and the core
+       keeps the settings it holds. At the second edge this holds when
+       ``presetn`` falls three or more ``clk`` cycles before the first edge,
+       and with a later fall the core can still take the settings. An
+       ``APPLY`` that completes at the first edge reaches the core.
    * - Writes to ``CONFIG``, ``SCALE`` or ``LOADING`` while an apply is busy
      - Always accepted. The transfer in flight carries the applied copy.
    * - ``APPLY`` near a boundary

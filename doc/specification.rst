@@ -5,19 +5,21 @@ Hakodate-SIC self-interference canceller
 .. This file is the specification. Every number that the reference model,
    the RTL and the testbench share is given here once.
 
-Release 1.4: this specification describes the design, flow and sign-off of
-release 1.4, built as run 13; the README gives its commit and its sign-off
-runs. Release 1.4 has the RTL, flow and layout of release 1.3 and adds
-verification: a twelfth run of the top-level testbench with sequences that
-no earlier run applied, and unit testbench checks of clock gates, SRAM
-enables and register loads that the top-level testbench cannot see. Its
-design misses one statement of the Hakodate-SIC interface, section 4.1: every
-APB access completes with one wait state where that section gives none (the
-README lists it as open). Release 1.3 adds to release 1.2 a unit gate over
-the input unit's cadence log (section 10.2) and a trunk buffer for the SRAM
-clock gates of each quarter (section 10.3). Release 1.3 was commit 263ee6e
-(run 13), release 1.2 commit f0a6aaa (run 11), release 1.1 commit 9e342e5
-(run 9e), release 1.0 commit 3901650 (run 8e).
+Release 1.5: this specification describes the design, flow and sign-off of
+release 1.5, whose layout is run 14: release 1.4's final database (run 13)
+changed by a functional ECO of the APB slave. The README gives its commit
+and its sign-off runs. The register file now answers an APB access at the
+``pclk`` edge that ends its setup phase, so every access completes without
+a wait state, as the Hakodate-SIC interface, section 4.1, gives. Release
+1.4 (commit 8c68fa9, run 13) answered one edge later, with one wait state on
+every access, and otherwise has the same design. Release 1.4 added
+verification to release 1.3: a twelfth run of the top-level testbench and
+unit testbench checks of clock gates, SRAM enables and register loads.
+Release 1.3 adds to release 1.2 a unit gate over the input unit's cadence
+log (section 10.2) and a trunk buffer for the SRAM clock gates of each
+quarter (section 10.3). Release 1.3 was commit 263ee6e (run 13), release
+1.2 commit f0a6aaa (run 11), release 1.1 commit 9e342e5 (run 9e), release
+1.0 commit 3901650 (run 8e).
 
 1 Design
 ========
@@ -384,8 +386,9 @@ floor shift of 0 is taken as 1.
 Writes to CONFIG, SCALE and LOADING change only the register file. A write of
 1 to APPLY bit 0 copies the register file into the applied settings, which
 live in the ``pclk`` domain, and transfers them to the core by a four-phase
-request and acknowledge, during which STATUS.apply_busy reads 1. The
-outcome of an APPLY write is:
+request and acknowledge, during which STATUS.apply_busy reads 1. Like
+every write, an APPLY write acts at the ``pclk`` edge that ends its setup
+phase, one edge before it completes, and its outcome is decided there:
 
 ==============================  ============================================
 Condition                       Outcome
@@ -412,11 +415,15 @@ old or the new settings apply.
 7.3 Status
 ----------
 
-The status registers are copies of core values that cross to the ``pclk``
-domain by a four-phase request and acknowledge. They follow the core within
-100 ``clk`` cycles plus four ``pclk`` cycles. A sticky bit (``gap_short``,
+The status registers other than ``core_ready`` are copies of core values
+that cross to the ``pclk`` domain by a four-phase request and acknowledge.
+They follow the core within 100 ``clk`` cycles plus four ``pclk`` cycles.
+``core_ready`` crosses through a two-stage synchronizer of its own, which no
+reset clears, so it follows the core within three ``pclk`` cycles and holds
+its value through an APB reset. A sticky bit (``gap_short``,
 ``burst_early``) is set by the core and cleared by writing 1 to it. When a
-clear and a new event fall in the same ``pclk`` cycle, the bit stays set.
+clear and a new event meet at the edge that ends the clearing write's setup
+phase, the bit stays set.
 The sticky bits are held on the APB side, so a core reset alone leaves them
 as they are and an APB reset clears them. After an APB reset the other
 copies follow the core again within the same bound.
@@ -432,7 +439,12 @@ modulo 65,536.
 
 The ports, their clocks, budgets and reset values are given in
 *Hakodate-SIC interface*, section 2. Every input and output except the clocks
-and resets is sampled or driven by a register on its own clock.
+and resets is sampled or driven by a register on its own clock. The APB
+inputs reach the registers of the register file through its address decode
+and write enables, so that an access is answered at the edge that ends its
+setup phase. The APB budget leaves 6 ns of the ``pclk`` period for that
+logic, and its worst path keeps 5.17 ns of setup slack at SS in run 14. The
+other inputs are sampled by port registers.
 
 9 Memories
 ==========

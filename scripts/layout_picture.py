@@ -3,11 +3,15 @@
 # ------------------------------------------------------------------------------
 
 # Run as: klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd png=FILE
-#         [-rd width=PIXELS] [-rd routing=1]
-# The LEF views are the platform's, read in place.
+#         [-rd width=PIXELS] [-rd routing=1] [-rd window=X1,Y1,X2,Y2]
+#         [-rd mark=PREFIX]
+# The LEF views are the platform's, read in place. window zooms to a box in
+# um, and mark fills the outlines of the instances whose names begin with
+# PREFIX in red.
 
 import glob
 import os
+import re
 
 import pya
 
@@ -15,6 +19,8 @@ def_path = globals().get("def")
 png_path = globals().get("png")
 width = int(globals().get("width", 1600))
 routing = globals().get("routing", "0") == "1"
+window = globals().get("window")
+mark = globals().get("mark")
 
 platform = os.path.expandvars("$FLOW_HOME/platforms/asap7/lef")
 lefs = [os.path.join(platform, "asap7_tech_1x_201209.lef")]
@@ -56,5 +62,37 @@ while not layer.at_end():
         properties.visible = properties.source_name == "OUTLINE" or "OUTLINE" in properties.name
     view.set_layer_properties(layer, properties)
     layer.next()
-view.zoom_fit()
-view.save_image(png_path, width, width // 2)
+# Marked instances, from the DEF's placement and their masters' outlines
+if mark:
+    text = open(def_path).read()
+    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    cellview = view.cellview(0)
+    layout = cellview.layout()
+    marker = layout.layer(pya.LayerInfo(1000, 0, "MARK"))
+    found = 0
+    for name, master, x, y in re.findall(
+            r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text):
+        if not name.startswith(mark):
+            continue
+        box = layout.cell(master).bbox()
+        left = int(round(int(x) / units / layout.dbu))
+        bottom = int(round(int(y) / units / layout.dbu))
+        cellview.cell.shapes(marker).insert(pya.Box(left, bottom, left + box.width(), bottom + box.height()))
+        found += 1
+    if not found:
+        raise SystemExit(f"no instance named {mark}* in {def_path}")
+    properties = pya.LayerPropertiesNode()
+    properties.source = "1000/0"
+    properties.fill_color = 0xe02020
+    properties.frame_color = 0xe02020
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+
+if window:
+    x1, y1, x2, y2 = (float(value) for value in window.split(","))
+    view.zoom_box(pya.DBox(x1, y1, x2, y2))
+    height = int(width * (y2 - y1) / (x2 - x1))
+else:
+    view.zoom_fit()
+    height = width // 2
+view.save_image(png_path, width, height)
