@@ -1066,12 +1066,18 @@ def database_digest(path):
     return digest.hexdigest()
 
 
+# The ECO's patched copy of the sources is no checkout, so its commit is that
+# of the checkout that the script is run from.
 def commit_line():
-    head = subprocess.run(["git", "rev-parse", "HEAD"], cwd=ROOT, capture_output=True, text=True)
-    if head.returncode != 0:
+    for folder in (ROOT, pathlib.Path.cwd()):
+        head = subprocess.run(["git", "rev-parse", "HEAD"], cwd=folder, capture_output=True, text=True)
+        if head.returncode == 0:
+            break
+    else:
         return "unknown"
-    clean = subprocess.run(["git", "diff", "--quiet", "HEAD", "--"], cwd=ROOT).returncode == 0
-    return head.stdout.strip() + ("" if clean else " with local changes")
+    clean = subprocess.run(["git", "diff", "--quiet", "HEAD", "--"], cwd=folder).returncode == 0
+    line = head.stdout.strip() + ("" if clean else " with local changes")
+    return line if folder == ROOT else line + ", sources patched by its ECO"
 
 
 def write_report(target, args, results, ratios, bus_counts, gating, problems):
