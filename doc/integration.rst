@@ -176,9 +176,12 @@ every clock gate and takes both resets straight from their pins, so the test
 controller controls them. In functional operation the top holds
 ``scan_mode`` and ``scan_en`` low. The SRAMs are not in the chains. The scan
 ports have budgets of 4 ns in and out in the shift mode. Chains 0 to 14 hold
-641 or 642 flops each and chain 15 holds 232, so a full load takes 642 shift
-cycles. The chains are ordered by clock leaf after the tree is built, and
-every scan port has a buffer inside the macro.
+627 or 628 flops each and chain 15 holds 192 since release 1.5 (232 before
+its ECO removed the 40 APB port registers), so a full load takes 628 shift
+cycles. Earlier releases of these notes gave 641 or 642 flops, which the
+chain lists of runs 13 and 14 do not bear out. The chains are ordered by
+clock leaf after the tree is built, and every scan port has a buffer inside
+the macro.
 
 8 Hand-off views
 ================
@@ -290,16 +293,34 @@ at a time.
 9 Status
 ========
 
-Release 1.4 (commit 8c68fa9) is signed off: ``make signoff`` from a clean
-checkout gave SIGNOFF PASS and built run 13's layout again, with its final
-DEF and netlist byte-identical (``runs/release14.rst``). It changes no port,
-pin, constraint, view or figure of release 1.3, and adds verification
-only. The new tests found that every APB access completes with one wait
-state, where section 4.1 of the Hakodate-SIC interface gives none, so an
-access takes three ``pclk`` cycles instead of two. An APB master that
-honours ``apb_pready``, as AMBA APB requires, works with the macro as it
-is, and the fix is left to a later release. The release run is recorded in
-``runs/signoff_release14.txt``.
+Release 1.5 is release 1.4's layout (run 13) changed by a functional ECO of
+the APB slave, built as run 14 (``runs/release15.rst``). The README gives
+its commit and its sign-off runs. At the APB port the following changes
+for integration:
+
+* Every access completes without a wait state, so an access takes two
+  ``pclk`` cycles instead of three. ``apb_pready``, ``apb_prdata`` and
+  ``apb_pslverr`` are driven from registers as before and change only after
+  the edge that ends the setup phase, and a write takes effect at that edge.
+* Around an APB reset the accesses complete at the edges of the table of
+  *Hakodate-SIC interface*, section 4.1. An access that starts in the first
+  cycle after ``presetn`` rises still completes with three wait states.
+* The APB inputs now reach the register file through its address decode,
+  where release 1.4 sampled them in port registers. Their budgets of 4 ns
+  in and out are unchanged, and the worst input path keeps 5.17 ns of setup
+  slack at SS and 30.7 ps of hold slack at FF inside the macro (run 14). The
+  slow and fast timing models of ``make views`` carry the new arcs.
+* Pins, outline, abstract, ``clk`` timing and the other ports are those of
+  release 1.4. Scan chain 15 on ``pclk`` is 40 flops shorter (section 7).
+
+An APB master that honours ``apb_pready`` works with either release, so a
+top built for release 1.4 needs no change beyond the new views.
+
+Release 1.4 (commit 8c68fa9) was signed off by ``make signoff`` from a clean
+checkout, which built run 13's layout again with its final DEF and netlist
+byte-identical (``runs/release14.rst``). It changed no port, pin,
+constraint, view or figure of release 1.3, and added verification only. Its
+tests found the wait state that release 1.5 removes.
 
 Release 1.3 (commit 263ee6e, run 13) is signed off: ``make signoff`` from a
 clean checkout and ``signoff run --release`` on its final database gave
