@@ -18,3 +18,22 @@ hakodate_sic,setup_slack_ns,0.055357
 hakodate_sic,synth_cells,56840
 hakodate_sic,timed_endpoints,42868
 hakodate_sic,wire_length_um,398384
+hakodate_sic_eco,bench_block_cycles,4998
+hakodate_sic_eco,bench_cycles,112985
+hakodate_sic_eco,bench_latency_cycles,11951
+hakodate_sic_eco,bench_latency_half_cycles,18079
+hakodate_sic_eco,bench_resolve_blocks,2
+hakodate_sic_eco,cell_area_um2,9150.57
+hakodate_sic_eco,core_area_um2,28612.5
+hakodate_sic_eco,die_area_um2,29393.4
+hakodate_sic_eco,die_aspect,2
+hakodate_sic_eco,excepted_endpoints,1590
+hakodate_sic_eco,exceptions,24
+hakodate_sic_eco,hold_slack_ns,0.010997
+hakodate_sic_eco,max_delays_ns,1
+hakodate_sic_eco,period_ns,1
+hakodate_sic_eco,power_mw,59.9598
+hakodate_sic_eco,setup_slack_ns,0.055358
+hakodate_sic_eco,synth_cells,56915
+hakodate_sic_eco,timed_endpoints,42702
+hakodate_sic_eco,wire_length_um,398283
