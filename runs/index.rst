@@ -36,7 +36,18 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold      Overflow  DRC    
 13e  ECO, final, sign-off        +55.4     0         +11.0     0         0         56.8k  242.5 x 121.2 um, 58.6%
 13c  clean checkout, sign-off    +55.4     0         +11.0     0         0         56.8k  242.5 x 121.2 um, 58.6%
 13d  clean checkout, 1.4         +55.4     0         +11.0     0         0         56.8k  242.5 x 121.2 um, 58.6%
+14   APB ECO on 13, sign-off     +55.4     0         +11.0     0         0         56.9k  242.5 x 121.2 um, 58.5%
+14c  clean checkout, 1.5         +55.4     0         +11.0     0         0         56.9k  242.5 x 121.2 um, 58.5%
 ===  ==========================  ========  ========  ========  ========  ========  =====  ============================
+
+Run 14 is run 13's final database changed by the functional ECO of the
+APB slave (``eco/apb_ready.tcl``), which removed 46 cells, added 40
+inverters and routed 89 nets again, signed off with
+``signoff/hakodate_sic_eco.toml`` against the fixed RTL (``release15.rst``).
+Its cell count is that of the fixed RTL's synthesis. Run 14c is ``make
+signoff`` on a clean checkout of release 1.5, whose base stages rebuilt run
+13 byte for byte and whose ECO stage rebuilt run 14 byte for byte
+(``signoff_clean_CLEANCOMMIT.txt``).
 
 Run 13d is ``make signoff`` on a clean checkout of commit 8c68fa9 (release
 1.4) from an empty build folder. Release 1.4 changes only the testbenches,
