@@ -47,7 +47,7 @@ inverters and routed 89 nets again, signed off with
 Its cell count is that of the fixed RTL's synthesis. Run 14c is ``make
 signoff`` on a clean checkout of release 1.5, whose base stages rebuilt run
 13 byte for byte and whose ECO stage rebuilt run 14 byte for byte
-(``signoff_clean_CLEANCOMMIT.txt``).
+(``signoff_clean_934f50e.txt``).
 
 Run 13d is ``make signoff`` on a clean checkout of commit 8c68fa9 (release
 1.4) from an empty build folder. Release 1.4 changes only the testbenches,
