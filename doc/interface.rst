@@ -10,8 +10,10 @@ returns cleaned samples on the 1.0 GHz core clock ``clk``. It is configured
 and observed through an APB slave on the 100 MHz clock ``pclk``, which is
 asynchronous to ``clk``. A 160-bit downlink bus passes through it from west to
 east, and scan ports serve the shift mode. Every input other than a clock or a
-reset is sampled by a register on its clock, and every output is driven by a
-register.
+reset is sampled by a register on its clock, the APB inputs through the
+register file's address decode, and every output is driven by a register.
+This document describes release 1.5, whose APB slave answers without a wait
+state (section 4.1).
 
 The symbols ``N``, ``L`` and ``G_min`` and the processing of blocks are those
 of the specification (*Hakodate-SIC self-interference canceller*). This
