@@ -164,8 +164,10 @@ byte-identical.
 3 Sign-off of the ECO'd database
 ================================
 
-``signoff/hakodate_sic_eco.toml`` judges run 14 with the locked limits of
-release 1.4, against the fixed RTL (``eco/design.json``, which names the
+The ECO has a sign-off configuration of its own, as the project's rule for
+an ECO gives, while ``signoff/hakodate_sic.toml`` still describes release
+1.4's database. ``signoff/hakodate_sic_eco.toml`` judges run 14 with the
+locked limits of release 1.4, against the fixed RTL (``eco/design.json``, which names the
 copy's RTL, testbench, cases and model) and with the copy's synthesis as
 ``files.synth``. Its ``[frozen]`` table starts from run 13's final database
 and keeps placement, clock tree, ports, pins, pin order and outline, with
