@@ -281,9 +281,17 @@ them, and found no violation (``drc_windows14.txt``). Window 324, in the
 north-east corner, holds the rerouted scan nets of chain 15 beside its
 ports. No draw on run 13 or 14 reached it, and it stays unchecked.
 
-RELEASE
+``signoff run signoff/hakodate_sic_eco.toml --release -j 8`` on that
+database, in a checkout of commit 3f84c18 with the locked limits, gave
+SIGNOFF PASS with 30 checks passed, ``lock`` among them, in 19 min 13 s
+(``signoff_release15.txt``).
 
-CI
+``make ci`` on a fresh clone of commit 3f84c18, with an empty ``HOME`` and
+``CI_CORES=4``, passed all 16 steps in 811 s, beside the release run. The
+two new steps are the copy of the sources (``eco_src``) and the synthesis of
+the fixed RTL with the reset simulation of its netlist
+(``eco_reset_netlist``, 134 s). An earlier run on commit 4724948 passed
+all 16 in 787 s.
 
 7 Not covered
 =============
