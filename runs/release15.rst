@@ -306,3 +306,7 @@ it takes from their data input; another change would need a script of its
 own. ``make unit`` at the root of the repository tests release 1.4's frozen
 RTL, where ``sic_registers_wait_tb`` fails as it did, and the release's
 unit checks run in the copy (``make -C build/eco/src unit``).
+
+The ECO script repeats about 40 lines of ``flow/eco.tcl``, the finishing
+session and the reader of the router's violation report, because the
+frozen script cannot be changed to share them.
