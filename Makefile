@@ -6,18 +6,43 @@ FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME ?= $(CURDIR)/build/flow
 NUM_CORES ?= 8
 
-VERILOG_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+# DESIGN selects the layout: hakodate_sic is the design of record, whose
+# base build is release 1.4's frozen layout (run 13) and which the APB ECO
+# below turns into release 1.5, and hakodate_sic_compact is the derivative
+# in the smaller outline, built from the RTL at the root.
+DESIGN ?= hakodate_sic
+
+ROOT_VERILOG  = $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+FROZEN_SRC    = build/frozen/src
+FROZEN_VERILOG = $(patsubst $(CURDIR)/rtl/%,$(CURDIR)/$(FROZEN_SRC)/rtl/%,$(ROOT_VERILOG))
+
+ifeq ($(DESIGN),hakodate_sic_compact)
+CONFIG        = flow/compact.mk
+CONFIG_FILES  = flow/config.mk flow/compact.mk
+UTILIZATION   = 65
+STAMPS        = $(WORK_HOME)/stamps/compact
+VERILOG_FILES = $(ROOT_VERILOG)
+SOURCES       =
+else ifeq ($(DESIGN),hakodate_sic)
+CONFIG        = flow/config.mk
+CONFIG_FILES  = flow/config.mk
+UTILIZATION   = 54
+STAMPS        = $(WORK_HOME)/stamps
+VERILOG_FILES = $(FROZEN_VERILOG)
+SOURCES       = frozen-src
+else
+$(error DESIGN is hakodate_sic or hakodate_sic_compact, not $(DESIGN))
+endif
 export VERILOG_FILES
 
-RESULTS = $(WORK_HOME)/results/asap7/hakodate_sic/base
-FINAL   = $(WORK_HOME)/results/asap7/hakodate_sic/eco
-STAMPS  = $(WORK_HOME)/stamps
+RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN)/base
+FINAL   = $(WORK_HOME)/results/asap7/$(DESIGN)/eco
 
 # The flow's goals in one call run one after the other: under a parallel
 # make they ran side by side, and CI's placement read a database that was
 # still being written.
 ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
-         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
          WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 
 comma := ,
@@ -31,10 +56,11 @@ comma := ,
 # A stage runs again only when the content of its inputs changes. Its key
 # file is rewritten only then, so make's time stamps follow the content,
 # and a stage that ends with the same result leaves the next one alone.
-# The design configuration counts up to the section of the next stage.
+# The design configuration counts up to the section of the next stage, in
+# each of its files.
 define key
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1) | cut -d" " -f1 && $(if $(2),sed '/^# $(2)$$/$(comma)$$d',cat) flow/config.mk | sha256sum; } > $@.new
+	@{ sha256sum $(1) | cut -d" " -f1 && $(if $(2),sed -s '/^# $(2)$$/$(comma)$$d',cat) $(CONFIG_FILES) | sha256sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -50,7 +76,7 @@ ECO_INPUTS       = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco.tcl \
                    flow/port_registers.tcl constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS     = $(FINAL)/5_route.odb flow/final_rc.tcl
 
-$(STAMPS)/synth.key: FORCE
+$(STAMPS)/synth.key: $(SOURCES) FORCE
 	$(call key,$(SYNTH_INPUTS),Floorplan)
 
 $(STAMPS)/floorplan.key: $(STAMPS)/synth.done FORCE
@@ -126,36 +152,34 @@ synth floorplan place cts route eco final: %: $(STAMPS)/%.done
 # Functional ECO
 # ==============================================================================
 
-# Release 1.4's RTL, tests and scripts stay as they are and rebuild its
-# database above. The functional ECO of release 1.5 keeps its RTL and test
-# changes as patches under eco/, applied without fuzz to a copy of the
-# sources. Synthesis of that copy is the reference netlist of the ECO, whose
-# script edits the final database of the eco variant and leaves its own in
-# the apb variant. The copy is written afresh each time, and the stage keys
-# follow the content of its files, not their dates.
-ECO_SRC      = build/eco/src
-ECO_PATCHES  = eco/apb_ready.patch eco/apb_ready_tests.patch
-ECO_COPY     = rtl tb tests model scripts macros constraints flow signoff design.json Makefile
-ECO_VERILOG  = $(patsubst $(CURDIR)/rtl/%,$(CURDIR)/$(ECO_SRC)/rtl/%,$(VERILOG_FILES))
+# The root holds release 1.5's RTL and tests. Release 1.4's, which rebuild
+# the frozen database above, are a copy of the root with the ECO's patches
+# taken out again in reverse order, without fuzz. Synthesis of the root's
+# RTL is the reference netlist of the ECO, whose script edits the final
+# database of the eco variant and leaves its own in the apb variant. The
+# copy is written afresh each time, and the stage keys follow the content
+# of its files, not their dates.
+ECO_PATCHES  = eco/apb_ready_tests.patch eco/apb_ready.patch
+FROZEN_COPY  = rtl tb tests model scripts macros constraints flow signoff design.json Makefile
 APB          = $(WORK_HOME)/results/asap7/hakodate_sic/apb
 
-APB_SYNTH_INPUTS = $(ECO_SRC)/rtl/*.sv flow/synth.tcl
+APB_SYNTH_INPUTS = $(ROOT_VERILOG) flow/synth.tcl
 APB_ECO_INPUTS   = $(FINAL)/6_final.odb $(FINAL)/6_final.spef constraints/func.sdc \
                    $(RESULTS)/scan_chains.tsv $(APB)/1_2_yosys.v eco/apb_ready.tcl
 APB_FINAL_INPUTS = $(APB)/5_route.odb flow/final_rc.tcl
 
-.PHONY: eco-src apb-synth apb-eco apb-final
+.PHONY: frozen-src apb-synth apb-eco apb-final
 
-eco-src:
-	rm -rf $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new $(ECO_SRC)
-	cp -rp $(ECO_COPY) $(ECO_SRC).new/
+frozen-src:
+	rm -rf $(FROZEN_SRC).new
+	mkdir -p $(FROZEN_SRC).new $(FROZEN_SRC)
+	cp -rp $(FROZEN_COPY) $(FROZEN_SRC).new/
 	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -F0 -s --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch || exit 1; done
-	rsync -rlpc --delete --exclude /build $(ECO_SRC).new/ $(ECO_SRC)/
-	rm -rf $(ECO_SRC).new
+	  patch -R -p1 -F0 -s --no-backup-if-mismatch -d $(FROZEN_SRC).new < $$patch || exit 1; done
+	rsync -rlpc --delete --exclude /build $(FROZEN_SRC).new/ $(FROZEN_SRC)/
+	rm -rf $(FROZEN_SRC).new
 
-$(STAMPS)/apb_synth.key: eco-src FORCE
+$(STAMPS)/apb_synth.key: FORCE
 	$(call key,$(APB_SYNTH_INPUTS),Floorplan)
 
 $(STAMPS)/apb_eco.key: $(STAMPS)/final.done $(STAMPS)/apb_synth.done FORCE
@@ -165,7 +189,7 @@ $(STAMPS)/apb_final.key: $(STAMPS)/apb_eco.done FORCE
 	$(call key,$(APB_FINAL_INPUTS))
 
 $(STAMPS)/apb_synth.done: $(STAMPS)/apb_synth.key
-	$(ORFS) FLOW_VARIANT=apb VERILOG_FILES="$(ECO_VERILOG)" do-yosys-canonicalize do-yosys
+	$(ORFS) FLOW_VARIANT=apb VERILOG_FILES="$(ROOT_VERILOG)" do-yosys-canonicalize do-yosys
 	touch $@
 
 # The ECO script checks its own result and leaves no database when it
@@ -189,7 +213,7 @@ apb-synth apb-eco apb-final: apb-%: $(STAMPS)/apb_%.done
 
 check: place
 	openroad -no_splash -exit -python scripts/check_floorplan.py \
-	  --results $(RESULTS) --config flow/config.mk
+	  --results $(RESULTS) --config $(CONFIG_FILES) --utilization $(UTILIZATION)
 
 # Worst setup path of each unit at the slow corner and, on a routed
 # database, worst hold path at the fast one. TIMING_STAGE=6_final
@@ -215,9 +239,15 @@ clean-flow:
 # own: the layout views, one per mode for the constraints and one per corner
 # for the timing models. A database before routing or before the tree is
 # taken with EXTRACT=0 or CLOCK_TREE=0, and GDS= when it has no layout.
+ifeq ($(DESIGN),hakodate_sic)
 ODB         ?= $(APB)/6_final.odb
 GDS         ?= $(APB)/6_final.gds
 VIEWS       ?= build/views
+else
+ODB         ?= $(FINAL)/6_final.odb
+GDS         ?= $(FINAL)/6_final.gds
+VIEWS       ?= build/views_compact
+endif
 VIEWS_POWER ?= $(VIEWS)-power
 EXTRACT     ?= 1
 CLOCK_TREE  ?= 1
@@ -228,7 +258,7 @@ VIEW_CHECK = python3 scripts/check_views.py --odb $(ODB) --clock-tree $(CLOCK_TR
                $(if $(GDS),,--skip gds) $(if $(filter 0,$(EXTRACT)),--skip spef)
 
 view = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
          WORK_HOME=$(abspath $(VIEWS))/work NUM_CORES=4 \
          HSIC_VIEW=$(1) HSIC_VIEWS_DIR=$(abspath $(VIEWS)) \
          HSIC_VIEWS_ODB=$(abspath $(ODB)) HSIC_VIEWS_EXTRACT=$(EXTRACT) \
@@ -259,7 +289,7 @@ views: $(ODB) $(GDS)
 	$(call view,layout)
 	$(MAKE) --no-print-directory -j3 --output-sync=target $(addprefix views-session-,$(VIEW_SESSIONS))
 	grep -qs "^# database  $$(sha256sum < $(ODB) | cut -c1-64) " $(VIEWS_POWER)/$(POWER_REPORT) || \
-	  python3 $(ECO_SRC)/scripts/power_ratio.py --odb $(abspath $(ODB)) --work $(abspath $(VIEWS_POWER)) \
+	  python3 scripts/power_ratio.py --odb $(abspath $(ODB)) --work $(abspath $(VIEWS_POWER)) \
 	    --report $(abspath $(VIEWS_POWER))/$(POWER_REPORT) > $(VIEWS_POWER)/power.log || true
 	cp $(VIEWS_POWER)/$(POWER_REPORT) $(VIEWS)/ || { tail -3 $(VIEWS_POWER)/power.log; exit 1; }
 	{ echo "# MANIFEST  Generated by make views from the Makefile of hakodate_sic"; \
@@ -306,19 +336,18 @@ views-fault:
 # Idle and half-rate power of the standard cells against full load, from a
 # gate-level simulation of the bench runs. A SPEF beside the database is used
 # when there is one, else placement parasitics.
-ODB         ?= $(APB)/6_final.odb
 POWER_FAULT  = build/power/fault
 
 .PHONY: power power-fault
 
-power: eco-src
-	python3 $(ECO_SRC)/scripts/power_ratio.py --odb $(abspath $(ODB)) --work $(CURDIR)/build/power/run
+power:
+	python3 scripts/power_ratio.py --odb $(abspath $(ODB)) --work $(CURDIR)/build/power/run
 
 # The check must fail on an idle run whose clock gates are all held open,
 # both on the ratio and, with no open items, on the idle goal.
-power-fault: eco-src
+power-fault:
 	mkdir -p $(POWER_FAULT)
-	if python3 $(ECO_SRC)/scripts/power_ratio.py --odb $(abspath $(ODB)) --work $(abspath $(POWER_FAULT)) \
+	if python3 scripts/power_ratio.py --odb $(abspath $(ODB)) --work $(abspath $(POWER_FAULT)) \
 	  --pending /dev/null --stimulus $(CURDIR)/tests/faults/power_idle_ungated.sv > $(POWER_FAULT)/check.log; then \
 	  cat $(POWER_FAULT)/check.log; echo "power_ratio passed an ungated idle run"; exit 1; fi
 	cat $(POWER_FAULT)/check.log
@@ -332,7 +361,6 @@ power-fault: eco-src
 # Insertion delay and skew of the built tree, one OpenROAD session per
 # corner. A SPEF beside the database is used when there is one, else
 # placement parasitics.
-ODB         ?= $(APB)/6_final.odb
 CLOCK_FAULT  = build/clock/fault
 
 .PHONY: clock clock-fault
@@ -347,7 +375,7 @@ clock-fault:
 	rm -rf $(CLOCK_FAULT)
 	mkdir -p $(CLOCK_FAULT)
 	HSIC_FAULT_ODB=$(abspath $(ODB)) HSIC_FAULT_OUT=$(abspath $(CLOCK_FAULT))/late_leaf.odb \
-	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
 	  WORK_HOME=$(abspath $(CLOCK_FAULT))/work NUM_CORES=4 \
 	  run RUN_SCRIPT=$(CURDIR)/tests/faults/clock_late_leaf.tcl RUN_LOG_NAME_STEM=clock_late_leaf
 	if python3 scripts/check_clock.py --odb $(CLOCK_FAULT)/late_leaf.odb \
@@ -437,28 +465,26 @@ CI_FLOW  = NUM_CORES=$(CI_CORES) SKIP_REPORT_METRICS=1
 .PHONY: ci ci-sources ci-function ci-placed ci-flow ci-early ci-floorplan \
         ci-gating ci-vt ci-scan-shift ci-reset-netlist
 
-# The checks of the sources and the function run on the patched copy of the
-# ECO, so they judge release 1.5's RTL and tests. The flow and the checks on
-# the placed database build release 1.4's frozen sources, which the ECO
-# starts from.
+# The checks of the sources and the function judge the RTL and tests at the
+# root. The flow and the checks on the placed database build the compact
+# derivative, which is laid out from that RTL.
+CI_DESIGN = hakodate_sic_compact
+
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/*.verdict $(CI_OUT)/*.seconds
 	@date +%s > $(CI_OUT)/started
-	-@scripts/ci_step.sh $(CI_OUT) eco_src $(MAKE) --no-print-directory eco-src
-	-@$(MAKE) --no-print-directory -j3 --output-sync=target ci-placed ci-function ci-sources
+	-@$(MAKE) --no-print-directory -j3 --output-sync=target DESIGN=$(CI_DESIGN) ci-placed ci-function ci-sources
 	@python3 scripts/ci_summary.py $(CI_OUT)
 
 ci-sources:
 	@scripts/ci_step.sh $(CI_OUT) model \
-	  sh -c 'cd $(ECO_SRC)/model && python3 -m unittest discover -s tests'
-	@scripts/ci_step.sh $(CI_OUT) isolation python3 $(ECO_SRC)/scripts/check_isolation.py
-	@scripts/ci_step.sh $(CI_OUT) carry_save_spans python3 $(ECO_SRC)/scripts/carry_save_spans.py --check
-	@scripts/ci_step.sh $(CI_OUT) reset_rtl python3 $(ECO_SRC)/scripts/reset_xcheck.py
-	@scripts/ci_step.sh $(CI_OUT) faults $(MAKE) --no-print-directory -C $(ECO_SRC) faults
-	@scripts/ci_step.sh $(CI_OUT) unit nice -n 5 $(MAKE) --no-print-directory -C $(ECO_SRC) unit
-	@scripts/ci_step.sh $(CI_OUT) eco_reset_netlist sh -c '$(MAKE) --no-print-directory \
-	  $(STAMPS)/apb_synth.done $(CI_FLOW) && python3 $(ECO_SRC)/scripts/reset_xcheck.py --netlist $(APB)/1_2_yosys.v'
+	  sh -c 'cd model && python3 -m unittest discover -s tests'
+	@scripts/ci_step.sh $(CI_OUT) isolation python3 scripts/check_isolation.py
+	@scripts/ci_step.sh $(CI_OUT) carry_save_spans python3 scripts/carry_save_spans.py --check
+	@scripts/ci_step.sh $(CI_OUT) reset_rtl python3 scripts/reset_xcheck.py
+	@scripts/ci_step.sh $(CI_OUT) faults $(MAKE) --no-print-directory faults
+	@scripts/ci_step.sh $(CI_OUT) unit nice -n 5 $(MAKE) --no-print-directory unit
 
 ci-function:
 	@scripts/ci_step.sh $(CI_OUT) function nice -n 10 \
@@ -483,12 +509,12 @@ endif
 
 ci-early:
 	@scripts/ci_step.sh $(CI_OUT) early \
-	  signoff run signoff/hakodate_sic.toml --early $(CI_ODB) -j $(CI_CORES) --out $(CI_OUT)/early
+	  signoff run signoff/$(CI_DESIGN).toml --early $(CI_ODB) -j $(CI_CORES) --out $(CI_OUT)/early
 
 ci-floorplan:
 	@scripts/ci_step.sh $(CI_OUT) floorplan \
 	  openroad -no_splash -exit -python scripts/check_floorplan.py \
-	  --results $(RESULTS) --config flow/config.mk --odb $(notdir $(CI_ODB))
+	  --results $(RESULTS) --config $(CONFIG_FILES) --utilization $(UTILIZATION) --odb $(notdir $(CI_ODB))
 
 ci-gating:
 	@scripts/ci_step.sh $(CI_OUT) gating python3 scripts/check_gating.py $(CI_ODB)
@@ -508,38 +534,60 @@ ci-reset-netlist:
 # Sign-off
 # ==============================================================================
 
-# The whole sign-off run on the ECO's final database, then the project's own
-# checks of the targets that the command does not measure. Checks that read
-# the RTL or the testbench run from the patched copy of the sources.
-.PHONY: signoff
+# Each design gets the whole sign-off run on its final database, then the
+# project's own checks of the targets that the command does not measure.
+# The checks of the RTL and the testbench run once, since both designs are
+# laid out from the RTL at the root.
+ifeq ($(DESIGN),hakodate_sic)
+SIGNOFF_CONFIG  = signoff/hakodate_sic_eco.toml
+SIGNOFF_STAGE   = apb-final
+SIGNOFF_RESULTS = $(APB)
+SIGNOFF_SYNTH   = $(APB)/1_2_yosys.v
+SIGNOFF_CHAINS  = $(APB)/scan_chains.tsv
+else
+SIGNOFF_CONFIG  = signoff/hakodate_sic_compact.toml
+SIGNOFF_STAGE   = final
+SIGNOFF_RESULTS = $(FINAL)
+SIGNOFF_SYNTH   = $(RESULTS)/1_2_yosys.v
+SIGNOFF_CHAINS  = $(RESULTS)/scan_chains.tsv
+endif
+SIGNOFF_POWER = build/power/final_$(DESIGN)
+
+.PHONY: signoff signoff-sources signoff-design signoff-run signoff-checks signoff-power signoff-views
+
+signoff:
+	$(MAKE) --no-print-directory -k signoff-hakodate_sic signoff-hakodate_sic_compact signoff-sources
+
+signoff-hakodate_sic signoff-hakodate_sic_compact: signoff-%:
+	$(MAKE) --no-print-directory DESIGN=$* signoff-design
 
 # The sign-off run, the own checks and the power report with the views run
 # side by side; -k lets each finish when another fails.
-.PHONY: signoff-run signoff-checks signoff-power signoff-views
-
-signoff: apb-final
+signoff-design: $(SIGNOFF_STAGE)
 	$(MAKE) --no-print-directory -k -j3 --output-sync=target signoff-run signoff-checks signoff-views
 
 signoff-run:
-	signoff run signoff/hakodate_sic_eco.toml -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 
 signoff-checks:
 	openroad -no_splash -exit -python scripts/check_floorplan.py --results $(RESULTS) \
-	  --config flow/config.mk --odb $(APB)/6_final.odb
-	python3 scripts/check_gating.py $(APB)/6_final.odb
-	python3 scripts/check_vt.py $(APB)/6_final.odb
-	python3 $(ECO_SRC)/scripts/check_isolation.py
-	python3 scripts/scan_shift.py --odb $(APB)/6_final.odb --chains $(APB)/scan_chains.tsv
-	python3 $(ECO_SRC)/scripts/reset_xcheck.py
-	python3 $(ECO_SRC)/scripts/reset_xcheck.py --netlist $(APB)/1_2_yosys.v
-	python3 scripts/check_clock.py --odb $(APB)/6_final.odb
-	$(MAKE) --no-print-directory -C $(ECO_SRC) unit
-	$(MAKE) --no-print-directory -C $(ECO_SRC) unit-fault
+	  --config $(CONFIG_FILES) --utilization $(UTILIZATION) --odb $(SIGNOFF_RESULTS)/6_final.odb
+	python3 scripts/check_gating.py $(SIGNOFF_RESULTS)/6_final.odb
+	python3 scripts/check_vt.py $(SIGNOFF_RESULTS)/6_final.odb
+	python3 scripts/scan_shift.py --odb $(SIGNOFF_RESULTS)/6_final.odb --chains $(SIGNOFF_CHAINS)
+	python3 scripts/reset_xcheck.py --netlist $(SIGNOFF_SYNTH)
+	python3 scripts/check_clock.py --odb $(SIGNOFF_RESULTS)/6_final.odb --work build/clock/$(DESIGN)
+
+signoff-sources:
+	python3 scripts/check_isolation.py
+	python3 scripts/reset_xcheck.py
+	$(MAKE) --no-print-directory unit
+	$(MAKE) --no-print-directory unit-fault
 
 # A missed limit is left to check_views, which reads the report.
 signoff-power:
-	-python3 $(ECO_SRC)/scripts/power_ratio.py --odb $(APB)/6_final.odb --work $(CURDIR)/build/power/final \
-	  --report $(CURDIR)/build/power/final/$(POWER_REPORT)
+	-python3 scripts/power_ratio.py --odb $(SIGNOFF_RESULTS)/6_final.odb --work $(CURDIR)/$(SIGNOFF_POWER) \
+	  --report $(CURDIR)/$(SIGNOFF_POWER)/$(POWER_REPORT)
 
 signoff-views: signoff-power
-	$(MAKE) --no-print-directory views VIEWS_POWER=build/power/final
+	$(MAKE) --no-print-directory views VIEWS_POWER=$(SIGNOFF_POWER)

@@ -1069,3 +1069,106 @@ had removed as constant before. The three multipliers (``sic_complex_multiplier`
 The change alters no value that any output can show; the unit benches of the
 three, the pair engine bench and the block bench were run on it, and the
 figures of the new synthesis are in ``runs/``.
+
+
+16 Compact derivative
+=====================
+
+16.1 Outline
+------------
+
+The compact derivative ``hakodate_sic_compact`` is the same design in a
+smaller outline. It has release 1.5's RTL, clocks, modes, ports, pin sides,
+macros and every target of this specification except the starting
+utilization, which is 65% in place of 54%. The outline follows the rule of
+section 12.1 at 0.65, from the first synthesis of release 1.5's RTL
+(15,382.9 um2 of standard cells and macros), with the core rounded to whole
+rows and sites and the die kept at 2:1.
+
+==============================  =====================  =====================
+Figure                          Release 1.5            Compact derivative
+==============================  =====================  =====================
+die                             242.46 x 121.23 um     220.86 x 110.43 um
+die area                        29,393 um2             24,390 um2
+core                            240.30 x 119.07 um     218.70 x 108.27 um
+rows x sites                    441 x 4,450            401 x 4,050
+starting utilization            54.0%                  65.0%
+free width between columns      139.98 um              118.38 um
+south strip height              35.0 um                24.2 um
+==============================  =====================  =====================
+
+The core stays above the 104 um that the 84 um macro columns and a 20 um
+bus strip need.
+
+16.2 Floorplan
+--------------
+
+The derivative uses the scripts of the design of record with the settings
+of its own configuration file, which names its outline and its placement
+density. Every script finds its objects by query and derives positions
+from the core, so the macro columns, the pin groups, the bus stages and
+the clock quarters scale with the outline.
+
+The free width is shared out between the channels by the same weights,
+so that each channel keeps 84.6% of its width. The table below gives the
+standard-cell area that each channel held in run 14 north of the strip,
+and the share of the derivative's channel that the same area fills. The
+strip held 4,482 um2 of cells in run 14, 53% of its area. The derivative's
+strip has 5,301 um2, so about 1,300 um2 of those cells must move north
+into the channels, which brings the channels to 40 to 60%. The placement
+density is set to 0.68 over all free rows, against the 59% that the
+standard cells of run 14 (9,151 um2) fill there.
+
+==============  ======  ===========  ============  ============
+Channel         Weight  Width (um)   Run 14 cells  Compact fill
+==============  ======  ===========  ============  ============
+input           12      12.14        217 um2       21%
+workspace       24      24.28        994 um2       49%
+bank crossbar   14      14.17        444 um2       37%
+per-bin         42      42.50        2,000 um2     56%
+weights         9       9.11         192 um2       25%
+output          10      10.12        343 um2       40%
+east margin     6       6.07         34 um2        7%
+==============  ======  ===========  ============  ============
+
+The soft keep-outs along the macro pin edges keep their 4 um width and
+their length, so hold repair has the same room beside each SRAM as in
+run 14.
+
+16.3 Pins and bus
+-----------------
+
+The pin groups keep their shares of each edge. On the west edge the 160
+``dl_in`` pins then stand 0.207 um apart and the 65 sample inputs 0.75 um
+apart, and the east edge is the mirror with 33 outputs 1.47 um apart. The
+70 APB pins stand 0.66 um apart on the north edge. Every pitch is more than
+four M4 or M5 tracks.
+
+The bus stages stand at a third and two thirds of the core width, at 74.0
+and 146.9 um, so each segment is about 73 um long, against 80 um in
+release 1.5, with the same budgets as section 12.4. Each stage is three
+columns of 54 registers, 14.6 um high in the 24.2 um strip.
+
+16.4 Power and clock
+--------------------
+
+The grid keeps its layers, widths and pitches. The same current flows
+through a grid that is 17% smaller in area, and the distance from any cell
+to the nearest M8 and M9 strap does not change, so the static drop is
+expected near release 1.5's 1.41% and is measured at sign-off against the
+3% limit, with 1.5 mW for each SRAM. The clock tree is built by the same
+script, whose quarters and channels follow the core, and the distances
+from the root shrink by about 9%, so insertion at SS is expected at or
+below release 1.5's 253 ps.
+
+16.5 Goals
+----------
+
+The derivative is signed off against the limits of the design of record,
+a die of at most 24,390 um2 at 2:1, and the goals that release 1.2 set:
+hold at least +10 ps at FF in both modes, at most 2,822 hold buffers, at
+most 20 delay buffers on ``clk``, clock insertion at most 300 ps and skew
+at most 100 ps at SS, full load at most 15.9 mW and idle at most 1.0 mW.
+The floorplan check holds it to 65% starting utilization within one point,
+and the scan, gating, SLVT, isolation, port-register skew, shift and reset
+checks apply unchanged.

@@ -43,6 +43,21 @@ set columns {
 }
 set east_weight 6
 
+# A derivative outline may share the free width out otherwise, with one
+# weight for each channel from west to east, the east margin last.
+if {[info exists ::env(HSIC_CHANNEL_WEIGHTS)]} {
+  set weights $::env(HSIC_CHANNEL_WEIGHTS)
+  if {[llength $weights] != [llength $columns] + 1} {
+    utl::error FLW 916 "HSIC_CHANNEL_WEIGHTS needs [expr {[llength $columns] + 1}] weights."
+  }
+  set index 0
+  foreach weight [lrange $weights 0 end-1] {
+    lset columns $index 0 $weight
+    incr index
+  }
+  set east_weight [lindex $weights end]
+}
+
 # Free width shared out by weight
 set macro_width 0.0
 set total_weight $east_weight

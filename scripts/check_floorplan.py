@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 # Run as: openroad -no_splash -exit -python scripts/check_floorplan.py
-#           --results DIR --config flow/config.mk
+#           --results DIR --config flow/config.mk [flow/compact.mk] --utilization PCT
 
 import argparse
 import os
@@ -16,7 +16,6 @@ import odb
 # Targets
 # ==============================================================================
 
-UTILIZATION_PCT    = 54.0
 UTILIZATION_SLACK  = 1.0
 ASPECT_RATIO       = 2.0
 SOUTH_STRIP_UM     = 20.0
@@ -67,9 +66,11 @@ def load(path):
     return db, db.getChip().getBlock()
 
 
+# The last setting counts, as in make, so a derivative's file read after the
+# design's configuration overrides it.
 def config_value(text, name):
-    found = re.search(r"^export\s+%s\s*=\s*(.*)$" % name, text, re.M)
-    return found.group(1).strip() if found else None
+    found = re.findall(r"^export\s+%s\s*=\s*(.*)$" % name, text, re.M)
+    return found[-1].strip() if found else None
 
 
 def microns(block, value):
@@ -109,15 +110,15 @@ def check_outline(block, core):
            "die %.2f x %.2f um, %.3f:1 west-east" % (width, height, width / height))
 
 
-def check_utilization(synth_block, block, core):
+def check_utilization(synth_block, block, core, target):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     start = sum(area(synth_block, inst) for inst in synth_block.getInsts())
     start_pct = 100.0 * start / core_area
     placed = sum(area(block, inst) for inst in block.getInsts()
                  if not inst.getMaster().getName().startswith(("FILLER", "DECAP")))
-    record(abs(start_pct - UTILIZATION_PCT) <= UTILIZATION_SLACK, "utilization",
-           "%.1f%% at synthesis (%.0f of %.0f um2), %.1f%% placed with taps and repair"
-           % (start_pct, start, core_area, 100.0 * placed / core_area))
+    record(abs(start_pct - target) <= UTILIZATION_SLACK, "utilization",
+           "%.1f%% at synthesis, target %.0f%% (%.0f of %.0f um2), %.1f%% placed with taps and repair"
+           % (start_pct, target, start, core_area, 100.0 * placed / core_area))
 
 
 def check_macros(block, core, halo, legal):
@@ -412,13 +413,16 @@ def check_bus(block, core):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--results", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, nargs="+")
+    parser.add_argument("--utilization", required=True, type=float)
     parser.add_argument("--odb", default="3_place.odb")
     parser.add_argument("--pending", default="signoff/pending")
     options = parser.parse_args()
 
-    with open(options.config) as handle:
-        config_text = handle.read()
+    config_text = ""
+    for path in options.config:
+        with open(path) as handle:
+            config_text += handle.read()
     _, synth_block = load(os.path.join(options.results, "1_synth.odb"))
     db, block = load(os.path.join(options.results, options.odb))
     tech = db.getTech()
@@ -427,7 +431,7 @@ def main():
             float(config_value(config_text, "MACRO_ROWS_HALO_Y")))
 
     check_outline(block, core)
-    check_utilization(synth_block, block, core)
+    check_utilization(synth_block, block, core, options.utilization)
     check_macros(block, core, halo, not options.odb.startswith("3_3"))
     check_pins(block, tech)
     check_layers(block, tech, config_text)

@@ -6,9 +6,8 @@ import pathlib
 import sys
 import time
 
-STEPS = ["eco_src", "model", "isolation", "carry_save_spans", "reset_rtl", "faults", "unit",
-         "eco_reset_netlist", "function", "flow", "early", "floorplan", "gating", "vt", "scan_shift",
-         "reset_netlist"]
+STEPS = ["model", "isolation", "carry_save_spans", "reset_rtl", "faults", "unit",
+         "function", "flow", "early", "floorplan", "gating", "vt", "scan_shift", "reset_netlist"]
 
 folder = pathlib.Path(sys.argv[1])
 passed = 0

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 include = "signoff/hakodate_sic.limits.toml"
-design  = "design.json"
+design  = "eco/design_release14.json"
 patience = 4
 
 # ==============================================================================

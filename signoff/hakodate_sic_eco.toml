@@ -3,9 +3,9 @@
 # ------------------------------------------------------------------------------
 
 # The same limits as release 1.4's configuration, on the database that the
-# APB ECO leaves, against the RTL and tests of the patched copy.
+# APB ECO leaves, against the RTL and tests at the root.
 include = "signoff/hakodate_sic.limits.toml"
-design  = "eco/design.json"
+design  = "design.json"
 patience = 4
 
 # ==============================================================================

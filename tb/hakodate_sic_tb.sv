@@ -327,24 +327,69 @@ module hakodate_sic_tb;
     bit           chained;
   } access_t;
 
+  typedef struct {
+    int edge_index;
+    bit presetn_high;
+    int rise_edges;
+    int fall_edges;
+  } setup_t;
+
   access_t apb_requests [$];
   bit      apb_busy;
-  int      apb_waits_max;
-  int      release_edges;
+  int      apb_accesses;
+  int      apb_held;
 
-  // rising pclk edges since presetn last rose, the first edge after the rise being 1
-  initial begin : release_counter
-    release_edges = 0;
+  // Edges are counted from the start and from the last rise and fall of
+  // presetn as the edges sample it, the first edge at the new level being 1.
+  // presetn never moves at a rising pclk edge, so the sampling has no race.
+  int   pclk_edges;
+  int   rise_edges;
+  int   fall_edges;
+  int   rise_edge_index;
+  logic presetn_sampled;
+
+  initial begin : presetn_edges
+    pclk_edges      = 0;
+    rise_edges      = 0;
+    fall_edges      = 0;
+    rise_edge_index = 0;
+    presetn_sampled = 1'bx;
     forever begin
       @(posedge pclk);
-      release_edges++;
+      pclk_edges++;
+      if (presetn === 1'b1 && presetn_sampled !== 1'b1) begin
+        rise_edges      = 0;
+        rise_edge_index = pclk_edges;
+      end
+      if (presetn !== 1'b1 && presetn_sampled === 1'b1)
+        fall_edges = 0;
+      rise_edges++;
+      fall_edges++;
+      presetn_sampled = presetn;
     end
   end
+
+  // An access completes at the edge after its setup phase. A setup phase
+  // before the fourth edge after a rise, or from the fourth edge after a fall,
+  // is answered at the fourth edge after the rise, so the access completes at
+  // the fifth. The result is 0 while presetn still holds the access.
+  function automatic int due_edge(input setup_t setup);
+    if (setup.presetn_high && setup.rise_edges >= 4)
+      return setup.edge_index + 1;
+    if (setup.presetn_high)
+      return setup.edge_index - setup.rise_edges + 5;
+    if (setup.fall_edges <= 3)
+      return setup.edge_index + 1;
+    if (rise_edge_index > setup.edge_index)
+      return rise_edge_index + 4;
+    return 0;
+  endfunction
 
   // With hold set the task returns before the completion edge and leaves apb_psel
   // high, so that the next transfer's setup phase follows that edge directly.
   task automatic apb_transfer(input access_t request, input bit hold, output logic [31:0] rdata,
-                              output logic slverr, output bit timeout, output int done_edge);
+                              output logic slverr, output bit timeout, output setup_t setup,
+                              output int done_edge);
     int waits;
     @(negedge pclk);
     apb_psel    = 1'b1;
@@ -355,6 +400,8 @@ module hakodate_sic_tb;
 
     @(negedge pclk);
     apb_penable = 1'b1;
+    setup       = '{edge_index: pclk_edges, presetn_high: presetn_sampled === 1'b1,
+                    rise_edges: rise_edges, fall_edges: fall_edges};
 
     // outputs come from registers, so the value at the falling edge is the
     // value that the next rising edge samples
@@ -366,9 +413,7 @@ module hakodate_sic_tb;
     timeout   = apb_pready !== 1'b1;
     rdata     = apb_prdata;
     slverr    = apb_pslverr;
-    done_edge = release_edges + 1;
-    if (waits > apb_waits_max)
-      apb_waits_max = waits;
+    done_edge = pclk_edges + 1;
     if (hold && !timeout)
       return;
 
@@ -458,7 +503,9 @@ module hakodate_sic_tb;
     logic [31:0] rdata;
     logic        slverr;
     bit          timeout;
+    setup_t      setup;
     int          done_edge;
+    int          due;
     bit          hold;
     logic [31:0] value;
 
@@ -468,7 +515,8 @@ module hakodate_sic_tb;
     apb_paddr     = 12'h000;
     apb_pwdata    = 32'h0;
     apb_busy      = 1'b0;
-    apb_waits_max = 0;
+    apb_accesses  = 0;
+    apb_held      = 0;
     apb_requests.delete();
 
     forever begin
@@ -477,7 +525,18 @@ module hakodate_sic_tb;
         request  = apb_requests.pop_front();
         apb_busy = 1'b1;
         hold     = apb_requests.size() != 0 && apb_requests[0].chained;
-        apb_transfer(request, hold, rdata, slverr, timeout, done_edge);
+        apb_transfer(request, hold, rdata, slverr, timeout, setup, done_edge);
+        due = due_edge(setup);
+        if (!timeout) begin
+          apb_accesses++;
+          if (due != setup.edge_index + 1)
+            apb_held++;
+          if (done_edge != due)
+            fail($sformatf("%s: %s 0x%03h with its setup phase at pclk edge %0d (%s) completed at edge %0d, expected %s",
+                           access_name(request), request.write ? "write" : "read", request.addr,
+                           setup.edge_index, edge_context(setup, done_edge), done_edge,
+                           due > 0 ? $sformatf("at %0d", due) : "after presetn rose"));
+        end
         if (timeout)
           fail($sformatf("APB access to 0x%03h got no apb_pready in %0d pclk cycles",
                          request.addr, READY_TIMEOUT));
@@ -488,12 +547,11 @@ module hakodate_sic_tb;
                 fail($sformatf("event %0d (cycle %0d): %s 0x%03h apb_pslverr %0d, expected %0d",
                                request.index + 1, event_cycle(request.index),
                                request.write ? "write" : "read", request.addr, slverr, request.slverr));
-              // The due edge is a latest one, since it allows for the wait
-              // state that the normal access of section 4.1 does not have.
-              if (request.edge_due > 0 && done_edge > request.edge_due)
-                fail($sformatf("event %0d (cycle %0d): %s 0x%03h completed at pclk edge %0d after presetn rose, expected by %0d",
+              if (request.edge_due > 0 && done_edge - rise_edge_index + 1 != request.edge_due)
+                fail($sformatf("event %0d (cycle %0d): %s 0x%03h completed at pclk edge %0d after presetn rose, expected at %0d",
                                request.index + 1, event_cycle(request.index),
-                               request.write ? "write" : "read", request.addr, done_edge, request.edge_due));
+                               request.write ? "write" : "read", request.addr,
+                               done_edge - rise_edge_index + 1, request.edge_due));
               value = rdata & request.mask;
               if (!request.write && request.bounded) begin
                 if ($isunknown(value) || value < 32'(request.data[15:0]) || value > 32'(request.data[31:16]))
@@ -520,6 +578,23 @@ module hakodate_sic_tb;
       end
     end
   end
+
+  function automatic string access_name(input access_t request);
+    case (request.kind)
+      EVENT_ACCESS: return $sformatf("event %0d (cycle %0d)", request.index + 1, event_cycle(request.index));
+      SOLVER_POLL:  return "SOLVER poll";
+      default:      return "BLOCK_MAX read";
+    endcase
+  endfunction
+
+  function automatic string edge_context(input setup_t setup, input int done_edge);
+    if (setup.presetn_high)
+      return $sformatf("edge %0d after presetn rose", setup.rise_edges);
+    if (setup.fall_edges <= 3 || rise_edge_index <= setup.edge_index)
+      return $sformatf("edge %0d after presetn fell", setup.fall_edges);
+    return $sformatf("edge %0d after presetn fell, completion at edge %0d after it rose",
+                     setup.fall_edges, done_edge - rise_edge_index + 1);
+  endfunction
 
   function automatic bit apb_idle();
     return apb_requests.size() == 0 && !apb_busy;
@@ -713,10 +788,7 @@ module hakodate_sic_tb;
         OP_CORE_LOW:  rst_n   = 1'b0;
         OP_CORE_HIGH: rst_n   = 1'b1;
         OP_APB_LOW:   presetn = 1'b0;
-        OP_APB_HIGH: begin
-          presetn       = 1'b1;
-          release_edges = 0;
-        end
+        OP_APB_HIGH:  presetn = 1'b1;
         OP_SCAN_HIGH: scan_mode = 1'b1;
         OP_SCAN_LOW:  scan_mode = 1'b0;
         default: ;
@@ -899,8 +971,8 @@ module hakodate_sic_tb;
       $display("%0d outputs due just after a core reset were left unchecked", window_outputs);
 
     // figures
-    $display("checked %0d of %0d outputs, %0d mismatches, %0d downlink edges, %0d APB wait states at most",
-             outputs_checked, expect_count, mismatches, dl_checked, apb_waits_max);
+    $display("checked %0d of %0d outputs, %0d mismatches, %0d downlink edges, %0d APB accesses (%0d held by presetn)",
+             outputs_checked, expect_count, mismatches, dl_checked, apb_accesses, apb_held);
     $display("FIGURE cycles %0d", end_cycle + 1);
     if (latency_full > 0)
       $display("FIGURE latency_cycles %0d", latency_full);

@@ -37,10 +37,14 @@ RESET_SAMPLE_GUARD = 8
 APPLY_IN_RESET_MARGIN = 200
 APPLY_AFTER_RESET = 800
 
-# Accesses held over the release of presetn, in clk cycles and pclk edges
-HELD_AFTER_FALL = 60
+# Accesses held over the release of presetn, in clk cycles and pclk edges.
+# The setup phase of an access comes at the second pclk edge after its cycle,
+# so from 30 cycles after the fall it is at the fourth edge or later and is
+# held, and up to 20 cycles after the rise it is at the fourth edge at the
+# latest, which completes at the fifth.
+HELD_AFTER_FALL = 30
 HELD_BEFORE_RISE = 200
-HELD_AFTER_RISE = 10
+HELD_AFTER_RISE = 20
 HELD_COMPLETION = 60
 RELEASE_EDGE = 5
 
@@ -442,7 +446,7 @@ class Model:
 
     def _apply(self, cycle):
         if self.apb_in_reset or _within(self.apb_reset_edges, cycle - STATUS_SETTLE, cycle):
-            raise ModelError(f"apply at cycle {cycle} before core_ready is refreshed after an APB reset")
+            raise ModelError(f"apply at cycle {cycle} next to an APB reset")
         core_busy = self.in_reset or cycle < self.reset_high + CLEAR_CYCLES - 6
         if self.reset_low is not None and core_busy:
             if cycle < self.reset_low + APPLY_IN_RESET_MARGIN:

@@ -238,10 +238,17 @@ class HeldAccessTest(unittest.TestCase):
     def test_edge_outside_the_release_is_refused(self):
         with self.assertRaises(ModelError):
             self.pulse([Event(1200, OP_READ, flags=FLAG_EDGE, addr=reg.ID, mask=1)])
+        with self.assertRaises(ModelError):
+            self.pulse([Event(1171, OP_READ, flags=FLAG_EDGE, addr=reg.ID, mask=1)])
+
+    def test_edges_at_both_ends_of_the_hold(self):
+        for cycle in (1030, 1170):
+            _, _, resolved = self.pulse([Event(cycle, OP_READ, flags=FLAG_EDGE, addr=reg.ID, mask=1)])
+            self.assertEqual([e.flags for e in resolved if e.op == OP_READ], [0x52])
 
     def test_access_next_to_the_fall_is_refused(self):
         with self.assertRaises(ModelError):
-            self.pulse([read(1030, reg.ID)])
+            self.pulse([read(1029, reg.ID)])
 
     def test_read_under_way_at_the_fall_returns_old_value(self):
         events = [write(500, reg.CONFIG, 0x1250), read(1000, reg.CONFIG),

@@ -10,6 +10,7 @@ module sic_registers_access_tb;
   localparam int          CLEAR_CYCLES = 256;
   localparam int          APPLY_LIMIT  = 100;
   localparam int          KEEP_CYCLES  = 400;
+  localparam int          HOLD_EDGES   = 4;
   localparam int          RUN_LIMIT_NS = 100000;
   localparam logic [11:0] ID           = 12'h000;
   localparam logic [11:0] CONFIG       = 12'h004;
@@ -214,6 +215,43 @@ module sic_registers_access_tb;
     end
   endtask
 
+  // The access phase is held for HOLD_EDGES edges past the completion edge,
+  // which APB masters never do. The slave must not answer it a second time.
+  task automatic apb_hold(input transfer_t transfer, input string what);
+    int   edges;
+    logic ready;
+
+    @(negedge pclk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = transfer.write;
+    apb_paddr   = transfer.address;
+    apb_pwdata  = transfer.data;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    edges       = 0;
+    do begin
+      @(posedge pclk);
+      edges++;
+      ready = apb_pready;
+    end while (ready !== 1'b1 && edges <= 40);
+    checks++;
+    if (ready !== 1'b1)
+      fail($sformatf("%s: no apb_pready", what));
+
+    for (int e = 1; e <= HOLD_EDGES; e++) begin
+      @(posedge pclk);
+      checks++;
+      if (apb_pready !== 1'b0)
+        fail($sformatf("%s: apb_pready %b at edge %0d of the access phase held past its completion",
+                       what, apb_pready, e));
+    end
+    @(negedge pclk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+  endtask
+
   function automatic transfer_t write_of(input logic [11:0] address, input logic [31:0] data);
     return '{1'b1, address, data};
   endfunction
@@ -274,6 +312,13 @@ module sic_registers_access_tb;
                   write_of(LOADING, 32'h0000_0010), read_of(SCALE, 32'h0007_003F),
                   read_of(SCALE, 32'h0007_003F)};
     apb_run(transfers, 1'b0, "reads of SCALE");
+
+    // an access phase held past its completion is answered once
+    apb_hold(write_of(LOADING, 32'h0000_0321), "held write");
+    apb_hold(read_of(LOADING, 32'h0000_0321), "held read");
+    transfers = '{read_of(LOADING, 32'h0000_0321), write_of(LOADING, 32'h0000_0010)};
+    apb_run(transfers, 1'b0, "after the held access phases");
+    $display("access: phases held for %0d edges past their completion, answered once", HOLD_EDGES);
 
     // applied settings reach the core and survive an APB reset
     transfers = '{write_of(APPLY, 32'h0000_0001)};

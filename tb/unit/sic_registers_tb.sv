@@ -14,6 +14,10 @@ module sic_registers_tb;
   localparam logic [45:0] POWER_UP       = 46'h2A5A_5C3C_96E1;
   localparam logic [52:0] STALE_STATUS   = 53'h0F_0F0F_0F0F_0F0F;
 
+  // apply against the fall of presetn: completion edge, fall before edge 1 in ns
+  localparam int          FALL_COMPLETIONS [6] = '{1, 2, 3, 4, 2, 1};
+  localparam real         FALL_LEADS [6]       = '{5.0, 5.0, 5.0, 5.0, 3.0, 9.9};
+
   // ===========================================================================
   // Clocks, resets and design under test
   // ===========================================================================
@@ -164,6 +168,11 @@ module sic_registers_tb;
 
   int   waits_max;
   int   access_clk_edge;
+  int   access_done_edge;
+  int   pclk_edges;
+
+  always @(posedge pclk)
+    pclk_edges <= pclk_edges + 1;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] rdata, output logic slverr, output int waits);
@@ -184,6 +193,8 @@ module sic_registers_tb;
     end
     if (apb_pready !== 1'b1)
       fail($sformatf("no apb_pready on 0x%03h", address));
+    // pready seen at a falling edge: the access completes at the next rising one
+    access_done_edge = pclk_edges + 1;
     rdata  = apb_prdata;
     slverr = apb_pslverr;
     @(negedge pclk);
@@ -246,6 +257,7 @@ module sic_registers_tb;
     checks            = 0;
     waits_max         = 0;
     clk_edges         = 0;
+    pclk_edges        = 0;
     captures          = 0;
     settings_changes  = 0;
     rst_n             = 1'b0;
@@ -394,25 +406,39 @@ module sic_registers_tb;
     wait_clk(STATUS_LIMIT);
     apb_read(12'h014, 32'h0000_0200, 32'h0000_0300, 1'b0);
 
-    // A clear in the cycle of a new event leaves the bit set. A capture with
-    // an event is forced in the cycle in which the write takes effect.
-    apb_write(12'h014, 32'h0000_0200, 1'b0);
-    apb_read(12'h014, 32'h0000_0000, 32'h0000_0300, 1'b0);
-    fork
+    // W1C against a new event. A capture with an event is forced at the edge
+    // that ends the write's setup phase, where the clear acts and set wins,
+    // and one edge earlier, where the clear removes the event.
+    for (int offset = -1; offset <= 0; offset++) begin
       apb_write(12'h014, 32'h0000_0200, 1'b0);
-      begin
-        @(posedge apb_psel);
-        @(posedge pclk);
-        #1;
-        force dut.status_capture = 1'b1;
-        force dut.events_snapshot = 2'b10;
-        @(posedge pclk);
-        #1;
-        release dut.status_capture;
-        release dut.events_snapshot;
-      end
-    join
-    apb_read(12'h014, 32'h0000_0200, 32'h0000_0300, 1'b0);
+      apb_read(12'h014, 32'h0000_0000, 32'h0000_0300, 1'b0);
+      fork
+        begin
+          @(negedge pclk);
+          apb_write(12'h014, 32'h0000_0200, 1'b0);
+        end
+        begin
+          repeat (2 + offset) @(negedge pclk);
+          #1;
+          force dut.status_capture = 1'b1;
+          force dut.events_snapshot = 2'b10;
+          @(posedge pclk);
+          expect_equal("setup phase at the forced capture", apb_psel & ~apb_penable, offset == 0);
+          #1;
+          release dut.status_capture;
+          // A released variable keeps its forced value until it is assigned
+          // again, so the snapshot is held empty until a real status send.
+          force dut.events_snapshot = 2'b00;
+        end
+      join
+      read_value(12'h014, rdata);
+      expect_equal($sformatf("STATUS after a W1C of burst_early with an event %s the write's setup edge",
+                             offset == 0 ? string'("at") : string'("one edge before")),
+                   rdata & 32'h0000_0300, offset == 0 ? 32'h0000_0200 : 32'h0000_0000);
+      @(posedge clk iff dut.status_send);
+      @(negedge clk);
+      release dut.events_snapshot;
+    end
     apb_write(12'h014, 32'h0000_0200, 1'b0);
     apb_read(12'h014, 32'h0000_0000, 32'h0000_0300, 1'b0);
 
@@ -547,6 +573,85 @@ module sic_registers_tb;
     else
       $display("status after an APB reset followed %0d clk cycles after presetn rose",
                seen_edge - start_edge);
+
+    // ---- apply against the fall of presetn --------------------------------------
+    // The APB side accepts an apply answered at edge 0 to 3 after the fall,
+    // but the status reset closes the core's side of the transfer from about
+    // three clk cycles after the fall, so only one answered before the fall
+    // reaches the core.
+    for (int pass = 0; pass < 6; pass++) begin : apply_at_fall
+      int          completion;
+      real         lead;
+      int          fall_base;
+      int          done;
+      logic [45:0] kept;
+      logic [19:0] loading;
+
+      completion = FALL_COMPLETIONS[pass];
+      lead       = FALL_LEADS[pass];
+      loading    = 20'h0_2000 + 20'(pass);
+      apb_write(12'h004, 32'h0000_1361, 1'b0);
+      apb_write(12'h008, 32'h0155_00AA, 1'b0);
+      apb_write(12'h00C, {12'd0, loading}, 1'b0);
+      applied_settings = pack(32'h0000_1361, 32'h0155_00AA, {12'd0, loading});
+      wait_clk(300);
+      captures_before = captures;
+      kept            = settings;
+
+      @(negedge pclk);
+      fork
+        begin
+          repeat (completion - 1) @(negedge pclk);
+          apb_access(1'b1, 12'h010, 32'h0000_0001, rdata, slverr, waits);
+        end
+        begin
+          @(negedge pclk);
+          #(15.0 - lead);
+          presetn   = 1'b0;
+          fall_base = pclk_edges;
+          repeat (8) @(posedge pclk);
+          @(negedge pclk);
+          presetn = 1'b1;
+        end
+      join
+      done = access_done_edge - fall_base;
+      expect_equal($sformatf("completion edge after the fall of APPLY, pass %0d", pass), done, completion);
+      expect_equal($sformatf("pslverr of APPLY completed at edge %0d after the fall", completion), slverr, 1'b0);
+      expect_equal("applied copy after the APB reset", dut.applied, DEFAULTS);
+
+      // core_ready is not reset with the APB side, so the access held by the
+      // reset already reads it set
+      apb_read(12'h014, 32'h0000_0002, 32'h0000_0003, 1'b0);
+      wait_clk(400);
+      if (completion == 1) begin
+        expect_equal("capture of APPLY completed at edge 1 after the fall", captures - captures_before, 1);
+        expect_equal("settings of APPLY completed at edge 1 after the fall", settings, applied_settings);
+      end
+      else begin
+        expect_equal($sformatf("capture of APPLY completed at edge %0d after the fall", completion),
+                     captures - captures_before, 0);
+        expect_equal($sformatf("settings kept by the core, APPLY completed at edge %0d after the fall",
+                               completion), settings, kept);
+      end
+      $display("apply completed at edge %0d after presetn fell %.1f ns before edge 1: pslverr %0b, %0d captures",
+               done, lead, slverr, captures - captures_before);
+    end
+
+    // ---- apply after the fall of rst_n ------------------------------------------
+    // Setup phase 35 ns after the fall, five clk plus three pclk cycles: the
+    // APB side already reads the core as not ready, so the apply is refused
+    // and the reload brings the applied copy, not the register file.
+    apb_write(12'h00C, 32'h0000_0555, 1'b0);
+    captures_before = captures;
+    @(negedge pclk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge pclk);
+    apb_access(1'b1, 12'h010, 32'h0000_0001, rdata, slverr, waits);
+    expect_equal("pslverr of APPLY 35 ns after rst_n fell", slverr, 1'b1);
+    rst_n = 1'b1;
+    wait_clk(600);
+    expect_equal("reload after the refused apply", captures - captures_before, 1);
+    expect_equal("applied copy in use after the refused apply", settings, DEFAULTS);
 
     // ---- apply racing a core reset ----------------------------------------------
     // An apply accepted just as the core reset starts is left in flight. The

@@ -1,6 +1,6 @@
 {
   "top": "hakodate_sic",
-  "files": ["build/eco/src/rtl/*.sv"],
+  "files": ["build/frozen/src/rtl/*.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
@@ -10,10 +10,10 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "hakodate_sic_tb",
-    "files": ["build/eco/src/tb/hakodate_sic_tb.sv"],
+    "files": ["build/frozen/src/tb/hakodate_sic_tb.sv"],
     "inc": [],
     "timescale": "1ns/1ps",
-    "data": ["build/eco/src/tests/cases"],
+    "data": ["build/frozen/src/tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=half_rate", "+test=idle", "+test=core_reset",
                  "+test=apb_reset", "+test=settings", "+test=long_burst", "+test=random_bursts",
@@ -21,7 +21,7 @@
                  "+test=sequences"]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/src/model/hakodate_sic/core.py",
+  "model": "build/frozen/src/model/hakodate_sic/core.py",
   "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
