@@ -566,8 +566,11 @@ signoff-hakodate_sic signoff-hakodate_sic_compact: signoff-%:
 signoff-design: $(SIGNOFF_STAGE)
 	$(MAKE) --no-print-directory -k -j3 --output-sync=target signoff-run signoff-checks signoff-views
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv for a layout that changed.
+SIGNOFF_FLAGS ?=
+
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 signoff-checks:
 	openroad -no_splash -exit -python scripts/check_floorplan.py --results $(RESULTS) \

@@ -1104,45 +1104,49 @@ bus strip need.
 --------------
 
 The derivative uses the scripts of the design of record with the settings
-of its own configuration file, which names its outline and its placement
-density. Every script finds its objects by query and derives positions
-from the core, so the macro columns, the pin groups, the bus stages and
-the clock quarters scale with the outline.
+of its own configuration file, which names its outline, its placement
+density, the width of the pin-edge keep-outs, the top of the bus pins and
+the pitch of the M8 straps. Every script finds its objects by query and
+derives positions from the core, so the macro columns, the pin groups, the
+bus stages and the clock quarters scale with the outline.
 
 The free width is shared out between the channels by the same weights,
-so that each channel keeps 84.6% of its width. The table below gives the
-standard-cell area that each channel held in run 14 north of the strip,
-and the share of the derivative's channel that the same area fills. The
-strip held 4,482 um2 of cells in run 14, 53% of its area. The derivative's
-strip has 5,301 um2, so about 1,300 um2 of those cells must move north
-into the channels, which brings the channels to 40 to 60%. The placement
-density is set to 0.68 over all free rows, against the 59% that the
-standard cells of run 14 (9,151 um2) fill there.
+so that each channel keeps 84.6% of its width. The following table gives
+the standard-cell area that each channel held in run 14 north of the
+strip, outside the keep-outs, and the share of the derivative's free rows
+there, less halos and 4 um keep-outs, that the same area fills.
 
 ==============  ======  ===========  ============  ============
 Channel         Weight  Width (um)   Run 14 cells  Compact fill
 ==============  ======  ===========  ============  ============
-input           12      12.14        217 um2       21%
-workspace       24      24.28        994 um2       49%
-bank crossbar   14      14.17        444 um2       37%
-per-bin         42      42.50        2,000 um2     56%
-weights         9       9.11         192 um2       25%
-output          10      10.12        343 um2       40%
-east margin     6       6.07         34 um2        7%
+workspace       24      24.28        987 um2       61%
+bank crossbar   14      14.17        421 um2       66%
+per-bin         42      42.50        1,978 um2     68%
+weights         9       9.11         188 um2       55%
+output          10      10.12        338 um2       56%
 ==============  ======  ===========  ============  ============
 
-The soft keep-outs along the macro pin edges keep their 4 um width and
-their length, so hold repair has the same room beside each SRAM as in
-run 14.
+The strip held 4,482 um2 of cells in run 14, 53% of its area, and the
+derivative's strip has 5,188 um2 of free rows, so about 1,300 um2 of those
+cells must move north into the channels.
+
+Run 14 put only 56 of its 2,105 hold buffers in the 4 um keep-outs along
+the SRAM pin edges, and none of them drives an SRAM pin. The derivative
+therefore keeps 1 um beyond the 1 um halo (2 um keep-outs), which gives
+about 1,000 um2 of rows back to placement. Global placement then sees about
+14,180 um2 of free rows less keep-outs, taps and the fixed bus registers,
+for the 9,077 um2 of movable cells that run 14 had at that step (64%), and
+its target density is 0.70.
 
 16.3 Pins and bus
 -----------------
 
-The pin groups keep their shares of each edge. On the west edge the 160
-``dl_in`` pins then stand 0.207 um apart and the 65 sample inputs 0.75 um
-apart, and the east edge is the mirror with 33 outputs 1.47 um apart. The
-70 APB pins stand 0.66 um apart on the north edge. Every pitch is more than
-four M4 or M5 tracks.
+The pin groups keep their shares of each edge, except the bus pins, which
+end at 22% of the west and east edges, level with the top of the strip at
+25.2 um. The 160 ``dl_in`` pins then stand 0.131 um apart (2.7 M4 tracks)
+and the 65 sample inputs 0.75 um apart, and the east edge is the mirror
+with 33 outputs 1.47 um apart. The 81 APB pins stand 0.57 um apart on the
+north edge.
 
 The bus stages stand at a third and two thirds of the core width, at 74.0
 and 146.9 um, so each segment is about 73 um long, against 80 um in
@@ -1152,14 +1156,16 @@ columns of 54 registers, 14.6 um high in the 24.2 um strip.
 16.4 Power and clock
 --------------------
 
-The grid keeps its layers, widths and pitches. The same current flows
-through a grid that is 17% smaller in area, and the distance from any cell
-to the nearest M8 and M9 strap does not change, so the static drop is
-expected near release 1.5's 1.41% and is measured at sign-off against the
-3% limit, with 1.5 mW for each SRAM. The clock tree is built by the same
-script, whose quarters and channels follow the core, and the distances
-from the root shrink by about 9%, so insertion at SS is expected at or
-below release 1.5's 253 ps.
+The grid keeps its layers and widths. With the M8 pitch of 21.6 um the
+highest strap would end 13.9 um below the core's north edge, where every
+SRAM column starts, so the derivative has six M8 straps a supply at a
+19.8 um pitch. The same current flows through a core that is 17% smaller,
+so the current density rises by a factor of 1.2, and the static drop is
+expected near 1.7%, against release 1.5's 1.41% and the 3% limit, with
+1.5 mW for each SRAM. The clock tree is built by the same script, whose
+quarters and channels follow the core, and the distances from the root
+shrink by about 9%, so insertion at SS is expected at or below release
+1.5's 253 ps.
 
 16.5 Goals
 ----------

@@ -19,13 +19,26 @@ export DESIGN_NICKNAME = hakodate_sic_compact
 export DIE_AREA  = 0 0 220.860 110.430
 export CORE_AREA = 1.080 1.080 219.780 109.350
 
+# Keep-outs of 1 um beyond the halo along the SRAM pin edges. Run 14 put 56
+# of its 2,105 hold buffers in the 4 um strips, so the rows go to placement.
+export HSIC_PIN_STRIP = 2.0
+
+# The bus pins end at the top of the 24.2 um strip.
+export HSIC_BUS_PIN_TOP = 0.22
+
+# Six M8 straps a net at 19.8 um in place of five at 21.6 um, so that no
+# row lies further than half a pitch from a strap of each supply.
+export HSIC_M8_PITCH  = 19.8
+export HSIC_M8_OFFSET = 1.0
+
 # ==============================================================================
 # Placement
 # ==============================================================================
 
-# Standard cells fill 52% of the free rows at synthesis and about 60% once
-# scan, the tree and repair are in.
-export PLACE_DENSITY = 0.68
+# Run 14 had 9,077 um2 of movable cells at global placement. Here the free
+# rows less keep-outs, taps and the fixed bus registers hold about 14,180
+# um2, so the placer starts at 64% and the target leaves 6 points.
+export PLACE_DENSITY = 0.70
 
 # ==============================================================================
 # Clock tree

@@ -109,6 +109,9 @@ foreach inst [$block getInsts] {
 # the global placer off a strip along each pin edge, so repair can put them
 # there later.
 set pin_strip 4.0
+if {[info exists ::env(HSIC_PIN_STRIP)]} {
+  set pin_strip $::env(HSIC_PIN_STRIP)
+}
 foreach inst $placed {
   set box [$inst getBBox]
   set left   [ord::dbu_to_microns [$box xMin]]

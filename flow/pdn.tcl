@@ -25,7 +25,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followp
 add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch 5.4   -offset 0.300 -spacing 0.072
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4   -offset 0.513 -spacing 0.096
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8  -offset 2.0   -spacing 0.544
-add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 21.6  -offset 4.0   -spacing 1.6
+# A derivative outline may set the M8 pitch and offset, so that the north
+# and south bands get a strap within half a pitch.
+set mesh_pitch  21.6
+set mesh_offset 4.0
+if {[info exists ::env(HSIC_M8_PITCH)]} {
+  set mesh_pitch  $::env(HSIC_M8_PITCH)
+  set mesh_offset $::env(HSIC_M8_OFFSET)
+}
+add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch $mesh_pitch -offset $mesh_offset -spacing 1.6
 add_pdn_stripe -grid core -layer M9 -width 1.6   -pitch 21.6  -offset 4.0   -spacing 1.6
 
 # The default via arrays on M6/M7 and M8/M9 break the cut spacing of the

@@ -55,10 +55,16 @@ proc place_edge {edge from to names} {
 # West and east edges
 # ==============================================================================
 
-place_edge west 0.03 0.33 [ports dl_in*]
+# A lower outline sets the top of the bus pins level with its strip.
+set bus_top 0.33
+if {[info exists ::env(HSIC_BUS_PIN_TOP)]} {
+  set bus_top $::env(HSIC_BUS_PIN_TOP)
+}
+
+place_edge west 0.03 $bus_top [ports dl_in*]
 place_edge west 0.46 0.90 [ports in_valid in_rx_i* in_rx_q* in_ref_i* in_ref_q*]
 
-place_edge east 0.03 0.33 [ports dl_out*]
+place_edge east 0.03 $bus_top [ports dl_out*]
 place_edge east 0.46 0.90 [ports out_valid out_i* out_q*]
 
 # ==============================================================================
