@@ -427,3 +427,71 @@ a patch of ``make unit-fault``.
      - Rewritten for release 1.5.
      - the documents of release 1.5
 
+
+6 Review of the compact derivative
+==================================
+
+The plan of the compact derivative (specification, section 16) was
+reviewed before any layout run of it by a reviewer who had no part in it
+and got the requirements, the plan and the flow scripts. The review worked
+the cell area of run 14 against the room of each channel and of the
+strip, the pins of each edge against their pitch, the bus segments'
+budgets over the new distances, the power grid's straps against the new
+core, the hold buffers of run 14 against the keep-outs, and the clock
+tree's distances, from queries of run 14's final database and a model of
+the derivative's rows. It found the faults DR-35 to DR-39, which the
+following table gives, and no fault in the outline, the channel widths,
+the pin pitches, the bus budgets, the bus registers' fit in the strip or
+the clock tree's scaling. All five were fixed in the plan before the
+first layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 24 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-35
+     - Global placement counts the soft keep-outs along the SRAM pin
+       edges as blocked. With 4 um keep-outs the derivative leaves it
+       about 13,380 um2 for the 9,077 um2 of movable cells that run 14 had
+       at that step, 67.8% against a target density of 0.68, and the
+       plan's channel fills left the keep-outs and halos in the room.
+     - high
+     - Keep-outs of 2 um (DR-36), a target density of 0.70 against a
+       start near 64%, and the channel table given on free rows less
+       halos and keep-outs.
+     - the derivative's global placement (utilization against target
+       density in its log); the floorplan check
+   * - DR-36
+     - Of run 14's 2,105 hold buffers only 56 stand in the 4 um pin-edge
+       keep-outs, and none drives an SRAM pin, while the keep-outs take
+       1,554 um2 of the derivative's rows.
+     - medium
+     - The derivative's keep-outs end 1 um beyond the halo.
+     - hold buffers of the derivative's final database by class
+       (``scripts/hold_buffers.py``)
+   * - DR-37
+     - The M8 straps are placed from the core's south edge at a 21.6 um
+       pitch, so in the derivative the highest VDD strap ends 13.9 um
+       below the north core edge, where every SRAM column starts, against
+       3.1 um in run 14. The current density also rises by a factor of
+       1.2, so the drop is not near release 1.5's 1.41%.
+     - medium
+     - Six M8 straps a supply at 19.8 um. The expected drop is restated
+       near 1.7%.
+     - static IR drop of the derivative at sign-off
+   * - DR-38
+     - The plan counted 70 APB pins. There are 81, 0.57 um apart.
+     - low
+     - Text corrected.
+     - floorplan check, pin sides
+   * - DR-39
+     - With the bus pins on 3% to 33% of the west and east edges, 54 of
+       160 stand above the derivative's strip, beside the staging column.
+     - low
+     - The bus pins end at 22% of the edge, level with the strip top.
+     - floorplan check; global routing of the derivative

@@ -181,8 +181,10 @@ def check_macros(block, core, halo, legal):
             edge = (right + 0.01, bottom + 1, right + PIN_STRIP_UM, top - 1)
         else:
             edge = (left - PIN_STRIP_UM, bottom + 1, left - 0.01, top - 1)
-        if not any(s[0] <= edge[0] and s[2] >= edge[2] and s[1] <= edge[1] and s[3] >= edge[3]
-                   for s in soft):
+        # One database unit of slack, since a strip of exactly the width
+        # is stored rounded
+        if not any(s[0] <= edge[0] + 0.001 and s[2] >= edge[2] - 0.001
+                   and s[1] <= edge[1] + 0.001 and s[3] >= edge[3] - 0.001 for s in soft):
             bare.append(inst.getName())
     record(not bare, "pin edge keep-outs",
            "soft blockage of %.1f um or more on every pin edge, missing: %s"
