@@ -44,6 +44,14 @@ export PLACE_DENSITY = 0.70
 # Clock tree
 # ==============================================================================
 
+# The first layout (run C1) left the port branches 11 to 22 ps early and
+# delayed 21 port register groups one by one, 24 delay buffers against the
+# goal of 20, with 20 registers still beyond 25 ps. A branch more than 5 ps
+# early now gets the buffer at its top, which moves all its groups at once,
+# and a group whose smaller driver is taken back for slew gets a delay.
+export HSIC_PORT_BRANCH_EARLY = 5.0
+export HSIC_PORT_UNDO_DELAY   = 1
+
 # ==============================================================================
 # Routing
 # ==============================================================================

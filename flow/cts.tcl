@@ -296,8 +296,9 @@ proc ::hsic_report_ports {label} {
 ::hsic_report_ports "After the tree"
 
 # The free port branches (the bus stages) are light, so they arrive early.
-# Each one whose registers lie more than 15 ps before the mean gets a delay
-# buffer at its top, one for the whole branch, in up to four rounds.
+# Each one whose registers lie more than 15 ps (HSIC_PORT_BRANCH_EARLY)
+# before the mean gets a delay buffer at its top, one for the whole branch,
+# in up to four rounds.
 proc ::hsic_flops_below {net} {
   set found {}
   set queue [list $net]
@@ -319,6 +320,10 @@ proc ::hsic_flops_below {net} {
   return $found
 }
 
+set branch_early 15.0
+if {[info exists ::env(HSIC_PORT_BRANCH_EARLY)]} {
+  set branch_early $::env(HSIC_PORT_BRANCH_EARLY)
+}
 set delay_buffers 0
 for {set round 1} {$round <= 4} {incr round} {
   lassign [::clock_arrival::measure clk] name pins means
@@ -340,7 +345,7 @@ for {set round 1} {$round <= 4} {incr round} {
     set offset [expr {([::hsic_mean $times] - $mean_slow) * 1e12}]
     utl::info FLW 959 [format "Port branch %s round %d: %d registers, %+.1f ps from the mean at SS." \
       $name $round [llength $times] $offset]
-    if {$offset < -15.0} { lappend early $name }
+    if {$offset < -$branch_early} { lappend early $name }
   }
   if {![llength $early]} break
   foreach name $early {
@@ -355,6 +360,11 @@ for {set round 1} {$round <= 4} {incr round} {
 # the group is early and the next larger when it is late, so that no
 # buffer is added on a leaf net. An early group whose driver is at its
 # smallest gets a delay buffer in front of the driver.
+# With HSIC_PORT_UNDO_DELAY set, a group whose smaller driver was taken
+# back for its slew gets the delay buffer in the next round instead, since
+# otherwise it is resized and taken back in every round.
+set undo_delay [expr {[info exists ::env(HSIC_PORT_UNDO_DELAY)] && $::env(HSIC_PORT_UNDO_DELAY)}]
+set taken_back {}
 for {set round 1} {$round <= 6} {incr round} {
   lassign [::hsic_clk_latencies] latencies means
   set mean_slow [dict get $means slow]
@@ -371,6 +381,10 @@ for {set round 1} {$round <= 6} {incr round} {
     if {abs($offset) <= 15.0} continue
     set driver [::hsic_driver [[ord::get_db_block] findNet $net_name]]
     if {$driver eq "NULL"} continue
+    if {$undo_delay && $offset < 0 && [dict exists $taken_back [$driver getName]]} {
+      lappend delays [::hsic_output_pin $driver]
+      continue
+    }
     set old [::hsic_resize $driver [expr {$offset < 0 ? -1 : 1}]]
     if {$old ne ""} {
       lappend changes [list $driver $old]
@@ -390,6 +404,7 @@ for {set round 1} {$round <= 6} {incr round} {
     lassign $change inst old
     if {[::hsic_net_slew $inst] > 45.0} {
       $inst swapMaster [[ord::get_db] findMaster $old]
+      dict set taken_back [$inst getName] 1
     }
   }
   estimate_parasitics -placement
