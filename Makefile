@@ -579,7 +579,8 @@ signoff-checks:
 	python3 scripts/check_vt.py $(SIGNOFF_RESULTS)/6_final.odb
 	python3 scripts/scan_shift.py --odb $(SIGNOFF_RESULTS)/6_final.odb --chains $(SIGNOFF_CHAINS)
 	python3 scripts/reset_xcheck.py --netlist $(SIGNOFF_SYNTH)
-	python3 scripts/check_clock.py --odb $(SIGNOFF_RESULTS)/6_final.odb --work build/clock/$(DESIGN)
+	python3 scripts/check_clock.py --odb $(SIGNOFF_RESULTS)/6_final.odb --work build/clock/$(DESIGN) \
+	  --design $(DESIGN)
 
 signoff-sources:
 	python3 scripts/check_isolation.py

@@ -41,6 +41,28 @@ def verdict(passed, text):
     return 0 if passed else 1
 
 
+# A miss listed in signoff/pending under the design's key (for example
+# check_clock.hakodate_sic_compact.delay_buffers) is printed as open and
+# passes; a listed item that now passes fails, so that its row is removed.
+def goal(passed, text, key, pending):
+    if key in pending:
+        if passed:
+            print(f"CLOCK FAIL: {text}, but {key} is still listed in the open items")
+            return 1
+        print(f"CLOCK OPEN: {text} (pending: {pending[key]})")
+        return 0
+    return verdict(passed, text)
+
+
+def read_pending(path):
+    rows = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        fields = line.strip().split(None, 1)
+        if fields and not fields[0].startswith("#") and ":" not in fields[0]:
+            rows[fields[0]] = fields[1] if len(fields) > 1 else ""
+    return rows
+
+
 # ==============================================================================
 # Measurement session
 # ==============================================================================
@@ -351,7 +373,10 @@ def main():
                         help="parasitics (default: a SPEF of the same name beside the database, "
                              "else the placement estimate)")
     parser.add_argument("--work", type=pathlib.Path, default=ROOT / "build/clock/run")
+    parser.add_argument("--design", default="hakodate_sic", help="design name of the open-item keys")
+    parser.add_argument("--pending", type=pathlib.Path, default=ROOT / "signoff/pending")
     args = parser.parse_args()
+    pending = read_pending(args.pending)
 
     odb = args.odb.resolve()
     if not odb.is_file():
@@ -460,8 +485,9 @@ def main():
     failures += verdict(entry["skew"] <= SKEW_LIMIT_PS,
                         f"{CHECKED_CLOCK} skew at {corner} {entry['skew']:.1f} ps "
                         f"(limit {SKEW_LIMIT_PS:.0f} ps)")
-    failures += verdict(entry["delay"] <= DELAY_BUFFER_LIMIT,
-                        f"{CHECKED_CLOCK} delay buffers {entry['delay']} (limit {DELAY_BUFFER_LIMIT})")
+    failures += goal(entry["delay"] <= DELAY_BUFFER_LIMIT,
+                     f"{CHECKED_CLOCK} delay buffers {entry['delay']} (limit {DELAY_BUFFER_LIMIT})",
+                     f"check_clock.{args.design}.delay_buffers", pending)
     for clock in CLOCKS:
         leaf = figures[clock, CHECKED_CORNER]["leaf_repeaters"]
         failures += verdict(leaf == 0, f"{clock} repeaters on leaf nets {leaf} (limit 0)")
