@@ -293,6 +293,13 @@ at a time.
 9 Status
 ========
 
+Release 1.6 keeps release 1.5 (run 14) as the design of record, with its
+views, pins and figures unchanged, and adds the compact derivative of
+section 10. The derivative is routed and passes every check of the
+sign-off command, but it is not signed off: its hold at FF is +1.2 ps
+against the goal of +10 ps for a top's flat timing, and its clock tree
+has 26 delay buffers against 20 (``runs/release16.rst``).
+
 Release 1.5 is release 1.4's layout (run 13) changed by a functional ECO of
 the APB slave, built as run 14 (``runs/release15.rst``). The README gives
 its commit and its sign-off runs. At the APB port the following changes
@@ -336,3 +343,60 @@ modes (into SRAM ``u_pairs.u_covariance_low``), so a top whose flat timing
 sees up to 10 ps more hold demand at the macro's pins than the block alone
 still meets hold there. Release 1.2 (commit f0a6aaa, run 11) remains
 signed off as it was.
+
+10 Compact derivative
+=====================
+
+The compact derivative ``hakodate_sic_compact`` is the same design in a
+smaller outline, for a chip that needs the area more than the margin. It
+has release 1.5's RTL, ports, modes, constraints, port budgets and
+registers, so the interface, the port table of section 2 and the clocks
+and resets of section 3 apply unchanged. The specification derives its
+outline in section 16. The following table gives what differs for
+integration.
+
+=============================  =====================  =======================
+Item                           Release 1.5            Compact derivative
+=============================  =====================  =======================
+die                            242.46 x 121.23 um     220.86 x 110.43 um
+die area                       29,393 um2             24,390 um2 (17% less)
+core inset                     1.08 um                1.08 um
+``dl_in``, ``dl_out`` pins     3% to 33% of the       3% to 22% of the
+                               west and east edges    west and east edges
+other pin groups               share of each edge     same shares of the
+                                                      shorter edges
+M8 supply straps               21.6 um pitch          19.8 um pitch, six a
+                                                      supply
+M9 supply straps               21.6 um pitch          21.6 um pitch
+=============================  =====================  =======================
+
+Every pin keeps its edge, layer and order, and its position scales with
+the edge except the bus pins, which end level with the derivative's bus
+strip. The LEF of each design gives the exact positions, so a chip that
+could take either must route to the pins of the one it places, and its
+grid must reach the M8 straps of that one. The orientations R0 and MX of
+section 2 hold for both.
+
+The following table gives the derivative's figures for the top from
+its sign-off run (run C2), beside release 1.5's (run 14).
+
+=================================  ======================  ======================
+Figure                             Release 1.5 (run 14)    Derivative (run C2)
+=================================  ======================  ======================
+``clk`` mean arrival at the port   253.1 / 195.4 /         253.6 / 194.7 /
+registers, SS / TT / FF            163.2 ps                161.7 ps
+largest port register offset, SS   24.7 ps                 28.9 ps
+worst hold at FF inside the macro  +11.0 ps                +1.2 ps
+standard cells, full / idle        14.57 / 0.868 mW        14.41 / 0.841 mW
+power at the sign-off workload     60.0 mW                 59.7 mW
+static drop VDD / VSS              1.41% / 1.38%           1.16% / 1.13%
+top's share of the 3% limit,       1.59% / 1.62%           1.84% / 1.87%
+VDD / VSS
+=================================  ======================  ======================
+
+The derivative's hold margin of +1.2 ps at FF leaves a top's flat timing
+no room for extra hold demand at the macro's pins, where release 1.5
+leaves 11.0 ps. A chip that takes the derivative as it stands must
+therefore see no more hold demand at its pins than the block alone, or
+wait for its second hold round (``runs/release16.rst``, section 4).
+The derivative is not signed off (section 9).

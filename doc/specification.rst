@@ -5,21 +5,22 @@ Hakodate-SIC self-interference canceller
 .. This file is the specification. Every number that the reference model,
    the RTL and the testbench share is given here once.
 
-Release 1.5: this specification describes the design, flow and sign-off of
-release 1.5, whose layout is run 14: release 1.4's final database (run 13)
-changed by a functional ECO of the APB slave. The README gives its commit
-and its sign-off runs. The register file now answers an APB access at the
-``pclk`` edge that ends its setup phase, so every access completes without
-a wait state, as the Hakodate-SIC interface, section 4.1, gives. Release
-1.4 (commit 8c68fa9, run 13) answered one edge later, with one wait state on
-every access, and otherwise has the same design. Release 1.4 added
-verification to release 1.3: a twelfth run of the top-level testbench and
-unit testbench checks of clock gates, SRAM enables and register loads.
-Release 1.3 adds to release 1.2 a unit gate over the input unit's cadence
-log (section 10.2) and a trunk buffer for the SRAM clock gates of each
-quarter (section 10.3). Release 1.3 was commit 263ee6e (run 13), release
-1.2 commit f0a6aaa (run 11), release 1.1 commit 9e342e5 (run 9e), release
-1.0 commit 3901650 (run 8e).
+Release 1.6: this specification describes release 1.5, the design of record,
+and the compact derivative of section 16, which has the same RTL in a
+smaller outline. Release 1.5's layout is run 14: release 1.4's final
+database (run 13) changed by a functional ECO of the APB slave. The README
+gives its commit and its sign-off runs. The register file now answers an APB
+access at the ``pclk`` edge that ends its setup phase, so every access
+completes without a wait state, as the Hakodate-SIC interface, section 4.1,
+gives. Release 1.4 (commit 8c68fa9, run 13) answered one edge later, with
+one wait state on every access, and otherwise has the same design. Release
+1.4 added verification to release 1.3: a twelfth run of the top-level
+testbench and unit testbench checks of clock gates, SRAM enables and
+register loads. Release 1.3 adds to release 1.2 a unit gate over the input
+unit's cadence log (section 10.2) and a trunk buffer for the SRAM clock
+gates of each quarter (section 10.3). Release 1.3 was commit 263ee6e (run
+13), release 1.2 commit f0a6aaa (run 11), release 1.1 commit 9e342e5 (run
+9e), release 1.0 commit 3901650 (run 8e).
 
 1 Design
 ========

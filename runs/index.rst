@@ -38,6 +38,9 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold      Overflow  DRC    
 13d  clean checkout, 1.4         +55.4     0         +11.0     0         0         56.8k  242.5 x 121.2 um, 58.6%
 14   APB ECO on 13, sign-off     +55.4     0         +11.0     0         0         56.9k  242.5 x 121.2 um, 58.5%
 14c  clean checkout, 1.5         +55.4     0         +11.0     0         0         56.9k  242.5 x 121.2 um, 58.5%
+C1   compact, placement          +107.0    0         -12.6     0         n/a       56.9k  220.9 x 110.4 um, 68.9%
+C2   compact, ECO, sign-off      +37.5     0         +1.2      0         0         56.9k  220.9 x 110.4 um, 70.5%
+14d  clean checkout, 1.6         +55.4     0         +11.0     0         0         56.9k  242.5 x 121.2 um, 58.5%
 ===  ==========================  ========  ========  ========  ========  ========  =====  ============================
 
 Run 14 is run 13's final database changed by the functional ECO of the
@@ -48,6 +51,17 @@ Its cell count is that of the fixed RTL's synthesis. Run 14c is ``make
 signoff`` on a clean checkout of release 1.5, whose base stages rebuilt run
 13 byte for byte and whose ECO stage rebuilt run 14 byte for byte
 (``signoff_clean_934f50e.txt``).
+
+Runs C1 and C2 are the compact derivative, the same RTL in a 220.86 x
+110.43 um die at 65% starting utilization (``release16.rst``). Run C1's
+figures are from placement, with ideal clocks, and its overflow from
+global routing; it was stopped in detailed routing once its clock tree had
+left 20 port registers beyond 25 ps. Run C2 is C1's placement with new
+clock tree settings, routed, through the ECO stage and signed off except
+for its hold goal (``signoff_compact_c2.txt``). Run 14d is ``make
+signoff-hakodate_sic`` on a clean checkout of release 1.6, whose base
+stages took release 1.4's sources from the reversed patches and rebuilt
+runs 13 and 14 with their final DEF and netlist byte for byte.
 
 Run 13d is ``make signoff`` on a clean checkout of commit 8c68fa9 (release
 1.4) from an empty build folder. Release 1.4 changes only the testbenches,
@@ -153,6 +167,11 @@ Records
   ``drc_windows.txt``: release 1.4, its mutant and DRC draws, unit checks,
   clean-checkout ``make signoff`` and release run.
 * ``probes/``: probe scripts of the records of runs 12 and 13.
+* ``release16.rst``, ``signoff_compact_c2.txt``, ``routed_compact_small.png``,
+  ``paths/compact_c2.txt``: release 1.6, the compact derivative's runs C1
+  and C2, its sign-off run, layout picture and worst paths by unit, and
+  the clean-checkout rebuild of runs 13 and 14 (``signoff_clean_9b5544a.txt``)
+  and release 1.5's release run from release 1.6 (``signoff_release16.txt``).
 
 Run 4 is run 2 with the 16 scan chains stitched after global placement
 (lengths 621 or 622 on ``clk`` and 224 on ``pclk``). It passed every step of
