@@ -243,8 +243,10 @@ not run on the derivative, since its goals fail.
   branches). The third attempt and a lower utilization were not tried.
 * CI lays out the derivative through global placement only. The ECO
   stages and both final databases are checked only by ``make signoff``.
-* The DRC check ran on run C2 on its default draw and with seed 16, 56 of
-  the die's 276 windows each, with no violation. The other windows were
-  not drawn.
+* The DRC check ran on run C2 on its default draw and with seeds 16 and
+  72 (``signoff run signoff/hakodate_sic_compact.toml --only drc --seed N
+  -j 4``), 56 of the die's 276 windows each, with no violation. How many
+  windows the three draws share was not counted, and the rest were not
+  drawn.
 * Survivors of the mutant draws that change nothing observable rest on
   reading the RTL, not on a proof.
