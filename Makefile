@@ -149,6 +149,45 @@ $(STAMPS)/final.done: $(STAMPS)/final.key
 synth floorplan place cts route eco final: %: $(STAMPS)/%.done
 
 # ==============================================================================
+# Second hold round of the derivative
+# ==============================================================================
+
+# The derivative's ECO stage routes the whole design again after its repair,
+# which moved a repaired scan path of run C2 by 12 ps. The hold round
+# repairs the path ends that are short of its margin on the finished
+# database and its SPEF, routes only the nets that it touched, and leaves
+# its database in the hold variant, which its finishing stage turns into
+# the derivative's final database and GDS.
+HOLD              = $(WORK_HOME)/results/asap7/$(DESIGN)/hold
+HOLD_INPUTS       = $(FINAL)/6_final.odb $(FINAL)/6_final.spef flow/hold.tcl \
+                    flow/port_registers.tcl constraints/func.sdc constraints/shift.sdc
+HOLD_FINAL_INPUTS = $(HOLD)/5_route.odb flow/final_rc.tcl
+
+.PHONY: hold hold-final
+
+$(STAMPS)/hold.key: $(STAMPS)/final.done FORCE
+	$(call key,$(HOLD_INPUTS),Finishing)
+
+$(STAMPS)/hold_final.key: $(STAMPS)/hold.done FORCE
+	$(call key,$(HOLD_FINAL_INPUTS))
+
+# The script leaves no database when it fails, so the database is removed
+# first and must exist afterwards.
+$(STAMPS)/hold.done: $(STAMPS)/hold.key
+	rm -f $(HOLD)/5_route.odb $(HOLD)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl RUN_LOG_NAME_STEM=5_hold
+	test -f $(HOLD)/5_route.odb -a -f $(HOLD)/5_route.sdc
+	touch $@
+
+$(STAMPS)/hold_final.done: $(STAMPS)/hold_final.key
+	rm -f $(HOLD)/6_*
+	$(ORFS) FLOW_VARIANT=hold do-finish do-gds
+	touch $@
+
+hold: $(STAMPS)/hold.done
+hold-final: $(STAMPS)/hold_final.done
+
+# ==============================================================================
 # Functional ECO
 # ==============================================================================
 
@@ -219,7 +258,7 @@ check: place
 # database, worst hold path at the fast one. TIMING_STAGE=6_final
 # times the final database with its SPEF.
 TIMING_STAGE   ?= 3_place
-TIMING_VARIANT ?= $(if $(filter 6_%,$(TIMING_STAGE)),eco,base)
+TIMING_VARIANT ?= $(if $(filter 6_%,$(TIMING_STAGE)),$(if $(filter hakodate_sic_compact,$(DESIGN)),hold,eco),base)
 
 timing: place
 	$(ORFS) FLOW_VARIANT=$(TIMING_VARIANT) HSIC_TIMING_STAGE=$(TIMING_STAGE) \
@@ -244,8 +283,8 @@ ODB         ?= $(APB)/6_final.odb
 GDS         ?= $(APB)/6_final.gds
 VIEWS       ?= build/views
 else
-ODB         ?= $(FINAL)/6_final.odb
-GDS         ?= $(FINAL)/6_final.gds
+ODB         ?= $(HOLD)/6_final.odb
+GDS         ?= $(HOLD)/6_final.gds
 VIEWS       ?= build/views_compact
 endif
 VIEWS_POWER ?= $(VIEWS)-power
@@ -275,6 +314,7 @@ views-session-%:
 	$(call view,$*)
 
 $(FINAL)/6_final.odb $(FINAL)/6_final.gds: $(STAMPS)/final.done ;
+$(HOLD)/6_final.odb $(HOLD)/6_final.gds: $(STAMPS)/hold_final.done ;
 $(APB)/6_final.odb $(APB)/6_final.gds: $(STAMPS)/apb_final.done ;
 
 # The power report is taken from VIEWS_POWER when the one there names the
@@ -546,8 +586,8 @@ SIGNOFF_SYNTH   = $(APB)/1_2_yosys.v
 SIGNOFF_CHAINS  = $(APB)/scan_chains.tsv
 else
 SIGNOFF_CONFIG  = signoff/hakodate_sic_compact.toml
-SIGNOFF_STAGE   = final
-SIGNOFF_RESULTS = $(FINAL)
+SIGNOFF_STAGE   = hold-final
+SIGNOFF_RESULTS = $(HOLD)
 SIGNOFF_SYNTH   = $(RESULTS)/1_2_yosys.v
 SIGNOFF_CHAINS  = $(RESULTS)/scan_chains.tsv
 endif

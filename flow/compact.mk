@@ -46,11 +46,19 @@ export PLACE_DENSITY = 0.70
 
 # The first layout (run C1) left the port branches 11 to 22 ps early and
 # delayed 21 port register groups one by one, 24 delay buffers against the
-# goal of 20, with 20 registers still beyond 25 ps. A branch more than 5 ps
-# early now gets the buffer at its top, which moves all its groups at once,
-# and a group whose smaller driver is taken back for slew gets a delay.
-export HSIC_PORT_BRANCH_EARLY = 5.0
+# goal of 20, with 20 registers still beyond 25 ps. Run C2 delayed each
+# branch more than 5 ps early at its top and gave a group whose smaller
+# driver is taken back for slew a delay, and still took 24: two branches,
+# one leaf and one tap took chains of two or three BUFx2, and 7 went under
+# one tap that clocks u_output's port registers only. A second delay on the
+# same pin now takes the next slower delay cell in place of another buffer
+# (the LVT hold buffers add about 22, 32, 44 and 56 ps at SS, a BUFx2 about
+# 16), so a branch is taken to within 2 ps of the mean, and a tap that
+# clocks port registers only takes one delay for all of its groups.
+export HSIC_PORT_BRANCH_EARLY = 2.0
 export HSIC_PORT_UNDO_DELAY   = 1
+export HSIC_PORT_TAP_DELAY    = 1
+export HSIC_PORT_DELAY_CELLS  = BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67
 
 # ==============================================================================
 # Routing

@@ -308,7 +308,7 @@ proc ::hsic_flops_below {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[regexp {^(BUF|ICG)} [$master getName]]} {
+      if {[regexp {^(BUF|ICG|HB)} [$master getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
         }
@@ -323,6 +323,42 @@ proc ::hsic_flops_below {net} {
 set branch_early 15.0
 if {[info exists ::env(HSIC_PORT_BRANCH_EARLY)]} {
   set branch_early $::env(HSIC_PORT_BRANCH_EARLY)
+}
+
+# A delay goes in as a BUFx2 in front of the pin that it delays. With
+# HSIC_PORT_DELAY_CELLS set (cell names from the fastest to the slowest), a
+# pin whose net is already driven by a delay of this step, and by it alone,
+# takes that delay's next slower cell in place of a second buffer in a
+# chain. Returns the number of buffers added.
+set ::hsic_delay_cells {}
+if {[info exists ::env(HSIC_PORT_DELAY_CELLS)]} {
+  set ::hsic_delay_cells $::env(HSIC_PORT_DELAY_CELLS)
+}
+
+proc ::hsic_add_delay {pin_name} {
+  set pin [get_pins $pin_name]
+  if {[llength $::hsic_delay_cells]} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [::hsic_driver $net]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$driver ne "NULL" && $loads == 1 && [string match hsic_port_delay* [$driver getName]]
+        && [regexp {^([^_]+)_(.*)$} [[$driver getMaster] getName] -> cell suffix]} {
+      set index [lsearch -exact $::hsic_delay_cells $cell]
+      if {$index >= 0 && $index + 1 < [llength $::hsic_delay_cells]} {
+        $driver swapMaster [[ord::get_db] findMaster [lindex $::hsic_delay_cells [expr {$index + 1}]]_$suffix]
+        # the timer's parasitics must follow the new cell before the next
+        # insert_buffer (EST-0104 otherwise)
+        estimate_parasitics -placement
+        return 0
+      }
+    }
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+    -buffer_name hsic_port_delay -net_name hsic_port_clk
+  return 1
 }
 set delay_buffers 0
 for {set round 1} {$round <= 4} {incr round} {
@@ -349,9 +385,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   if {![llength $early]} break
   foreach name $early {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/A] \
-      -buffer_name hsic_port_delay -net_name hsic_port_clk
-    incr delay_buffers
+    incr delay_buffers [::hsic_add_delay $name/A]
   }
   estimate_parasitics -placement
 }
@@ -364,15 +398,68 @@ for {set round 1} {$round <= 4} {incr round} {
 # back for its slew gets the delay buffer in the next round instead, since
 # otherwise it is resized and taken back in every round.
 set undo_delay [expr {[info exists ::env(HSIC_PORT_UNDO_DELAY)] && $::env(HSIC_PORT_UNDO_DELAY)}]
+#
+# With HSIC_PORT_TAP_DELAY set, a tap buffer that clocks port registers only,
+# one of whose groups is more than 15 ps early, takes a delay at its input
+# while its registers' mean is early by more than a branch's window, in
+# place of one in front of each of its groups.
+# Run C2 put 7 delay buffers under one tap of u_output's port registers and
+# 3 under one of u_input's, one or two in front of each clock gate copy.
+set tap_delay [expr {[info exists ::env(HSIC_PORT_TAP_DELAY)] && $::env(HSIC_PORT_TAP_DELAY)}]
+
+# The tap buffer that drives a group driver, or NULL.
+proc ::hsic_group_tap {driver} {
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {A CLK}} continue
+    set parent [::hsic_driver [$iterm getNet]]
+    if {$parent ne "NULL" && [dict exists $::hsic_stage [$parent getName]]
+        && [dict get $::hsic_stage [$parent getName]] eq "tap"} {
+      return $parent
+    }
+  }
+  return NULL
+}
+
 set taken_back {}
 for {set round 1} {$round <= 6} {incr round} {
   lassign [::hsic_clk_latencies] latencies means
   set mean_slow [dict get $means slow]
   set groups {}
+  set port_pins [dict create]
   dict for {pin_name sta_pin} [::hsic_port_registers] {
     if {![dict exists $latencies $pin_name]} continue
     set iterm [sta::sta_to_db_pin $sta_pin]
+    dict set port_pins [$iterm getName] [dict get $latencies $pin_name slow]
     dict lappend groups [[$iterm getNet] getName] [dict get $latencies $pin_name slow]
+  }
+  set taps {}
+  if {$tap_delay} {
+    set candidates [dict create]
+    dict for {net_name times} $groups {
+      if {([::hsic_mean $times] - $mean_slow) * 1e12 >= -15.0} continue
+      set driver [::hsic_driver [[ord::get_db_block] findNet $net_name]]
+      if {$driver eq "NULL"} continue
+      set tap [::hsic_group_tap $driver]
+      if {$tap ne "NULL"} { dict set candidates [$tap getName] $tap }
+    }
+    dict for {tap_name tap} $candidates {
+      set times {}
+      set only_ports 1
+      foreach pin_name [::hsic_flops_below [[$tap findITerm Y] getNet]] {
+        if {![dict exists $port_pins $pin_name]} {
+          set only_ports 0
+          break
+        }
+        lappend times [dict get $port_pins $pin_name]
+      }
+      if {!$only_ports || ![llength $times]} continue
+      set offset [expr {([::hsic_mean $times] - $mean_slow) * 1e12}]
+      if {$offset < -$branch_early} {
+        lappend taps $tap_name
+        utl::info FLW 957 [format "Port tap %s round %d: %d registers, %+.1f ps from the mean at SS." \
+          $tap_name $round [llength $times] $offset]
+      }
+    }
   }
   set changes {}
   set delays {}
@@ -381,6 +468,10 @@ for {set round 1} {$round <= 6} {incr round} {
     if {abs($offset) <= 15.0} continue
     set driver [::hsic_driver [[ord::get_db_block] findNet $net_name]]
     if {$driver eq "NULL"} continue
+    if {[llength $taps]} {
+      set tap [::hsic_group_tap $driver]
+      if {$tap ne "NULL" && [lsearch -exact $taps [$tap getName]] >= 0} continue
+    }
     if {$undo_delay && $offset < 0 && [dict exists $taken_back [$driver getName]]} {
       lappend delays [::hsic_output_pin $driver]
       continue
@@ -392,13 +483,13 @@ for {set round 1} {$round <= 6} {incr round} {
       lappend delays [::hsic_output_pin $driver]
     }
   }
-  if {![llength $changes] && ![llength $delays]} break
+  if {![llength $changes] && ![llength $delays] && ![llength $taps]} break
   estimate_parasitics -placement
+  foreach tap_name $taps {
+    incr delay_buffers [::hsic_add_delay $tap_name/A]
+  }
   foreach pin_name $delays {
-    set input [string map {/GCLK /CLK /Y /A} $pin_name]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $input] \
-      -buffer_name hsic_port_delay -net_name hsic_port_clk
-    incr delay_buffers
+    incr delay_buffers [::hsic_add_delay [string map {/GCLK /CLK /Y /A} $pin_name]]
   }
   foreach change $changes {
     lassign $change inst old
@@ -408,7 +499,7 @@ for {set round 1} {$round <= 6} {incr round} {
     }
   }
   estimate_parasitics -placement
-  utl::info FLW 954 "Port register round $round: [llength $changes] drivers resized, [llength $delays] delayed."
+  utl::info FLW 954 "Port register round $round: [llength $changes] drivers resized, [llength $delays] delayed[expr {$tap_delay ? ", [llength $taps] taps delayed" : ""}]."
 }
 
 utl::info FLW 970 "Port registers delayed by $delay_buffers buffers."

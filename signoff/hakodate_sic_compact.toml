@@ -13,23 +13,23 @@ patience = 4
 # Built files
 # ==============================================================================
 
-# The final database by default, which the ECO stage leaves in the eco
-# variant; -D variant=base -D stage=3_place judges an earlier one.
+# The final database by default, which the second hold round leaves in the
+# hold variant; -D variant=base -D stage=3_place judges an earlier one.
 [vars]
 stage   = "6_final"
-variant = "eco"
+variant = "hold"
 
 [files]
 synth = "build/flow/results/asap7/hakodate_sic_compact/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/hakodate_sic_compact/$variant/$stage.odb"
-gds   = "build/flow/results/asap7/hakodate_sic_compact/eco/6_final.gds"
+gds   = "build/flow/results/asap7/hakodate_sic_compact/hold/6_final.gds"
 
-# The ECO stage adds buffers, resizes and reroutes, and changes nothing else
-# of the routed database.
+# The ECO stage and the hold round add buffers, resize and reroute, and
+# change nothing else of the routed database.
 [frozen]
 start  = "build/flow/results/asap7/hakodate_sic_compact/base/5_route.odb"
 keep   = ["logic", "ports", "pins", "pin_order", "outline"]
-reason = "the ECO only buffers, resizes and reroutes on the routed database"
+reason = "the ECO stage and the hold round only buffer, resize and reroute on the routed database"
 
 # ==============================================================================
 # Derivative goals
