@@ -23,20 +23,20 @@ hakodate_sic_compact,bench_cycles,112985
 hakodate_sic_compact,bench_latency_cycles,11951
 hakodate_sic_compact,bench_latency_half_cycles,18079
 hakodate_sic_compact,bench_resolve_blocks,2
-hakodate_sic_compact,cell_area_um2,9118.14
+hakodate_sic_compact,cell_area_um2,9123.83
 hakodate_sic_compact,core_area_um2,23678.6
 hakodate_sic_compact,die_area_um2,24389.6
 hakodate_sic_compact,die_aspect,2
 hakodate_sic_compact,excepted_endpoints,1594
 hakodate_sic_compact,exceptions,24
-hakodate_sic_compact,hold_slack_ns,0.001247
+hakodate_sic_compact,hold_slack_ns,0.011777
 hakodate_sic_compact,max_delays_ns,1
 hakodate_sic_compact,period_ns,1
-hakodate_sic_compact,power_mw,59.6658
-hakodate_sic_compact,setup_slack_ns,0.037523
+hakodate_sic_compact,power_mw,59.652
+hakodate_sic_compact,setup_slack_ns,0.025776
 hakodate_sic_compact,synth_cells,56915
 hakodate_sic_compact,timed_endpoints,42702
-hakodate_sic_compact,wire_length_um,365225
+hakodate_sic_compact,wire_length_um,364552
 hakodate_sic_eco,bench_block_cycles,4998
 hakodate_sic_eco,bench_cycles,112985
 hakodate_sic_eco,bench_latency_cycles,11951
