@@ -612,13 +612,18 @@ SIGNOFF_FLAGS ?=
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
+# Each design's checks work in folders of their own, so that make -j2
+# signoff can run both designs side by side.
+SIGNOFF_WORK = build/checks/$(DESIGN)
+
 signoff-checks:
 	openroad -no_splash -exit -python scripts/check_floorplan.py --results $(RESULTS) \
 	  --config $(CONFIG_FILES) --utilization $(UTILIZATION) --odb $(SIGNOFF_RESULTS)/6_final.odb
-	python3 scripts/check_gating.py $(SIGNOFF_RESULTS)/6_final.odb
-	python3 scripts/check_vt.py $(SIGNOFF_RESULTS)/6_final.odb
-	python3 scripts/scan_shift.py --odb $(SIGNOFF_RESULTS)/6_final.odb --chains $(SIGNOFF_CHAINS)
-	python3 scripts/reset_xcheck.py --netlist $(SIGNOFF_SYNTH)
+	python3 scripts/check_gating.py --work $(SIGNOFF_WORK)/gating $(SIGNOFF_RESULTS)/6_final.odb
+	python3 scripts/check_vt.py --work $(SIGNOFF_WORK)/vt $(SIGNOFF_RESULTS)/6_final.odb
+	python3 scripts/scan_shift.py --odb $(SIGNOFF_RESULTS)/6_final.odb --chains $(SIGNOFF_CHAINS) \
+	  --work $(SIGNOFF_WORK)/scan_shift
+	python3 scripts/reset_xcheck.py --netlist $(SIGNOFF_SYNTH) --work $(SIGNOFF_WORK)/reset_xcheck
 	python3 scripts/check_clock.py --odb $(SIGNOFF_RESULTS)/6_final.odb --work build/clock/$(DESIGN) \
 	  --design $(DESIGN)
 

@@ -195,8 +195,13 @@ def unit_of(name):
 
 def main():
     parser = argparse.ArgumentParser(description="Share of flops behind clock gates")
+    parser.add_argument("--work", help="work folder (default build/checks/gating); give each run "
+                        "that may run beside another a folder of its own")
     parser.add_argument("design", nargs="?", help="synthesized netlist (.v) or database (.odb)")
     args = parser.parse_args()
+    global WORK
+    if args.work:
+        WORK = pathlib.Path(args.work)
 
     if args.design:
         path = pathlib.Path(args.design)

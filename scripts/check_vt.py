@@ -58,8 +58,13 @@ def database_masters(path):
 
 def main():
     parser = argparse.ArgumentParser(description="SLVT share of the standard cells")
+    parser.add_argument("--work", help="work folder (default build/checks/vt); give each run "
+                        "that may run beside another a folder of its own")
     parser.add_argument("design", nargs="?", help="netlist (.v) or database (.odb)")
     args = parser.parse_args()
+    global WORK
+    if args.work:
+        WORK = pathlib.Path(args.work)
 
     if args.design:
         path = pathlib.Path(args.design)

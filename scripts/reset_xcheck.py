@@ -105,6 +105,8 @@ def probes(netlist, target):
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset check")
     parser.add_argument("--netlist", help="synthesized netlist instead of the RTL")
+    parser.add_argument("--work", help="work folder (default build/checks/reset_xcheck/netlist or "
+                        "rtl); give each run that may run beside another a folder of its own")
     parser.add_argument("--sources", nargs="+", help="RTL files instead of rtl/*.sv")
     parser.add_argument("--top", default="hakodate_sic", help="module under test")
     parser.add_argument("--skip-reset", action="store_true",
@@ -113,7 +115,7 @@ def main():
                         help="clk cycles that rst_n is held low (presetn: 8 pclk cycles)")
     args = parser.parse_args()
 
-    work = WORK / ("netlist" if args.netlist else "rtl")
+    work = pathlib.Path(args.work) if args.work else WORK / ("netlist" if args.netlist else "rtl")
     work.mkdir(parents=True, exist_ok=True)
     defines = [f"-DDUT={args.top}"]
 
