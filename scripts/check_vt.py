@@ -64,7 +64,7 @@ def main():
     args = parser.parse_args()
     global WORK
     if args.work:
-        WORK = pathlib.Path(args.work)
+        WORK = pathlib.Path(args.work).resolve()
 
     if args.design:
         path = pathlib.Path(args.design)

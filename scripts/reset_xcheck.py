@@ -115,7 +115,7 @@ def main():
                         help="clk cycles that rst_n is held low (presetn: 8 pclk cycles)")
     args = parser.parse_args()
 
-    work = pathlib.Path(args.work) if args.work else WORK / ("netlist" if args.netlist else "rtl")
+    work = pathlib.Path(args.work).resolve() if args.work else WORK / ("netlist" if args.netlist else "rtl")
     work.mkdir(parents=True, exist_ok=True)
     defines = [f"-DDUT={args.top}"]
 
