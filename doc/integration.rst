@@ -295,10 +295,8 @@ at a time.
 
 Release 1.6 keeps release 1.5 (run 14) as the design of record, with its
 views, pins and figures unchanged, and adds the compact derivative of
-section 10. The derivative is routed and passes every check of the
-sign-off command, but it is not signed off: its hold at FF is +1.2 ps
-against the goal of +10 ps for a top's flat timing, and its clock tree
-has 26 delay buffers against 20 (``runs/release16.rst``).
+section 10. The derivative's final database (run C3) is signed off
+against the same limits and its own goals (``runs/release16.rst``).
 
 Release 1.5 is release 1.4's layout (run 13) changed by a functional ECO of
 the APB slave, built as run 14 (``runs/release15.rst``). The README gives
@@ -378,25 +376,27 @@ grid must reach the M8 straps of that one. The orientations R0 and MX of
 section 2 hold for both.
 
 The following table gives the derivative's figures for the top from
-its sign-off run (run C2), beside release 1.5's (run 14).
+its sign-off run (run C3), beside release 1.5's (run 14).
 
 =================================  ======================  ======================
-Figure                             Release 1.5 (run 14)    Derivative (run C2)
+Figure                             Release 1.5 (run 14)    Derivative (run C3)
 =================================  ======================  ======================
-``clk`` mean arrival at the port   253.1 / 195.4 /         253.6 / 194.7 /
-registers, SS / TT / FF            163.2 ps                161.7 ps
-largest port register offset, SS   24.7 ps                 28.9 ps
-worst hold at FF inside the macro  +11.0 ps                +1.2 ps
-standard cells, full / idle        14.57 / 0.868 mW        14.41 / 0.841 mW
+``clk`` mean arrival at the port   253.1 / 195.4 /         250.8 / 192.5 /
+registers, SS / TT / FF            163.2 ps                159.9 ps
+largest port register offset, SS   24.7 ps                 18.9 ps
+worst hold at FF inside the macro  +11.0 ps                +11.8 ps functional,
+                                                           +13.0 ps shift
+standard cells, full / idle        14.57 / 0.868 mW        14.39 / 0.840 mW
 power at the sign-off workload     60.0 mW                 59.7 mW
-static drop VDD / VSS              1.41% / 1.38%           1.16% / 1.13%
-top's share of the 3% limit,       1.59% / 1.62%           1.84% / 1.87%
+static drop VDD / VSS              1.41% / 1.38%           1.15% / 1.13%
+top's share of the 3% limit,       1.59% / 1.62%           1.85% / 1.87%
 VDD / VSS
 =================================  ======================  ======================
 
-The derivative's hold margin of +1.2 ps at FF leaves a top's flat timing
-no room for extra hold demand at the macro's pins, where release 1.5
-leaves 11.0 ps. A chip that takes the derivative as it stands must
-therefore see no more hold demand at its pins than the block alone, or
-wait for its second hold round (``runs/release16.rst``, section 4).
-The derivative is not signed off (section 9).
+Both designs keep at least 10 ps of hold at FF inside the macro, so a top
+whose flat timing sees up to 10 ps more hold demand at the macro's pins
+than the block alone still meets hold with either. The derivative's clock
+tree delays its port registers with 11 cells, 6 BUFx2 and 5 LVT hold
+buffers (HB1xp67 to HB3xp67), which release 1.5's tree does not use; they
+are cells of the same library and stand in the netlist view like any
+other.

@@ -1168,6 +1168,16 @@ quarters and channels follow the core, and the distances from the root
 shrink by about 9%, so insertion at SS is expected at or below release
 1.5's 253 ps.
 
+The port registers of the derivative are balanced as in section 10.3,
+with three differences, each a setting of the same script: a branch is
+delayed while its registers lie more than 2 ps before the mean, a second
+delay on the same pin takes a slower delay cell (BUFx2, then the LVT hold
+buffers HB1xp67 to HB4xp67) in place of a chain of buffers, and a tap
+that clocks port registers only takes one delay for all of its groups.
+After the ECO stage, a second hold round repairs the path ends that the
+ECO stage's reroute left under 13 ps of hold, in both modes, and routes
+only the nets that it touched.
+
 16.5 Goals
 ----------
 

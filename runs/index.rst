@@ -41,6 +41,10 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold      Overflow  DRC    
 C1   compact, placement          +107.0    0         -12.6     0         n/a       56.9k  220.9 x 110.4 um, 68.9%
 C2   compact, ECO, sign-off      +37.5     0         +1.2      0         0         56.9k  220.9 x 110.4 um, 70.5%
 14d  clean checkout, 1.6         +55.4     0         +11.0     0         0         56.9k  242.5 x 121.2 um, 58.5%
+C2h  hold round on C2, timing    +37.5     0         +12.1     n/a       n/a       56.9k  220.9 x 110.4 um
+C3   compact, hold round, s-off  +25.8     0         +11.8     0         0         56.9k  220.9 x 110.4 um, 70.6%
+14e  clean checkout, 1.6 final   +55.4     0         +11.0     0         0         56.9k  242.5 x 121.2 um, 58.5%
+C3c  clean checkout, 1.6         +25.8     0         +11.8     0         0         56.9k  220.9 x 110.4 um, 70.6%
 ===  ==========================  ========  ========  ========  ========  ========  =====  ============================
 
 Run 14 is run 13's final database changed by the functional ECO of the
@@ -58,7 +62,14 @@ figures are from placement, with ideal clocks, and its overflow from
 global routing; it was stopped in detailed routing once its clock tree had
 left 20 port registers beyond 25 ps. Run C2 is C1's placement with new
 clock tree settings, routed, through the ECO stage and signed off except
-for its hold goal (``signoff_compact_c2.txt``). Run 14d is ``make
+for its hold and delay-buffer goals (``signoff_compact_c2.txt``). Run C2h
+is run C2's final database after the second hold round of
+``flow/hold.tcl``, timed only (``signoff run --only timing``). Run C3 is
+C1's placement with the tree settings of commit 4ad5ca7 and the hold
+round, which met every goal (``signoff_compact_c3.txt``); run C3c is the
+same run built again by ``make -j2 signoff`` on a clean checkout of
+release 1.6, and run 14e is run 14 built again beside it, byte for byte
+(``signoff_clean_608ee63.txt``, ``signoff_release16_608ee63.txt``). Run 14d is ``make
 signoff-hakodate_sic`` on a clean checkout of release 1.6, whose base
 stages took release 1.4's sources from the reversed patches and rebuilt
 runs 13 and 14 with their final DEF and netlist byte for byte.
@@ -167,10 +178,14 @@ Records
   ``drc_windows.txt``: release 1.4, its mutant and DRC draws, unit checks,
   clean-checkout ``make signoff`` and release run.
 * ``probes/``: probe scripts of the records of runs 12 and 13.
-* ``release16.rst``, ``signoff_compact_c2.txt``, ``routed_compact_small.png``,
-  ``paths/compact_c2.txt``: release 1.6, the compact derivative's runs C1
-  and C2, its sign-off run, layout picture and worst paths by unit, and
-  the clean-checkout rebuild of runs 13 and 14 (``signoff_clean_9b5544a.txt``)
+* ``release16.rst``, ``signoff_compact_c2.txt``, ``signoff_compact_c3.txt``,
+  ``routed_compact_small.png``, ``routed_compact_c3_small.png``,
+  ``paths/compact_c2.txt``, ``paths/compact_c3.txt``: release 1.6, the
+  compact derivative's runs C1 to C3, their sign-off runs, layout pictures
+  and worst paths by unit, and
+  the clean-checkout rebuild of runs 13 and 14 (``signoff_clean_9b5544a.txt``),
+  release 1.6's clean checkout and release runs of both designs
+  (``signoff_clean_608ee63.txt``, ``signoff_release16_608ee63.txt``)
   and release 1.5's release run from release 1.6 (``signoff_release16.txt``).
 
 Run 4 is run 2 with the 16 scan chains stitched after global placement

@@ -98,65 +98,149 @@ The worst setup and hold path of each unit on run C2's final database are
 in ``paths/compact_c2.txt``, with the flow's constraints, which leave the
 scan controls free and so mix both modes.
 
+Run C2's sign-off (section 4) left two goals open: hold at FF of +1.2 ps
+against +10 ps, and 26 delay buffers on ``clk`` against 20. Each had a
+found cause, and run C3 (commit 4ad5ca7) took a fix for each.
+
+The delay buffers. Of run C2's 24 port delays, two branches, one leaf and
+one tap took chains of two or three BUFx2, since one BUFx2 adds about 16
+ps, and seven went under one tap, ``hsic_clk_tap87``, that clocks only
+``u_output``'s port registers (``out_i``, ``out_q``), one or two in front
+of each copy of their clock gate. ``flow/cts.tcl`` takes two more
+settings, which ``flow/compact.mk`` sets and the design of record leaves
+unset: a second delay on the same pin takes the delay's next slower cell
+(BUFx2, then the LVT hold buffers HB1xp67 to HB4xp67, which add about 22,
+32, 44 and 56 ps at SS by their Liberty tables) in place of another
+buffer in a chain (``HSIC_PORT_DELAY_CELLS``), and a tap that clocks port
+registers only, one of whose groups is more than 15 ps early, takes one
+delay at its input while its registers' mean is early by more than the
+branch window (``HSIC_PORT_TAP_DELAY``). With slower cells at hand, the
+branch window went from 5 to 2 ps. Run C3 starts from run C1's
+placement, as run C2 did::
+
+    Port branch hsic_clk_ports8 round 2: 81 registers, -5.9 ps from the mean at SS.
+    Port branch hsic_clk_ports8 round 3: 81 registers, +1.9 ps from the mean at SS.
+    Port tap hsic_clk_tap87 round 1: 23 registers, -30.7 ps from the mean at SS.
+    Port register round 1: 1 drivers resized, 3 delayed, 2 taps delayed.
+    ...
+    Port registers delayed by 11 buffers.
+    After balancing: ... worst offset +16.0 ps (u_input.sample_q[49]$_DFFE_PP_/CLK), 0 beyond 25 ps.
+
+A trial of the tap rule alone with a branch window of 8 ps, on the same
+placement and stopped after the tree, took 25: the branches that kept a
+mean of -6 ps left six leaves under them more than 15 ps early, each with
+a delay of its own. With the settings absent, the clock tree stage of the
+design of record wrote a ``4_cts.odb`` byte-identical to run 13's.
+
+The hold. The ECO stage repairs hold on the parasitics of the routing
+stage and then routes the whole design again, which moved the repaired
+scan path of run C2 by 12 ps. ``flow/hold.tcl`` is a stage of the
+derivative's own after the ECO stage's finishing (``make hold`` and
+``make hold-final``, variant ``hold``): it reads the final database with
+the SPEF that the finishing stage extracted, reads the functional
+constraints as sign-off does (the reference register that sign-off's
+procedure picks on this extraction, which must not lie on a port path),
+repairs every path end under 13 ps, then, in shift mode, the scan inputs
+and scan outputs under 13 ps with every other end held false, legalizes
+only the new cells, and routes only the nets whose pins or cells changed,
+with every other wire in place. A net whose pin the router finds without
+an access point (DRT-1231) loses its wiring too, and the pass runs again.
+On run C2's final database, at 4 threads, the round found 23 functional
+ends under 13 ps (worst +1.2 ps, the scan path above; most of the others
+``dl_in`` port paths), added 23 buffers, rerouted 46 nets, and met
+DRT-1231 once, on a scan enable pin of ``u_pairs.u_solver`` next to a new
+buffer; its net was routed again and the pass ended with 0 violations.
+``signoff run --only timing`` then gave hold at FF of +12.1 ps in the
+functional mode and +13.0 ps in shift, with setup unchanged at +37.5 ps.
+
+Run C3 ran the tree, routing, the ECO stage and the hold round at 8
+threads. Global routing had no overflow (470,509 um), detailed routing
+ended with 0 violations in 12 min 16 s (363,842 um), and the ECO stage
+with 0 in one pass. The hold round::
+
+    Hold as finished, functional mode: 20 path ends under 13 ps, worst -1.6 ps at u_spectral.u_lane0.total_high[2][18]$_DFFE_PP_/SI.
+    Hold after repair, functional mode: no path end under 13 ps.
+    Hold as finished, shift mode, scan paths: no path end under 13 ps.
+    Edits: 20 cells added, 0 resized, 0 moved, 40 nets to route again, after 56 s.
+    Pass 1: 0 nets in the router's violations.
+    Hold round done after 510 s.
+
+The worst setup and hold path of each unit on run C3's final database are
+in ``paths/compact_c3.txt``.
+
 4 The derivative against run 14
 ===============================
 
-The following table compares run 14, the design of record, with run C2,
-the derivative's final database. Sign-off figures are from ``make
-signoff-hakodate_sic_compact`` on run C2 (``signoff_compact_c2.txt``)
-and from release 1.5's clean-checkout sign-off of run 14. Stage times are
-wall-clock at 8 threads, from the flow's logs and the databases' times.
+The following table compares run 14, the design of record, with runs C2
+and C3 of the derivative; run C3 is its final database. Sign-off figures
+are from ``make signoff-hakodate_sic_compact`` on each run
+(``signoff_compact_c2.txt``, ``signoff_compact_c3.txt``) and from release
+1.5's clean-checkout sign-off of run 14; hold buffers are counted by
+``scripts/hold_buffers.py``. Stage times are wall-clock at 8 threads,
+from the flow's logs and the stamps' times; run C3's come from the clean
+checkout of section 6, which built it again with the same results.
 
-==================================  ======================  ======================
-Figure                              Run 14 (release 1.5)    Run C2 (derivative)
-==================================  ======================  ======================
-die                                 242.46 x 121.23 um      220.86 x 110.43 um
-die area                            29,393 um2              24,390 um2
-starting utilization                54.05%                  65.0% (65.6% with
-                                                            cell outlines)
-final utilization (cells, macros)   58.5%                   70.5%
-WNS / TNS at SS, functional         +55.4 ps / 0            +37.5 ps / 0
-worst hold at FF, functional        +11.0 ps                +1.2 ps
-worst hold at FF, shift             +11.0 ps                +1.2 ps
-hold buffers                        2,105                   1,979
-delay buffers on ``clk``            18                      26
-insertion / skew at SS              253.1 / 86.5 ps         253.6 / 88.6 ps
-port register offset at SS          24.7 ps                 28.9 ps
-wirelength (routed)                 398,283 um              365,225 um
-global-route overflow               0                       0
-DRC (deck's windows, router)        0 / 0                   0 / 0
-full load / half rate / idle        14.57 mW / 54.5% /      14.41 mW / 54.5% /
-                                    0.868 mW                0.841 mW
-static IR drop VDD / VSS            1.41% / 1.38%           1.16% / 1.13%
-synthesis                           1 min 43 s              1 min 24 s
-floorplan                           1 min 48 s              1 min 1 s
-placement                           13 min 2 s              9 min 19 s
-clock tree                          7 min 26 s              7 min 8 s
-global route                        6 min 38 s              4 min 56 s
-detailed route                      13 min 15 s             13 min 37 s
-ECO stage                           14 min 23 s, then the   14 min 36 s
-                                    APB ECO 8 min 58 s
-finishing and report                about 4 min             about 4 min
-==================================  ======================  ======================
+==================================  ==================  ==================  ==================
+Figure                              Run 14              Run C2              Run C3 (final)
+==================================  ==================  ==================  ==================
+die                                 242.46 x 121.23 um  220.86 x 110.43 um  220.86 x 110.43 um
+die area                            29,393 um2          24,390 um2          24,390 um2
+starting utilization                54.05%              65.0% (65.6% with   65.0% (65.6% with
+                                                        cell outlines)      cell outlines)
+final utilization (cells, macros)   58.5%               70.5%               70.6%
+WNS / TNS at SS, functional         +55.4 ps / 0        +37.5 ps / 0        +25.8 ps / 0
+worst hold at FF, functional        +11.0 ps            +1.2 ps             +11.8 ps
+worst hold at FF, shift             +11.0 ps            +1.2 ps             +13.0 ps
+hold buffers                        2,105               1,979               2,072
+delay buffers on ``clk``            18                  26                  13
+insertion / skew at SS              253.1 / 86.5 ps     253.6 / 88.6 ps     250.8 / 91.4 ps
+port register offset at SS          24.7 ps             28.9 ps             18.9 ps
+wirelength (routed)                 398,283 um          365,225 um          364,552 um
+global-route overflow               0                   0                   0
+DRC (deck's windows, router)        0 / 0               0 / 0               0 / 0
+full load / half rate / idle        14.57 mW / 54.5% /  14.41 mW / 54.5% /  14.39 mW / 54.4% /
+                                    0.868 mW            0.841 mW            0.840 mW
+static IR drop VDD / VSS            1.41% / 1.38%       1.16% / 1.13%       1.15% / 1.13%
+synthesis                           1 min 43 s          1 min 24 s          1 min 27 s
+floorplan                           1 min 48 s          1 min 1 s           1 min 3 s
+placement                           13 min 2 s          9 min 19 s          8 min 0 s
+clock tree                          7 min 26 s          7 min 8 s           6 min 7 s
+global and detailed route           19 min 53 s         18 min 33 s         14 min 1 s
+ECO stage                           14 min 23 s, then   14 min 36 s         11 min 33 s
+                                    the APB ECO
+                                    8 min 58 s
+finishing and report                about 4 min         about 4 min         2 min 16 s
+hold round and its finishing        none                none                6 min 24 s and
+                                                                            2 min 7 s
+==================================  ==================  ==================  ==================
 
-Every check of the sign-off command passed on run C2 (27 of them), among
-them setup and hold at every corner in both modes, port budgets and skew,
-equivalence with the synthesis of release 1.5's RTL, the bench on RTL and
-both netlists (gatesim 24 of 24), coverage and mutants, IR drop, routing,
-DRC on the deck's windows and LVS. The goals failed on hold at FF: +1.2 ps
-in both modes against the derivative's goal of +10 ps, on the shift path
-``u_pairs.u_bins.xm_q[0]`` to ``u_spectral.u_lane0.total_high[2][18]/SI``.
-The ECO stage had repaired shift hold to +13.0 ps and functional hold to
-+14.0 ps on the routed parasitics and then routed the whole design again,
-which moved that path by about 12 ps. In run 14 the same stage left
-+11.0 ps. A second hold round on the rerouted database, as a scripted ECO
-of its own, is the next step and was not run here. The own checks passed,
-except the delay buffers (26 against 20), which are open in
-``signoff/pending`` with the hold rows, and the 28 checks of the views
-passed. The static drop is lower than in run 14 and lower than the plan's
-1.7%, because the six M8 straps a supply stand closer than in run 14.
+Every check of the sign-off command passed on run C2 (27 of them), and
+its goals failed on hold at FF: +1.2 ps in both modes against the
+derivative's goal of +10 ps, on the shift path ``u_pairs.u_bins.xm_q[0]``
+to ``u_spectral.u_lane0.total_high[2][18]/SI``. The ECO stage had
+repaired shift hold to +13.0 ps and functional hold to +14.0 ps on the
+routed parasitics and then routed the whole design again, which moved
+that path by about 12 ps. Its own checks passed except the delay buffers
+(26 against 20). Both were open in ``signoff/pending`` until run C3.
 
-The layout picture is ``routed_compact_small.png``.
+On run C3, ``make signoff-hakodate_sic_compact`` passed all 27 checks of
+the sign-off command and every goal: hold at FF +11.8 ps in the
+functional mode and +13.0 ps in shift, 13 delay buffers, insertion 250.8
+ps and skew 91.4 ps, full load 14.39 mW and idle 0.840 mW. Its verdict was
+SIGNOFF FAIL only on the three rows that ``signoff/pending`` still held
+for run C2, since the command fails a row under which nothing fails, and
+the own clock check did the same for its row; the rows were then removed
+(commit 0f1f526), and the clean checkout of section 6 signed it off. The
+28 checks of the views passed. Setup fell from +37.5 to +25.8 ps; the worst
+path runs from ``u_spectral.u_sequencer.inverse`` into
+``u_spectral.u_lane0.total_high[2][6]`` (``paths/compact_c3.txt``), and
+why it lost 12 ps against run C2 was not analysed.
+The static drop is lower than in run 14 and lower than the plan's 1.7%,
+because the six M8 straps a supply stand closer than in run 14.
+
+The layout picture of run C2 is ``routed_compact_small.png`` (cells and
+macros), that of run C3 ``routed_compact_c3_small.png`` (with its
+routing).
 
 5 Mutant draws
 ==============
@@ -229,24 +313,68 @@ steps in 739 s, with the derivative's flow through global placement in
 The derivative's run C2 was built in a clone of commit 7a59750 from run
 C1's synthesis, floorplan and placement, which a clone of commit d584125
 had built with the same stage keys, and signed off there at commit
-b111194 (section 4). ``make signoff`` in one checkout, which runs both
-designs one after the other, was not run. ``signoff run --release`` was
-not run on the derivative, since its goals fail.
+b111194 (section 4). Run C3 was built in a work folder of its own from
+the same placement and signed off in a clone of commit 4ad5ca7.
+
+Release 1.6 from one clean checkout. A fresh clone of commit 0f1f526,
+with an empty build folder, ran ``make -j2 signoff``, which builds and
+signs off both designs side by side, each flow stage at 8 threads. Both
+flows ended in 53 minutes (18:57 to 19:50 UTC). The final DEF and netlist
+of run 13, run 14 and run C3 are byte-identical to those of release 1.5's
+rebuild (section 6 above, clone of commit 9b5544a) and of run C3's own
+build, and their GDS files equal in content (KLayout's layout comparison);
+the clock tree and placement databases of run C3 are byte-identical too.
+The sign-off was then run three times in that checkout, each time on the
+same databases, since no stage's inputs changed:
+
+* At commit 0f1f526 the two designs' own checks wrote the gating check's
+  script file into one folder at the same time, and the design of
+  record's check read a broken one (``invalid command name "ose"``). The
+  run was stopped. Commit 5963c66 gives each design's own checks folders
+  of their own.
+* At commit 5963c66 ``signoff run`` gave SIGNOFF PASS on both designs (29
+  checks each, ``record`` among them), ``make unit`` passed 17 of 17 and
+  ``make unit-fault`` 53 of 53, in 25 min 29 s in all, but the reset
+  simulation of each netlist ended early: given a relative work folder,
+  it ran its compiled model from another folder. Commit 608ee63 makes the
+  folder absolute.
+* At commit 608ee63 ``make -j2 signoff`` passed in 26 min 54 s, with no
+  flow stage to run: SIGNOFF PASS on both designs (29 checks each,
+  ``record`` among them), every own check of both (floorplan and scan
+  targets, gating, SLVT share, scan shift, the reset simulation of each
+  netlist, the clock check), all 28 view checks of each, operand
+  isolation, the reset simulation of the RTL, ``make unit`` (17 of 17) and
+  ``make unit-fault`` (53 of 53) (``signoff_clean_608ee63.txt``). The
+  derivative's clock check reads 13 delay buffers, 250.8 ps of insertion
+  and 91.4 ps of skew, as in run C3's own sign-off.
+
+``signoff run --release`` on each design, in a checkout of commit 608ee63
+with the locked limits and testbench and the clean checkout's build
+folder, side by side: SIGNOFF PASS on both with the release bars, 30
+checks passed each (``lock`` among them), in 15 min 18 s for release 1.5
+(run 14) and 14 min 18 s for the derivative (run C3)
+(``signoff_release16_608ee63.txt``). ``.ci/run`` (``make ci``) on a fresh
+clone of commit 608ee63, with ``CI_CORES=4`` and no ``HOME``, passed all
+14 steps in 494 s, the derivative's flow through global placement in 427
+s. Release 1.6 is commit 608ee63.
 
 7 Not covered
 =============
 
-* The derivative's hold at FF (+1.2 ps) misses its goal of +10 ps, and
-  its 26 delay buffers miss the goal of 20. Two layout attempts were made
-  with a found cause each (C1: port registers early after the tree; C2:
-  hold moved by the ECO's reroute, delay buffers from the early port
-  branches). The third attempt and a lower utilization were not tried.
+* Only 65% was laid out. Three attempts were made, each after a found
+  cause (C1: the port balancing's resize loop; C2: the ECO stage's reroute
+  and chains of delay buffers; C3 closed).
+* Run C3's setup margin (+25.8 ps) is 12 ps below run C2's; the cause was
+  not analysed.
+* The hold round's retry on a pin without an access point (DRT-1231) was
+  seen once, on run C2; run C3 did not need it.
 * CI lays out the derivative through global placement only. The ECO
-  stages and both final databases are checked only by ``make signoff``.
+  stages, the hold round and both final databases are checked only by
+  ``make signoff``.
 * The DRC check ran on run C2 on its default draw and with seeds 16 and
-  72 (``signoff run signoff/hakodate_sic_compact.toml --only drc --seed N
-  -j 4``), 56 of the die's 276 windows each, with no violation. How many
-  windows the three draws share was not counted, and the rest were not
-  drawn.
+  72, and on run C3 on its default draw (``signoff run ... --only drc
+  --seed N -j 4`` and the sign-off runs), 56 of the die's 276 windows each,
+  with no violation. How many windows the draws share was not counted, and
+  the rest were not drawn.
 * Survivors of the mutant draws that change nothing observable rest on
   reading the RTL, not on a proof.
