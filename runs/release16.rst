@@ -331,7 +331,8 @@ same databases, since no stage's inputs changed:
   script file into one folder at the same time, and the design of
   record's check read a broken one (``invalid command name "ose"``). The
   run was stopped. Commit 5963c66 gives each design's own checks folders
-  of their own.
+  of their own (it also took out ``routed_compact_small.png``, run C2's
+  picture, by mistake; commit 71f2046 puts the same file back).
 * At commit 5963c66 ``signoff run`` gave SIGNOFF PASS on both designs (29
   checks each, ``record`` among them), ``make unit`` passed 17 of 17 and
   ``make unit-fault`` 53 of 53, in 25 min 29 s in all, but the reset
