@@ -41,6 +41,7 @@ Run  Stage reached               WNS (ps)  TNS (ps)  Hold      Overflow  DRC    
 C1   compact, placement          +107.0    0         -12.6     0         n/a       56.9k  220.9 x 110.4 um, 68.9%
 C2   compact, ECO, sign-off      +37.5     0         +1.2      0         0         56.9k  220.9 x 110.4 um, 70.5%
 14d  clean checkout, 1.6         +55.4     0         +11.0     0         0         56.9k  242.5 x 121.2 um, 58.5%
+C3t  tree trial, tap rule only   +45.0     n/a       +9.6      n/a       n/a       56.9k  220.9 x 110.4 um
 C2h  hold round on C2, timing    +37.5     0         +12.1     n/a       n/a       56.9k  220.9 x 110.4 um
 C3   compact, hold round, s-off  +25.8     0         +11.8     0         0         56.9k  220.9 x 110.4 um, 70.6%
 14e  clean checkout, 1.6 final   +55.4     0         +11.0     0         0         56.9k  242.5 x 121.2 um, 58.5%
@@ -62,7 +63,10 @@ figures are from placement, with ideal clocks, and its overflow from
 global routing; it was stopped in detailed routing once its clock tree had
 left 20 port registers beyond 25 ps. Run C2 is C1's placement with new
 clock tree settings, routed, through the ECO stage and signed off except
-for its hold and delay-buffer goals (``signoff_compact_c2.txt``). Run C2h
+for its hold and delay-buffer goals (``signoff_compact_c2.txt``). Run C3t
+is a clock tree trial on C1's placement with the tap rule alone and a
+branch window of 8 ps, figures after the tree with estimated wires; its
+25 delay buffers decided the slower delay cells of run C3. Run C2h
 is run C2's final database after the second hold round of
 ``flow/hold.tcl``, timed only (``signoff run --only timing``). Run C3 is
 C1's placement with the tree settings of commit 4ad5ca7 and the hold
