@@ -293,15 +293,59 @@ at a time.
 9 Status
 ========
 
-Release 1.6 keeps release 1.5 (run 14) as the design of record, with its
-views, pins and figures unchanged, and adds the compact derivative of
-section 10. The derivative's final database (run C3) is signed off
-against the same limits and its own goals (``runs/release16.rst``).
+Release 1.6.1 hands off release 1.6, built from the same sources and
+settings (``runs/release161.rst``). Release 1.6 keeps release 1.5 (run 14)
+as the design of record, with its views, pins and figures unchanged, and
+adds the compact derivative of section 10. The derivative's final database
+(run C3) is signed off against the same limits and its own goals
+(``runs/release16.rst``).
+
+The releases are listed in the following table, each with the records of
+its sign-off by ``make signoff`` and ``signoff run --release``. The run
+records in ``runs/`` give the detail.
+
+=======  =======  ===============  ======  ==================================  ==========================================
+Release  Commit   Tag              Run     Change                              Sign-off records in ``runs/``
+=======  =======  ===============  ======  ==================================  ==========================================
+1.0      3901650  none recorded    8e      first signed-off layout             ``signoff_run8e.txt``,
+                                                                               ``signoff_release.txt`` (``closure.rst``,
+                                                                               section 9)
+1.1      9e342e5  none recorded    9e      carry-save rows without constant    ``signoff_run9e.txt``,
+                                           bits, shift hold repair into scan   ``signoff_release9e.txt`` (``closure.rst``,
+                                           inputs                              section 10.6)
+1.2      f0a6aaa  none recorded    11      the project's own clock tree        ``signoff_release12.txt``, clean checkout
+                                                                               of df9dd46 ``signoff_clean_df9dd46.txt``
+                                                                               and ``signoff_release12_df9dd46.txt``
+                                                                               (``clock_tree.rst``, sections 8 and 9)
+1.3      263ee6e  none recorded    13      unit gate over the cadence log,     ``signoff_clean_263ee6e.txt``,
+                                           SRAM clock trunk buffers, no port   ``signoff_release13.txt``
+                                           or constraint changed               (``clock_tree.rst``, section 11)
+1.4      8c68fa9  ``release-1.4``  13      verification only: a twelfth bench  ``signoff_clean_8c68fa9.txt``,
+                                           run, 17 unit testbenches, 49        ``signoff_release14.txt``
+                                           mutant patches                      (``release14.rst``)
+1.5      934f50e  ``release-1.5``  14      functional ECO of the APB slave,    ``signoff_clean_934f50e.txt``,
+                                           no wait state                       ``signoff_release15.txt``
+                                                                               (``release15.rst``)
+1.6      608ee63  ``release-1.6``  14, C3  release 1.5's sources at the root,  ``signoff_clean_608ee63.txt``,
+                                           compact derivative                  ``signoff_release16_608ee63.txt``
+                                                                               (``release16.rst``)
+=======  =======  ===============  ======  ==================================  ==========================================
+
+The tag ``release-1.6`` first marked commit a4a67c5, before the derivative
+closed, and the commits after 608ee63 add records only. In release 1.6,
+release 1.5 was also rebuilt from main at commits 32fe96f and 7a59750 and
+signed off again at commit 9b5544a (``runs/signoff_clean_9b5544a.txt``,
+``runs/signoff_release16.txt``). Release 1.3's figures against those of
+releases 1.2 (run 11) and 1.1 (run 9e) are compared in
+``runs/clock_tree.rst``, section 11.2.
 
 Release 1.5 is release 1.4's layout (run 13) changed by a functional ECO of
-the APB slave, built as run 14 (``runs/release15.rst``). The README gives
-its commit and its sign-off runs. At the APB port the following changes
-for integration:
+the APB slave, built as run 14 (``runs/release15.rst``). The ECO removed
+the register file's 40 APB port registers with the three clock gates, the
+enable gate and the two clock buffers that served only them, put an
+inverter in each register's place, closed scan chain 15 over the gaps and
+routed 89 nets again. At the APB port the following changes for
+integration:
 
 * Every access completes without a wait state, so an access takes two
   ``pclk`` cycles instead of three. ``apb_pready``, ``apb_prdata`` and
@@ -321,26 +365,15 @@ for integration:
 An APB master that honours ``apb_pready`` works with either release, so a
 top built for release 1.4 needs no change beyond the new views.
 
-Release 1.4 (commit 8c68fa9) was signed off by ``make signoff`` from a clean
-checkout, which built run 13's layout again with its final DEF and netlist
-byte-identical (``runs/release14.rst``). It changed no port, pin,
-constraint, view or figure of release 1.3, and added verification only. Its
-tests found the wait state that release 1.5 removes.
-
-Release 1.3 (commit 263ee6e, run 13) is signed off: ``make signoff`` from a
-clean checkout and ``signoff run --release`` on its final database gave
-SIGNOFF PASS (``runs/clock_tree.rst``, section 11). Release 1.3 changes
-no port, pin or constraint of release 1.2. It adds a unit gate over the
-input unit's cadence log in the RTL, which the core's function does not
-see, and a trunk buffer of their own for the SRAM clocks, which moves the
-insertion delays of section 3 by under 2 ps and the power of section 4.
-The RTL passes its testbench bit-exact against the reference model. ``make
-views`` wrote the views from run 13's final database and all 28 of its
-checks passed. Hold at FF has +11.0 ps of margin inside the macro in both
-modes (into SRAM ``u_pairs.u_covariance_low``), so a top whose flat timing
-sees up to 10 ps more hold demand at the macro's pins than the block alone
-still meets hold there. Release 1.2 (commit f0a6aaa, run 11) remains
-signed off as it was.
+Release 1.4 changed no port, pin, constraint, view or figure of release
+1.3, and its tests found the wait state that release 1.5 removes. Release
+1.3 changed no port, pin or constraint of release 1.2. Its trunk buffers
+for the SRAM clocks moved the insertion delays of section 3 by under 2 ps
+and changed the power of section 4. Hold at FF has +11.0 ps of margin
+inside the macro in both modes (run 13, into SRAM
+``u_pairs.u_covariance_low``), so a top whose flat timing sees up to 10 ps
+more hold demand at the macro's pins than the block alone still meets hold
+there.
 
 10 Compact derivative
 =====================

@@ -5,11 +5,12 @@ Hakodate-SIC self-interference canceller
 .. This file is the specification. Every number that the reference model,
    the RTL and the testbench share is given here once.
 
-Release 1.6: this specification describes release 1.5, the design of record,
-and the compact derivative of section 16, which has the same RTL in a
-smaller outline. Release 1.5's layout is run 14: release 1.4's final
-database (run 13) changed by a functional ECO of the APB slave. The README
-gives its commit and its sign-off runs. The register file now answers an APB
+Release 1.6.1: this specification describes release 1.5, the design of
+record, and the compact derivative of section 16, which has the same RTL in
+a smaller outline. Release 1.5's layout is run 14: release 1.4's final
+database (run 13) changed by a functional ECO of the APB slave. The
+Hakodate-SIC integration notes, section 9, give each release's commit and
+sign-off runs. The register file now answers an APB
 access at the ``pclk`` edge that ends its setup phase, so every access
 completes without a wait state, as the Hakodate-SIC interface, section 4.1,
 gives. Release 1.4 (commit 8c68fa9, run 13) answered one edge later, with

@@ -181,7 +181,7 @@ Records
 * ``release14.rst``, ``signoff_clean_8c68fa9.txt``, ``signoff_release14.txt``,
   ``drc_windows.txt``: release 1.4, its mutant and DRC draws, unit checks,
   clean-checkout ``make signoff`` and release run.
-* ``probes/``: probe scripts of the records of runs 12 and 13.
+* ``probes/``: probe scripts of the records of runs 12, 13, 14 and C3.
 * ``release16.rst``, ``signoff_compact_c2.txt``, ``signoff_compact_c3.txt``,
   ``routed_compact_small.png``, ``routed_compact_c3_small.png``,
   ``paths/compact_c2.txt``, ``paths/compact_c3.txt``: release 1.6, the
@@ -191,6 +191,10 @@ Records
   release 1.6's clean checkout and release runs of both designs
   (``signoff_clean_608ee63.txt``, ``signoff_release16_608ee63.txt``)
   and release 1.5's release run from release 1.6 (``signoff_release16.txt``).
+* ``release161.rst``, ``routed_run14_small.png``,
+  ``paths/setup_compare_c2.txt``, ``paths/setup_compare_c3.txt``: release
+  1.6.1, the picture of run 14 and the cause of run C3's setup loss against
+  run C2 (``probes/setup_compare.tcl``).
 
 Run 4 is run 2 with the 16 scan chains stitched after global placement
 (lengths 621 or 622 on ``clk`` and 224 on ``pclk``). It passed every step of

@@ -5,14 +5,20 @@
 # Run with the klayout module's interpreter on the drc folder of one or more
 # sign-off runs:
 #     $PYTHON_EXE runs/probes/drc_windows.py [--def FINAL.def] NAME=OUT/drc ...
-# With --def, each unchecked window also gets the share of its area that the
-# SRAM macros cover, their sizes read from the platform's LEF files.
+# NAME=@FILE takes a draw's windows from a file instead (numbers only), as
+# drc_draws.py records them once it has deleted the clips.
+# With --def, the die and its grid are read from the DEF's DIEAREA (windows of
+# 10 um, as many as cover the die, after the sign-off command's help on its
+# decks), and each unchecked window also gets the share of its area that the
+# SRAM macros cover, their sizes read from the platform's LEF files. Without
+# --def the die is the design of record's.
 # Each clip is placed by the centre of the layers whose shapes it cut to the
 # window and its margin: rails, straps and macro pins keep their whole length
 # and are left out by size. Window numbers count from the lower left corner,
 # row by row.
 
 import glob
+import math
 import os
 import re
 import sys
@@ -25,10 +31,31 @@ import klayout.db as db
 
 DIE_WIDTH  = 242.46
 DIE_HEIGHT = 121.23
-COLUMNS    = 25
-ROWS       = 13
-WINDOWS    = COLUMNS * ROWS
+WINDOW     = 10.0
 CLIP_SIZE  = 12.0
+
+
+def set_die(width, height):
+    global DIE_WIDTH, DIE_HEIGHT, COLUMNS, ROWS, WINDOWS
+    DIE_WIDTH, DIE_HEIGHT = width, height
+    COLUMNS = math.ceil(round(width / WINDOW, 6))
+    ROWS    = math.ceil(round(height / WINDOW, 6))
+    WINDOWS = COLUMNS * ROWS
+
+
+def die_of(def_path):
+    units = 1000
+    for line in open(def_path):
+        match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+        if match:
+            units = int(match.group(1))
+        match = re.match(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", line)
+        if match:
+            return int(match.group(1)) / units, int(match.group(2)) / units
+    raise SystemExit(f"{def_path}: no DIEAREA with its origin at 0 0")
+
+
+set_die(DIE_WIDTH, DIE_HEIGHT)
 
 
 def window_of(path):
@@ -87,37 +114,47 @@ def macro_share(window, boxes):
 # Draws
 # ==============================================================================
 
-arguments = sys.argv[1:]
-def_path = None
-if arguments[:1] == ["--def"]:
-    def_path = arguments[1]
-    arguments = arguments[2:]
+def main():
+    arguments = sys.argv[1:]
+    def_path = None
+    if arguments[:1] == ["--def"]:
+        def_path = arguments[1]
+        arguments = arguments[2:]
+        set_die(*die_of(def_path))
+        print(f"die {DIE_WIDTH} x {DIE_HEIGHT} um, {COLUMNS} by {ROWS} windows")
 
-checked = set()
-for argument in arguments:
-    name, folder = argument.split("=", 1)
-    clips = sorted(glob.glob(os.path.join(folder, "window*.gds")), key=clip_number)
-    if not clips:
-        raise SystemExit(f"{folder}: no clips")
-    windows = sorted(window_of(path) for path in clips)
-    if len(set(windows)) != len(windows):
-        raise SystemExit(f"{folder}: two clips map to one window")
-    new = set(windows) - checked
-    checked |= set(windows)
-    print(f"{name:8} {len(windows):3} windows, {len(new):3} new, {len(checked):3} in all: "
-          + " ".join(str(window) for window in windows))
+    checked = set()
+    for argument in arguments:
+        name, folder = argument.split("=", 1)
+        if folder.startswith("@"):
+            windows = sorted(int(word) for word in open(folder[1:]).read().split())
+        else:
+            clips = sorted(glob.glob(os.path.join(folder, "window*.gds")), key=clip_number)
+            if not clips:
+                raise SystemExit(f"{folder}: no clips")
+            windows = sorted(window_of(path) for path in clips)
+        if len(set(windows)) != len(windows):
+            raise SystemExit(f"{folder}: two clips map to one window")
+        new = set(windows) - checked
+        checked |= set(windows)
+        print(f"{name:8} {len(windows):3} windows, {len(new):3} new, {len(checked):3} in all: "
+              + " ".join(str(window) for window in windows))
 
-unchecked = sorted(set(range(WINDOWS)) - checked)
-print(f"checked {len(checked)} of {WINDOWS}; unchecked {len(unchecked)}: "
-      + " ".join(str(window) for window in unchecked))
+    unchecked = sorted(set(range(WINDOWS)) - checked)
+    print(f"checked {len(checked)} of {WINDOWS}; unchecked {len(unchecked)}: "
+          + " ".join(str(window) for window in unchecked))
 
-if def_path:
-    boxes = macro_boxes(def_path)
-    shares = {window: macro_share(window, boxes) for window in unchecked}
-    print("macro share of each unchecked window: "
-          + " ".join(f"{window}:{shares[window]:.2f}" for window in unchecked))
-    print(f"unchecked windows over 99% macro: {sum(share > 0.99 for share in shares.values())}, "
-          f"50 to 99%: {sum(0.5 <= share <= 0.99 for share in shares.values())}, "
-          f"under 50%: {sum(share < 0.5 for share in shares.values())}; "
-          f"windows of the die over 99% macro: "
-          f"{sum(macro_share(window, boxes) > 0.99 for window in range(WINDOWS))}")
+    if def_path:
+        boxes = macro_boxes(def_path)
+        shares = {window: macro_share(window, boxes) for window in unchecked}
+        print("macro share of each unchecked window: "
+              + " ".join(f"{window}:{shares[window]:.2f}" for window in unchecked))
+        print(f"unchecked windows over 99% macro: {sum(share > 0.99 for share in shares.values())}, "
+              f"50 to 99%: {sum(0.5 <= share <= 0.99 for share in shares.values())}, "
+              f"under 50%: {sum(share < 0.5 for share in shares.values())}; "
+              f"windows of the die over 99% macro: "
+              f"{sum(macro_share(window, boxes) > 0.99 for window in range(WINDOWS))}")
+
+
+if __name__ == "__main__":
+    main()
