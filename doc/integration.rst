@@ -304,32 +304,35 @@ The releases are listed in the following table, each with the records of
 its sign-off by ``make signoff`` and ``signoff run --release``. The run
 records in ``runs/`` give the detail.
 
-=======  =======  ===============  ======  ==================================  ==========================================
-Release  Commit   Tag              Run     Change                              Sign-off records in ``runs/``
-=======  =======  ===============  ======  ==================================  ==========================================
-1.0      3901650  none recorded    8e      first signed-off layout             ``signoff_run8e.txt``,
-                                                                               ``signoff_release.txt`` (``closure.rst``,
-                                                                               section 9)
-1.1      9e342e5  none recorded    9e      carry-save rows without constant    ``signoff_run9e.txt``,
-                                           bits, shift hold repair into scan   ``signoff_release9e.txt`` (``closure.rst``,
-                                           inputs                              section 10.6)
-1.2      f0a6aaa  none recorded    11      the project's own clock tree        ``signoff_release12.txt``, clean checkout
-                                                                               of df9dd46 ``signoff_clean_df9dd46.txt``
-                                                                               and ``signoff_release12_df9dd46.txt``
-                                                                               (``clock_tree.rst``, sections 8 and 9)
-1.3      263ee6e  none recorded    13      unit gate over the cadence log,     ``signoff_clean_263ee6e.txt``,
-                                           SRAM clock trunk buffers, no port   ``signoff_release13.txt``
-                                           or constraint changed               (``clock_tree.rst``, section 11)
-1.4      8c68fa9  ``release-1.4``  13      verification only: a twelfth bench  ``signoff_clean_8c68fa9.txt``,
-                                           run, 17 unit testbenches, 49        ``signoff_release14.txt``
-                                           mutant patches                      (``release14.rst``)
-1.5      934f50e  ``release-1.5``  14      functional ECO of the APB slave,    ``signoff_clean_934f50e.txt``,
-                                           no wait state                       ``signoff_release15.txt``
-                                                                               (``release15.rst``)
-1.6      608ee63  ``release-1.6``  14, C3  release 1.5's sources at the root,  ``signoff_clean_608ee63.txt``,
-                                           compact derivative                  ``signoff_release16_608ee63.txt``
-                                                                               (``release16.rst``)
-=======  =======  ===============  ======  ==================================  ==========================================
+=======  =======  =================  ======  ==================================  ==========================================
+Release  Commit   Tag                Run     Change                              Sign-off records in ``runs/``
+=======  =======  =================  ======  ==================================  ==========================================
+1.0      3901650  none recorded      8e      first signed-off layout             ``signoff_run8e.txt``,
+                                                                                 ``signoff_release.txt`` (``closure.rst``,
+                                                                                 section 9)
+1.1      9e342e5  none recorded      9e      carry-save rows without constant    ``signoff_run9e.txt``,
+                                             bits, shift hold repair into scan   ``signoff_release9e.txt`` (``closure.rst``,
+                                             inputs                              section 10.6)
+1.2      f0a6aaa  none recorded      11      the project's own clock tree        ``signoff_release12.txt``, clean checkout
+                                                                                 of df9dd46 ``signoff_clean_df9dd46.txt``
+                                                                                 and ``signoff_release12_df9dd46.txt``
+                                                                                 (``clock_tree.rst``, sections 8 and 9)
+1.3      263ee6e  none recorded      13      unit gate over the cadence log,     ``signoff_clean_263ee6e.txt``,
+                                             SRAM clock trunk buffers, no port   ``signoff_release13.txt``
+                                             or constraint changed               (``clock_tree.rst``, section 11)
+1.4      8c68fa9  ``release-1.4``    13      verification only: a twelfth bench  ``signoff_clean_8c68fa9.txt``,
+                                             run, 17 unit testbenches, 49        ``signoff_release14.txt``
+                                             mutant patches                      (``release14.rst``)
+1.5      934f50e  ``release-1.5``    14      functional ECO of the APB slave,    ``signoff_clean_934f50e.txt``,
+                                             no wait state                       ``signoff_release15.txt``
+                                                                                 (``release15.rst``)
+1.6      608ee63  ``release-1.6``    14, C3  release 1.5's sources at the root,  ``signoff_clean_608ee63.txt``,
+                                             compact derivative                  ``signoff_release16_608ee63.txt``
+                                                                                 (``release16.rst``)
+1.6.1    c2fc455  ``release-1.6.1``  14, C3  documents and records only: short   ``signoff_clean_c2fc455.txt``,
+                                             README, DRC draws, C3's setup loss  ``signoff_release161_c2fc455.txt``
+                                                                                 (``release161.rst``)
+=======  =======  =================  ======  ==================================  ==========================================
 
 The tag ``release-1.6`` first marked commit a4a67c5, before the derivative
 closed, and the commits after 608ee63 add records only. In release 1.6,

@@ -46,6 +46,8 @@ C2h  hold round on C2, timing    +37.5     0         +12.1     n/a       n/a    
 C3   compact, hold round, s-off  +25.8     0         +11.8     0         0         56.9k  220.9 x 110.4 um, 70.6%
 14e  clean checkout, 1.6 final   +55.4     0         +11.0     0         0         56.9k  242.5 x 121.2 um, 58.5%
 C3c  clean checkout, 1.6         +25.8     0         +11.8     0         0         56.9k  220.9 x 110.4 um, 70.6%
+14f  clean checkout, 1.6.1       +55.4     0         +11.0     0         0         56.9k  242.5 x 121.2 um, 58.5%
+C3d  clean checkout, 1.6.1       +25.8     0         +11.8     0         0         56.9k  220.9 x 110.4 um, 70.6%
 ===  ==========================  ========  ========  ========  ========  ========  =====  ============================
 
 Run 14 is run 13's final database changed by the functional ECO of the
@@ -76,7 +78,10 @@ release 1.6, and run 14e is run 14 built again beside it, byte for byte
 (``signoff_clean_608ee63.txt``, ``signoff_release16_608ee63.txt``). Run 14d is ``make
 signoff-hakodate_sic`` on a clean checkout of release 1.6, whose base
 stages took release 1.4's sources from the reversed patches and rebuilt
-runs 13 and 14 with their final DEF and netlist byte for byte.
+runs 13 and 14 with their final DEF and netlist byte for byte. Runs 14f and
+C3d are runs 14 and C3 built again byte for byte by plain ``make signoff``
+on a clean checkout of release 1.6.1 (``release161.rst``, section 4,
+``signoff_clean_c2fc455.txt``, ``signoff_release161_c2fc455.txt``).
 
 Run 13d is ``make signoff`` on a clean checkout of commit 8c68fa9 (release
 1.4) from an empty build folder. Release 1.4 changes only the testbenches,
@@ -192,9 +197,13 @@ Records
   (``signoff_clean_608ee63.txt``, ``signoff_release16_608ee63.txt``)
   and release 1.5's release run from release 1.6 (``signoff_release16.txt``).
 * ``release161.rst``, ``routed_run14_small.png``,
-  ``paths/setup_compare_c2.txt``, ``paths/setup_compare_c3.txt``: release
-  1.6.1, the picture of run 14 and the cause of run C3's setup loss against
-  run C2 (``probes/setup_compare.tcl``).
+  ``paths/setup_compare_c2.txt``, ``paths/setup_compare_c3.txt``,
+  ``drc_windows_c3.txt``, ``drc_windows14.txt``,
+  ``signoff_clean_c2fc455.txt``, ``signoff_release161_c2fc455.txt``:
+  release 1.6.1, the picture of run 14, the cause of run C3's setup loss
+  against run C2 (``probes/setup_compare.tcl``), further DRC draws on runs
+  C3 and 14 (``probes/drc_draws.py``), and the clean checkout and release
+  runs of both designs.
 
 Run 4 is run 2 with the 16 scan chains stitched after global placement
 (lengths 621 or 622 on ``clk`` and 224 on ``pclk``). It passed every step of

@@ -5,8 +5,9 @@ Release 1.6.1: the hand-off package of release 1.6
 Release 1.6.1 is release 1.6 (commit 608ee63) as a chip team takes it: the
 same RTL, constraints, floorplan and flow settings, so that runs 13, 14
 and C3 are built again byte for byte, with a short README, the release
-history in the integration notes (section 9), and the cause of run C3's
-setup loss against run C2.
+history in the integration notes (section 9), the cause of run C3's setup
+loss against run C2, further DRC draws on both final databases, and one
+sign-off of both designs at one commit, c2fc455, tagged ``release-1.6.1``.
 The runs used ``signoff`` 1.6d and 8 threads for the flow. Every figure
 below names the run that made it.
 
@@ -117,3 +118,115 @@ its reroute, under a setting that the design of record leaves unset. A
 copy of the flag register for each lane would shorten the tree, but that
 changes the RTL. Not looked at: why the router took the detour in run C2,
 the global route parasitics, run C2h, and the FF corner.
+
+3 DRC windows
+=============
+
+The ``drc`` check runs its deck on a draw of the die's windows of 10 um:
+65 of run 14's 325 windows and 56 of the derivative's 276. A window over an
+SRAM, which the check reads as its LEF pins, is seldom drawn
+(``release14.rst``, section 5). ``probes/drc_draws.py`` ran further draws
+(``signoff run ... --only drc --seed N -j 4``, each with its own ``--out``)
+on the final databases of release 1.6's clean checkout, which release 1.6.1
+builds again byte for byte (section 4). Each draw's clips were mapped to the
+grid by ``probes/drc_windows.py`` as soon as they were written. A draw ran
+to its end only if it held a window that no earlier draw had checked (run
+C3) or window 324 (run 14). Any other draw was stopped before its deck had
+finished and counts as screened, not checked. The clips of every finished
+draw were deleted once mapped.
+
+On run C3, seeds 1 to 113 gave 44 draws that ran to their end, beside the
+default draw, and 69 that were screened. Every draw passed. The following
+table gives the windows checked (``drc_windows_c3.txt``).
+
+==================================  ==================
+Draws                               Windows checked
+==================================  ==================
+default                             56 of 276
+default and seeds 1 to 3            142 of 276
+default and 12 seeds (1 to 12)      204 of 276
+45 draws                            245 of 276
+==================================  ==================
+
+The draws had not stopped adding windows when they were ended at 01:36
+UTC to give the machine to the release runs of section 4: each of the last
+20 that ran to their end added one window or two. 31 windows were never
+checked. 18 of them lie over the SRAMs for more than 99% of their area (the
+die has 32 such windows), 10 for half of it or more, and 3 for less
+(windows 229, 230 and 275, with 26%, 0% and 23%). They stay open.
+
+On run 14, release 1.5 had checked 14 of the 15 windows that its ECO
+changed, all but window 324 in the north-east corner, which holds the
+rerouted scan nets of chain 15 beside their ports. Of seeds 100 to 495, 395
+were screened and seed 193 drew window 324. It passed (``PASS drc 3 of 3
+items passed, 432 s``), and with it the draws on run 14 checked 204 of
+its 325 windows and all 15 changed ones (``drc_windows14.txt``). No draw
+on run 14 found a violation.
+
+4 Clean checkout, release runs and CI
+=====================================
+
+A fresh clone of commit c2fc455 with an empty build folder ran plain
+``make signoff`` (the designs one after the other, each flow stage at 8
+threads) from 22:49 UTC on 2026-12-24, beside the DRC draws of section 3.
+Runs 13, 14 and C3 came out byte-identical to release 1.6's clean
+checkout (final DEF and netlist, GDS equal in content by KLayout's layout
+comparison). The following table gives the end of each step, read from the stage
+stamps and the log.
+
+======================================================  ============
+Step                                                    End (UTC)
+======================================================  ============
+run 13, synthesis to final database                     23:46
+run 14, the ECO of release 1.5                          23:59
+design of record: sign-off command, own checks, views   00:21
+run C3, synthesis to the hold round's final database    01:33
+derivative: sign-off command, own checks, views;        01:56
+source checks and ``make unit`` (17 of 17)
+``make unit-fault``                                     02:05
+======================================================  ============
+
+Both sign-off runs gave SIGNOFF PASS with 29 checks, and every own check
+and view check passed. ``make unit-fault`` caught 47 of 53 patches and the run ended with an
+error after 3 h 15 min 53 s. The cache disk had filled: the six patches
+whose unit testbench was compiled last could not be built (``fatal error:
+cannot write PCH file: No space left on device``), so none of them ran.
+Old build folders of earlier releases were deleted, which left 34 GB free,
+and ``make signoff`` ran again in the same checkout, with no flow stage to
+run. It passed in 44 min 36 s, from 02:06 to 02:51 UTC: SIGNOFF PASS on
+both designs with 29 checks each (``record`` among them), every own check
+of both (floorplan and scan targets, gating, SLVT share, scan shift, the
+reset simulation of each netlist, the clock check), all 28 view checks of
+each, operand isolation, the reset simulation of the RTL, ``make unit``
+(17 of 17) and ``make unit-fault`` (53 of 53)
+(``signoff_clean_c2fc455.txt``). The figures are those of release 1.6's
+clean checkout: run 14 +55.4 ps setup and +11.0 ps hold, run C3 +25.8 ps
+and +11.8 ps, 13 delay buffers on ``clk``, 250.8 ps of insertion and
+91.4 ps of skew. Release 1.6.1 is commit c2fc455, tagged
+``release-1.6.1`` after these runs passed.
+
+``signoff run --release`` on each design, in a checkout of commit c2fc455
+with the locked limits and testbench and the clean checkout's build folder,
+gave SIGNOFF PASS with the release bars on both, 30 checks each (``lock``
+among them), in 24 min 53 s for run 14 and 24 min 54 s for run C3, each at
+6 threads beside the build (``signoff_release161_c2fc455.txt``). A first
+release run of run 14, from a checkout placed where the locked limits
+could not be found, gave N/A for ``lock`` and does not count.
+
+``.ci/run`` (``make ci``) on a fresh clone of commit c2fc455, with
+``CI_CORES=4`` and no ``HOME``, passed all 14 steps in 762 s, beside the
+build and the DRC draws.
+
+5 Not covered
+=============
+
+* The DRC draws on run C3 were ended while they still added a window a
+  draw, and 31 of its 276 windows were never checked (section 3). On run
+  13, 39 of 325 were never checked (``release14.rst``, section 5).
+* The cause of run C2's clock detour and the global route parasitics of
+  section 2 were not looked at, and run C3's margin was not improved.
+* The build of section 4 was made once, and its sign-off ran twice: the
+  first ``make signoff`` ended with an error when the disk filled during
+  ``make unit-fault``, and the second, with no flow stage to run, passed.
+  No single ``make signoff`` built and signed off both designs without a
+  stop.
