@@ -224,12 +224,15 @@ module sic_registers (
     .q   (config_request_sync)
   );
 
-  // A request is taken only if it has been seen low since the last core or
-  // APB reset, so neither a request left from before a reset nor a level at
-  // power-up is taken. Such a request is still acknowledged, and after a
-  // core reset the APB side raises it again for the reload.
+  // A request is taken only if it has been seen low since the last core
+  // reset, or since an APB reset that found the core without settings, so
+  // neither a request left from before a reset nor a level at power-up is
+  // taken. Such a request is still acknowledged, and after a core reset the
+  // APB side raises it again for the reload. Once the core holds settings,
+  // an APB reset leaves the flag alone, so that an APPLY accepted in the
+  // edges before the APB side's own reset acts still reaches the core.
   always_ff @(posedge clk) begin
-    if (rst | status_reset)
+    if (rst | (status_reset & ~settings_loaded))
       config_request_seen_low <= 1'b0;
     else if (~config_request_sync)
       config_request_seen_low <= 1'b1;
@@ -285,8 +288,10 @@ module sic_registers (
   // copy follows the core without a change detector. The core half of this
   // handshake is reset with the APB side (status_reset is presetn taken into
   // the clk domain), so that a core reset alone loses no event in flight.
+  // The snapshot holds while status_reset is high, since the APB side can
+  // still capture it on a request taken before its own reset acts.
   assign events_new  = {event_burst_early, event_gap_short};
-  assign status_send = ~status_request & ~status_ack_sync;
+  assign status_send = ~status_request & ~status_ack_sync & ~status_reset;
 
   always_ff @(posedge clk) begin
     if (status_reset) begin

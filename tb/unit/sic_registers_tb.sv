@@ -14,9 +14,19 @@ module sic_registers_tb;
   localparam logic [45:0] POWER_UP       = 46'h2A5A_5C3C_96E1;
   localparam logic [52:0] STALE_STATUS   = 53'h0F_0F0F_0F0F_0F0F;
 
-  // apply against the fall of presetn: completion edge, fall before edge 1 in ns
-  localparam int          FALL_COMPLETIONS [6] = '{1, 2, 3, 4, 2, 1};
-  localparam real         FALL_LEADS [6]       = '{5.0, 5.0, 5.0, 5.0, 3.0, 9.9};
+  // apply against the fall of presetn: completion edge, fall before edge 1 in
+  // ns, presetn low in pclk cycles, APPLY refused as busy
+  localparam int          FALL_PASSES                    = 14;
+  localparam int          FALL_COMPLETIONS [FALL_PASSES] = '{1, 1, 2, 2, 2, 3, 3, 3, 4, 4, 4, 2, 3, 4};
+  localparam real         FALL_LEADS [FALL_PASSES]       = '{5.0, 9.9, 3.0, 5.0, 8.0, 3.0, 5.5, 8.0,
+                                                             3.0, 6.7, 8.0, 4.4, 6.0, 3.0};
+  localparam int          FALL_LENGTHS [FALL_PASSES]     = '{8, 8, 5, 6, 8, 7, 5, 8, 5, 6, 8, 7, 6, 5};
+  localparam bit          FALL_REFUSED [FALL_PASSES]     = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1};
+
+  // status snapshot across the fall of presetn: fall after the request enters
+  // the pclk synchronizer in ns
+  localparam int          SNAPSHOT_PASSES                   = 4;
+  localparam real         SNAPSHOT_DELAYS [SNAPSHOT_PASSES] = '{0.4, 1.7, 2.9, 4.3};
 
   // ===========================================================================
   // Clocks, resets and design under test
@@ -144,6 +154,31 @@ module sic_registers_tb;
   end
 
   // ===========================================================================
+  // Status snapshot hold
+  // ===========================================================================
+
+  // The APB side can capture the snapshot while the request or a stage of its
+  // synchronizer is high, until its own reset acts, which is several pclk
+  // edges after status_reset. The snapshot must not change at a clk edge that
+  // follows such a state. The check is off while the bench forces the snapshot.
+  logic [54:0] snapshot_seen;
+  logic        capture_open;
+  bit          snapshot_forced;
+  int          snapshot_holds;
+
+  always @(posedge clk) begin
+    if (capture_open && !snapshot_forced && {dut.status_snapshot, dut.events_snapshot} !== snapshot_seen)
+      $error("status snapshot changed from %h to %h while the APB side could capture it",
+             snapshot_seen, {dut.status_snapshot, dut.events_snapshot});
+    if (capture_open && status_reset
+        && {block_total, block_longest, solve_pointer, solve_batches} !== dut.status_snapshot)
+      snapshot_holds <= snapshot_holds + 1;
+    snapshot_seen <= {dut.status_snapshot, dut.events_snapshot};
+    capture_open  <= (dut.status_request | dut.u_status_request_sync.first_stage
+                      | dut.u_status_request_sync.second_stage) & ~preset;
+  end
+
+  // ===========================================================================
   // Error reporting
   // ===========================================================================
 
@@ -204,6 +239,24 @@ module sic_registers_tb;
       waits_max = waits;
   endtask
 
+  // Called at a falling pclk edge. Returns at the falling edge after the
+  // completion with apb_psel still high, so the next write follows back to back.
+  task automatic apb_write_back_to_back(input logic [11:0] address, input logic [31:0] data,
+                                        output logic slverr);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b1;
+    apb_paddr   = address;
+    apb_pwdata  = data;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    if (apb_pready !== 1'b1)
+      fail($sformatf("no apb_pready on back-to-back write 0x%03h", address));
+    access_done_edge = pclk_edges + 1;
+    slverr = apb_pslverr;
+    @(negedge pclk);
+  endtask
+
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit error);
     logic [31:0] rdata;
     logic        slverr;
@@ -231,6 +284,13 @@ module sic_registers_tb;
   task automatic wait_clk(input int cycles);
     repeat (cycles) @(posedge clk);
   endtask
+
+  // BLOCKS or SOLVER as read from a status word
+  function automatic logic [31:0] status_read(input logic [11:0] address, input logic [52:0] status);
+    if (address == 12'h018)
+      return {16'd0, status[52:37]};
+    return {8'd0, status[15:0], status[23:16]};
+  endfunction
 
   function automatic logic [45:0] pack(input logic [31:0] config_word, input logic [31:0] scale_word,
                                        input logic [31:0] loading_word);
@@ -260,6 +320,9 @@ module sic_registers_tb;
     pclk_edges        = 0;
     captures          = 0;
     settings_changes  = 0;
+    capture_open      = 1'b0;
+    snapshot_forced   = 1'b0;
+    snapshot_holds    = 0;
     rst_n             = 1'b0;
     presetn           = 1'b0;
     apb_psel          = 1'b0;
@@ -420,6 +483,7 @@ module sic_registers_tb;
         begin
           repeat (2 + offset) @(negedge pclk);
           #1;
+          snapshot_forced = 1'b1;
           force dut.status_capture = 1'b1;
           force dut.events_snapshot = 2'b10;
           @(posedge pclk);
@@ -438,6 +502,7 @@ module sic_registers_tb;
       @(posedge clk iff dut.status_send);
       @(negedge clk);
       release dut.events_snapshot;
+      snapshot_forced = 1'b0;
     end
     apb_write(12'h014, 32'h0000_0200, 1'b0);
     apb_read(12'h014, 32'h0000_0000, 32'h0000_0300, 1'b0);
@@ -523,6 +588,7 @@ module sic_registers_tb;
     @(negedge pclk);
     presetn = 1'b0;
     @(posedge preset);
+    snapshot_forced = 1'b1;
     force dut.status_request  = 1'b1;
     force dut.status_snapshot = STALE_STATUS;
     repeat (6) @(posedge pclk);
@@ -538,6 +604,7 @@ module sic_registers_tb;
       if (clk_edges == release_edge) begin
         release dut.status_request;
         release dut.status_snapshot;
+        snapshot_forced = 1'b0;
       end
       if ({dut.status_blocks, dut.status_block_max, dut.status_pointer, dut.status_batches}
           === STALE_STATUS)
@@ -575,66 +642,147 @@ module sic_registers_tb;
                seen_edge - start_edge);
 
     // ---- apply against the fall of presetn --------------------------------------
-    // The APB side accepts an apply answered at edge 0 to 3 after the fall,
-    // but the status reset closes the core's side of the transfer from about
-    // three clk cycles after the fall, so only one answered before the fall
-    // reaches the core.
-    for (int pass = 0; pass < 6; pass++) begin : apply_at_fall
+    // APPLYs answered up to edge 4 after the fall, before the APB reset acts.
+    // The core holds the defaults at the start of each pass and CONFIG sets
+    // rate_half, so the settings show whether the APPLY was taken. An APPLY
+    // with apb_pslverr low must reach the core and one with it high must not.
+    // The refused passes write APPLY, CONFIG and APPLY back to back, so the
+    // last one meets the first still busy.
+    for (int pass = 0; pass < FALL_PASSES; pass++) begin : apply_at_fall
       int          completion;
       real         lead;
+      bit          refused;
       int          fall_base;
       int          done;
-      logic [45:0] kept;
+      logic        first_error;
+      logic        config_error;
       logic [19:0] loading;
+      logic [45:0] kept;
+      logic [45:0] taken;
 
       completion = FALL_COMPLETIONS[pass];
       lead       = FALL_LEADS[pass];
-      loading    = 20'h0_2000 + 20'(pass);
-      apb_write(12'h004, 32'h0000_1361, 1'b0);
-      apb_write(12'h008, 32'h0155_00AA, 1'b0);
-      apb_write(12'h00C, {12'd0, loading}, 1'b0);
-      applied_settings = pack(32'h0000_1361, 32'h0155_00AA, {12'd0, loading});
-      wait_clk(300);
-      captures_before = captures;
-      kept            = settings;
+      refused    = FALL_REFUSED[pass];
+      loading    = refused ? 20'h0_2000 + 20'(pass) : 20'h0_0010;
+      kept       = refused ? pack(32'h0000_0540, 32'h000F_001F, {12'd0, loading}) : DEFAULTS;
+      taken      = pack(32'h0000_0541, 32'h000F_001F, {12'd0, loading});
 
+      // defaults in the core
+      apb_write(12'h010, 32'h0000_0001, 1'b0);
+      wait_clk(300);
+      expect_equal("defaults in use before the fall of presetn", settings, DEFAULTS);
+      if (refused)
+        apb_write(12'h00C, {12'd0, loading}, 1'b0);
+      else
+        apb_write(12'h004, 32'h0000_0541, 1'b0);
+      captures_before = captures;
+
+      // edge 1 after the fall is the sixth rising edge from here
       @(negedge pclk);
       fork
         begin
-          repeat (completion - 1) @(negedge pclk);
-          apb_access(1'b1, 12'h010, 32'h0000_0001, rdata, slverr, waits);
+          if (refused) begin
+            repeat (completion - 1) @(negedge pclk);
+            apb_write_back_to_back(12'h010, 32'h0000_0001, first_error);
+            apb_write_back_to_back(12'h004, 32'h0000_0541, config_error);
+            apb_write_back_to_back(12'h010, 32'h0000_0001, slverr);
+            apb_psel    = 1'b0;
+            apb_penable = 1'b0;
+          end
+          else begin
+            repeat (completion + 2) @(negedge pclk);
+            apb_access(1'b1, 12'h010, 32'h0000_0001, rdata, slverr, waits);
+          end
         end
         begin
-          @(negedge pclk);
+          repeat (4) @(negedge pclk);
           #(15.0 - lead);
           presetn   = 1'b0;
           fall_base = pclk_edges;
-          repeat (8) @(posedge pclk);
-          @(negedge pclk);
+          #(10.0 * FALL_LENGTHS[pass]);
           presetn = 1'b1;
         end
       join
       done = access_done_edge - fall_base;
       expect_equal($sformatf("completion edge after the fall of APPLY, pass %0d", pass), done, completion);
-      expect_equal($sformatf("pslverr of APPLY completed at edge %0d after the fall", completion), slverr, 1'b0);
+      expect_equal($sformatf("pslverr of APPLY completed at edge %0d after the fall, pass %0d",
+                             completion, pass), slverr, refused);
+      if (refused) begin
+        expect_equal("pslverr of the APPLY before the refused one", first_error, 1'b0);
+        expect_equal("pslverr of the CONFIG write before the refused APPLY", config_error, 1'b0);
+      end
       expect_equal("applied copy after the APB reset", dut.applied, DEFAULTS);
 
       // core_ready is not reset with the APB side, so the access held by the
       // reset already reads it set
       apb_read(12'h014, 32'h0000_0002, 32'h0000_0003, 1'b0);
       wait_clk(400);
-      if (completion == 1) begin
-        expect_equal("capture of APPLY completed at edge 1 after the fall", captures - captures_before, 1);
-        expect_equal("settings of APPLY completed at edge 1 after the fall", settings, applied_settings);
-      end
-      else begin
-        expect_equal($sformatf("capture of APPLY completed at edge %0d after the fall", completion),
-                     captures - captures_before, 0);
-        expect_equal($sformatf("settings kept by the core, APPLY completed at edge %0d after the fall",
-                               completion), settings, kept);
-      end
-      $display("apply completed at edge %0d after presetn fell %.1f ns before edge 1: pslverr %0b, %0d captures",
-               done, lead, slverr, captures - captures_before);
+      expect_equal($sformatf("captures after APPLY at edge %0d after the fall, pslverr %0b, pass %0d",
+                             completion, slverr, pass),
+                   captures - captures_before, int'(refused) + int'(slverr === 1'b0));
+      expect_equal($sformatf("settings after APPLY at edge %0d after the fall, pslverr %0b, pass %0d",
+                             completion, slverr, pass),
+                   settings, slverr === 1'b0 ? taken : kept);
+      $display("apply completed at edge %0d, presetn fell %.1f ns before edge 1 for %0d pclk cycles: %s, %0d captures",
+               done, lead, FALL_LENGTHS[pass], slverr === 1'b0 ? string'("accepted") : string'("refused"),
+               captures - captures_before);
+    end
+
+    // ---- status snapshot across the fall of presetn -----------------------------
+    // The core values change every few cycles, and presetn falls just after a
+    // status request has entered the pclk synchronizer. The APB side still
+    // captures the snapshot at edge 1 or 2, so the snapshot must hold, which
+    // the snapshot check watches. A read at edge 3 returns the copy from
+    // before the fall or the snapshot of that request.
+    for (int pass = 0; pass < SNAPSHOT_PASSES; pass++) begin : snapshot_at_fall
+      logic [11:0] address;
+      logic [52:0] copy_before;
+      logic [52:0] in_flight;
+      int          holds_before;
+      int          ticks;
+      bit          counting;
+      string       source;
+
+      address      = pass % 2 == 0 ? 12'h018 : 12'h020;
+      holds_before = snapshot_holds;
+      ticks        = 0;
+      counting     = 1'b1;
+      fork
+        while (counting) begin
+          @(negedge clk);
+          ticks++;
+          if (ticks % 3 == 0)
+            block_total = block_total + 16'd1;
+          if (ticks % 4 == 0)
+            solve_pointer = solve_pointer + 8'd1;
+        end
+        begin
+          wait_clk(200);
+          @(posedge pclk iff (dut.status_request === 1'b1 && dut.u_status_request_sync.first_stage === 1'b0));
+          #(SNAPSHOT_DELAYS[pass]);
+          copy_before = {dut.status_blocks, dut.status_block_max, dut.status_pointer, dut.status_batches};
+          in_flight   = dut.status_snapshot;
+          presetn     = 1'b0;
+          repeat (2) @(negedge pclk);
+          apb_access(1'b0, address, 32'd0, rdata, slverr, waits);
+          repeat (2) @(posedge pclk);
+          @(negedge pclk);
+          presetn = 1'b1;
+          wait_clk(300);
+          counting = 1'b0;
+        end
+      join
+      checks++;
+      if (rdata !== status_read(address, copy_before) && rdata !== status_read(address, in_flight))
+        fail($sformatf("read 0x%03h at edge 3 after the fall: %h, not the copy %h or the snapshot %h",
+                       address, rdata, status_read(address, copy_before), status_read(address, in_flight)));
+      expect_equal($sformatf("pslverr of read 0x%03h at edge 3 after the fall", address), slverr, 1'b0);
+      expect_equal($sformatf("snapshot held against a changing core in the status reset, pass %0d", pass),
+                   snapshot_holds > holds_before, 1'b1);
+      source = rdata === status_read(address, in_flight) ? "request's snapshot"
+             : rdata === status_read(address, copy_before) ? "copy before the fall" : "other value";
+      $display("status read 0x%03h at edge 3, presetn fell %.1f ns after a request entered: %s, %0d held cycles",
+               address, SNAPSHOT_DELAYS[pass], source, snapshot_holds - holds_before);
     end
 
     // ---- apply after the fall of rst_n ------------------------------------------
