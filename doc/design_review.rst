@@ -109,7 +109,7 @@ reference model.
        stalls. Staging stalls reach 18 cycles, not 16.
      - low
      - Budget restated with drains at the three phase changes only, 4,995
-       cycles at two multipliers (4,741 at three), which leaves room for a
+       cycles at two multipliers (4,739 at three), which leaves room for a
        third multiply stage.
      - run ``workload`` (figure ``block_cycles``, at most 5,400)
    * - DR-9
@@ -373,10 +373,12 @@ a patch of ``make unit-fault``.
        of the handshake is already held in reset. Release 1.4 loses the
        same completions.
      - medium
-     - No RTL change, since an answer given before the reset is seen
-       cannot be taken back. The interface states the outcome in section
-       10 and points to it from sections 4.1 and 6.1.
-     - unit test ``sic_registers_tb``, six passes around the fall
+     - Release 1.7: the core's flag that a request has been seen low is
+       cleared by an APB reset only while the core holds no settings, so
+       the settings of such an APPLY reach the core. The APB reset ECO
+       lays the fix out on runs 14 and C3.
+     - unit test ``sic_registers_tb``, 14 passes around the fall, three
+       of them refused; mutant ``control__seen_low_apb_reset``
    * - DR-30
      - The check of a W1C of STATUS meeting a new sticky event forced the
        event one edge after the write's setup-phase edge, where the fixed

@@ -90,9 +90,11 @@ and may be asserted and released at any time, without regard to their clock.
 Each is synchronized inside the macro in three stages and then acts
 synchronously, so each must stay low for at least four cycles of its own clock
 with that clock running. At power-up both clocks must therefore run while the
-resets are low. Either reset can be applied alone and the macro needs no
-order between them, but after a core reset the core becomes ready only once
-the APB side is out of reset, because it reloads its settings from there.
+resets are low, and ``presetn`` must have been low for four ``pclk`` cycles
+before ``rst_n`` first rises, because the core loads its settings from the
+APB side. After that, either reset can be applied alone and the macro needs
+no order between them, but after a core reset the core becomes ready only
+once the APB side is out of reset.
 
 4 Instances
 ===========

@@ -159,8 +159,7 @@ Setup phase                            Completion
 =====================================  =========================================
 edge 1 to 3 after the fall             normal, at edge 2 to 4 after the fall,
                                        with the register values from before
-                                       the reset (for ``APPLY`` see
-                                       section 10)
+                                       the reset
 edge 4 after the fall or later, with   exactly at edge 5 after the rise, with
 ``presetn`` still low                  the data and ``apb_pslverr`` of the
                                        same access after the reset
@@ -304,7 +303,9 @@ as the following table gives.
 ======  =================  ======  ==========  ================================
 Bits    Field              Access  Reset       Meaning
 ======  =================  ======  ==========  ================================
-0       ``apply_busy``     RO      0           1 while an apply is transferred
+0       ``apply_busy``     RO      0           1 while an apply, or the reload
+                                               after a core reset, is
+                                               transferred
 1       ``core_ready``     RO      none        1 while the core accepts samples
 7:2     --                 --      0           reserved
 8       ``gap_short``      W1C     0           a sample came with ``G < N``
@@ -361,7 +362,8 @@ gives.
 ======  =================  ======  ==========  ================================
 Bits    Field              Access  Reset       Meaning
 ======  =================  ======  ==========  ================================
-7:0     ``pointer``        RO      0           next slot to be solved
+7:0     ``pointer``        RO      0           next slot to be solved, 0 after
+                                               a table clear
 23:8    ``batches``        RO      0           batches completed since the last
                                                table clear, modulo 65,536
 31:24   --                 --      0           reserved
@@ -376,10 +378,12 @@ Bits    Field              Access  Reset       Meaning
 A write of 1 to ``APPLY.apply`` copies the register file into the applied
 settings, which are held in the ``pclk`` domain, and sends them to the core by
 a four-phase request and acknowledge. ``STATUS.apply_busy`` reads 1 until the
-acknowledge has returned. The outcome is decided on the APB side at the edge
-that ends the setup phase of the write, one edge before it completes
-(section 4.1), from ``apply_busy`` and ``core_ready`` as the APB side holds
-them just before that edge, as the following table gives.
+acknowledge has returned, and while the core is ready it reads 0 again within
+eight ``pclk`` cycles of edge ``S`` of the write (section 4.1). The outcome is
+decided on the APB side at edge ``S``, which ends the setup phase of the
+write, one edge before it completes, from ``apply_busy`` and ``core_ready``
+as the APB side holds them just before that edge, as the following table
+gives.
 
 ==============================  ============================================
 Condition                       Outcome
@@ -395,13 +399,14 @@ fourth or fifth ``clk`` edge after ``rst_n`` falls, so an apply whose setup
 phase comes within five ``clk`` cycles plus three ``pclk`` cycles after the
 fall can still be accepted, and a later one is refused. The core then takes
 the new settings through its reload when its reset ends, so the result agrees
-with ``apb_pslverr`` in both cases. An APB reset leaves ``core_ready`` as it
-is, so an apply at the first access after that reset is decided from the
-state of the core like any other.
+with ``apb_pslverr`` in both cases. After a core reset, an ``APPLY`` is
+accepted once ``STATUS`` reads ``core_ready`` 1 and ``apply_busy`` 0.
 
-An apply that completes at the second, third or fourth edge after ``presetn``
-falls is an exception to the table above. It ends with ``apb_pslverr`` low,
-and section 10 gives whether its settings reach the core.
+An APB reset leaves ``core_ready`` as it is, so an apply at the first access
+after that reset is decided from the state of the core like any other. The
+table also decides an apply that completes at the second, third or fourth
+edge after ``presetn`` falls, before the reset acts (section 4.1), and an
+accepted one reaches the core.
 
 The applied settings change only through an accepted apply or an APB reset.
 After a core reset the core reloads the applied settings, never the register
@@ -425,8 +430,8 @@ Setting                                Taken at
 =====================================  =========================================
 
 A setting is in use at every boundary that comes 100 or more ``clk`` cycles
-after the ``clk`` edge at which the ``APPLY`` access started, and never at a
-boundary before that edge. At a boundary in between, either the old or the
+after edge ``S`` of the ``APPLY`` write (section 4.1), and never at a
+boundary before edge ``S``. At a boundary in between, either the old or the
 new settings apply, so a test that checks the output keeps every boundary out
 of that window.
 
@@ -471,17 +476,18 @@ then acts as section 9 gives. A reset that is released while ``scan_mode``
 is high leaves its domain undefined, since every clock gate is then open.
 The registers and outputs of that domain are not defined until the reset
 has been asserted again, with ``scan_mode`` low, for at least four cycles of
-its clock. The core domain becomes ready only once the APB side has left
-such a reset.
+its clock. The core loads its settings from the APB side when its reset
+ends, so ``rst_n`` must not rise before the APB side has left such a reset.
 
 9 Resets
 ========
 
 ``rst_n`` and ``presetn`` may be asserted and released at any time and must
 stay low for at least four cycles of their own clock, with that clock
-running. Each is synchronized into its own domain in three stages and then
-acts synchronously. What each reset edge does at the ports is given in the
-following table.
+running. At power-up, ``presetn`` must have been low for four ``pclk``
+cycles before ``rst_n`` first rises. Each reset is synchronized into its own
+domain in three stages and then acts synchronously. What each reset edge
+does at the ports is given in the following table.
 
 ================================  ================================================
 Edge                              Effect at the ports
@@ -497,9 +503,10 @@ Edge                              Effect at the ports
                                   weight RAMs in 256 cycles and reloads the
                                   applied settings. A sample in the first cycle
                                   after the rise is ignored, and a sample 600 or
-                                  more cycles after it is handled by section 3.1,
-                                  provided the APB side is not in reset. Between
-                                  the two, the outcome is not specified.
+                                  more ``clk`` cycles after the later of this rise
+                                  and the rise of ``presetn`` is handled by
+                                  section 3.1. Between the two, the outcome is
+                                  not specified.
 ``presetn`` falls                 ``apb_pready`` is low from the fifth ``pclk``
                                   edge after the fall. The register file and
                                   the applied settings return to their defaults,
@@ -538,14 +545,9 @@ the output relies on.
    * - ``APPLY`` during a core reset
      - ``apb_pslverr`` high and no effect, with the window after ``rst_n``
        falls that section 6.1 gives.
-   * - ``APPLY`` that completes at the second, third or fourth ``pclk`` edge
-       after ``presetn`` falls, with the edges counted as in section 4.1
-     - ``apb_pslverr`` low, but the core does not take the settings. The
-       applied copy returns to its defaults with the reset, and the core
-       keeps the settings it holds. At the second edge this holds when
-       ``presetn`` falls three or more ``clk`` cycles before the first edge,
-       and with a later fall the core can still take the settings. An
-       ``APPLY`` that completes at the first edge reaches the core.
+   * - APB reset while the core reloads its settings after a core reset
+     - The core takes either the applied copy from before the reset or the
+       defaults, and becomes ready as section 9 gives.
    * - Writes to ``CONFIG``, ``SCALE`` or ``LOADING`` while an apply is busy
      - Always accepted. The transfer in flight carries the applied copy.
    * - ``APPLY`` near a boundary

@@ -235,11 +235,12 @@ processing precedes the batch, so a batch never mixes two settings.
 ---------------
 
 The covariance and weight tables are all zero, and the solver pointer is 0,
-after a core reset. They are cleared the same way before the per-bin
-processing of the first block of a burst whose rate differs from the rate of
-the previous burst, and after the solver batch that follows the previous
-block. Weights learnt at one bin spacing would otherwise add leakage at the
-other. The first burst after a core reset has no previous burst.
+after a core reset. They are cleared the same way, with the solver pointer
+and the batch count returned to 0, before the per-bin processing of the
+first block of a burst whose rate differs from the rate of the previous
+burst, and after the solver batch that follows the previous block. Weights
+learnt at one bin spacing would otherwise add leakage at the other. The
+first burst after a core reset has no previous burst.
 
 4 Timing of a block
 ===================
@@ -345,16 +346,17 @@ length.
 A core reset alone clears every core register, discards the samples in flight
 and their outputs (``out_valid`` stays low), and leaves the APB registers and
 the applied settings (section 7.2) unchanged. Because ``rst_n`` is
-synchronized, an output due in the first 12 cycles after ``rst_n`` falls may
-still leave, and a sample in the first 8 may still set a sticky bit. When the
-reset ends, the core clears the staging, covariance and weight RAMs in 256
-cycles and requests the applied settings from the APB side. It accepts
-samples once both are done, with the applied settings in use. A sample in
-the first cycle after ``rst_n`` rises is always ignored. A sample 600 or more
-cycles after ``rst_n`` rises is always handled as section 5.2 gives, provided
-the APB side is not in reset. Between the two, whether a sample is ignored is
-not specified. No phase of a block, the output drain included, starts after
-a core reset before a block is triggered.
+synchronized, an output due at one of the first four ``clk`` edges after
+``rst_n`` falls may still leave, and a sample in the first 8 may still set a
+sticky bit. When the reset ends, the core clears the staging, covariance and
+weight RAMs in 256 cycles and requests the applied settings from the APB
+side. It accepts samples once both are done, with the applied settings in
+use. A sample in the first cycle after ``rst_n`` rises is always ignored. A
+sample 600 or more ``clk`` cycles after the later of the rises of ``rst_n``
+and ``presetn`` is always handled as section 5.2 gives. Between the two,
+whether a sample is ignored is not specified. No phase of a block, the
+output drain included, starts after a core reset before a block is
+triggered.
 
 6.2 APB reset
 -------------
@@ -403,14 +405,17 @@ core in reset or not ready      no effect, ``apb_pslverr`` high
 The applied settings change only through an accepted apply or an APB reset.
 After a core reset the core reloads them, never the register file, so a
 set of settings that software has written but not applied never reaches the
-core.
+core. The reload uses the same handshake, so STATUS.apply_busy also reads 1
+while it is transferred, and an APPLY after a core reset is accepted once
+STATUS reads ``core_ready`` 1 and ``apply_busy`` 0.
 
 The core takes the settings at its own boundaries: the rate at the first
 sample of a burst, the scale masks and the forgetting shift when a block is
 triggered, and the solver settings (loading, floor shift, batch size) when a
 block is triggered, for the batch that follows that block's per-bin
 processing. A setting is in use at every boundary that comes 100 or more
-cycles after the ``clk`` edge at which the APPLY access started, and never
+``clk`` cycles after the ``pclk`` edge that ends the setup phase of the
+APPLY write (edge ``S`` of *Hakodate-SIC interface*, section 4.1), and never
 at a boundary before that edge. For a boundary between the two, either the
 old or the new settings apply.
 
@@ -871,7 +876,7 @@ was issued. No pass boundary stalls, and a pipeline stage added to the lanes
 costs about 3 cycles a block.
 
 The total of 4,995 cycles leaves 405 of the 5,400-cycle budget. With
-``M = 3`` it is 4,741 and with ``M = 4`` 4,485. Two cases add to it, and never
+``M = 3`` it is 4,739 and with ``M = 4`` 4,483. Two cases add to it, and never
 together, since a burst at a new rate starts at least ``G_min`` after the last
 solver batch. The table clear before the first block of a burst at a new rate
 adds 257 cycles (5,252). A padded block that closely follows a full block may
