@@ -7,31 +7,46 @@ WORK_HOME ?= $(CURDIR)/build/flow
 NUM_CORES ?= 8
 
 # DESIGN selects the layout: hakodate_sic is the design of record, whose
-# base build is release 1.4's frozen layout (run 13) and which the APB ECO
-# below turns into release 1.5, and hakodate_sic_compact is the derivative
-# in the smaller outline, built from the RTL at the root.
+# base build is release 1.4's frozen layout (run 13), which the APB ECO
+# below turns into release 1.5 (run 14), and hakodate_sic_compact is the
+# derivative in the smaller outline, whose base build is release 1.6.1's
+# frozen layout (run C3). The APB reset ECO turns both into release 1.7.
 DESIGN ?= hakodate_sic
 
-ROOT_VERILOG  = $(sort $(wildcard $(CURDIR)/rtl/*.sv))
-FROZEN_SRC    = build/frozen/src
-FROZEN_VERILOG = $(patsubst $(CURDIR)/rtl/%,$(CURDIR)/$(FROZEN_SRC)/rtl/%,$(ROOT_VERILOG))
+ROOT_VERILOG     = $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+FROZEN_SRC       = build/frozen/src
+FROZEN_VERILOG   = $(patsubst $(CURDIR)/rtl/%,$(CURDIR)/$(FROZEN_SRC)/rtl/%,$(ROOT_VERILOG))
+FROZEN16_SRC     = build/frozen16/src
+FROZEN16_VERILOG = $(patsubst $(CURDIR)/rtl/%,$(CURDIR)/$(FROZEN16_SRC)/rtl/%,$(ROOT_VERILOG))
 
+# LAYOUT_SDC holds the constraints that the frozen layouts were built and
+# repaired with, those of their releases.
 ifeq ($(DESIGN),hakodate_sic_compact)
 CONFIG        = flow/compact.mk
 CONFIG_FILES  = flow/config.mk flow/compact.mk
 UTILIZATION   = 65
 STAMPS        = $(WORK_HOME)/stamps/compact
-VERILOG_FILES = $(ROOT_VERILOG)
-SOURCES       =
+VERILOG_FILES = $(FROZEN16_VERILOG)
+LAYOUT_SDC    = $(CURDIR)/$(FROZEN16_SRC)/constraints
+SOURCES       = frozen-src
 else ifeq ($(DESIGN),hakodate_sic)
 CONFIG        = flow/config.mk
 CONFIG_FILES  = flow/config.mk
 UTILIZATION   = 54
 STAMPS        = $(WORK_HOME)/stamps
 VERILOG_FILES = $(FROZEN_VERILOG)
+LAYOUT_SDC    = $(CURDIR)/$(FROZEN_SRC)/constraints
 SOURCES       = frozen-src
 else
 $(error DESIGN is hakodate_sic or hakodate_sic_compact, not $(DESIGN))
+endif
+
+# ROOT_LAYOUT=1 lays out the root's RTL under the root's constraints, as
+# CI does in a work folder of its own.
+ifeq ($(ROOT_LAYOUT),1)
+VERILOG_FILES = $(ROOT_VERILOG)
+LAYOUT_SDC    = $(CURDIR)/constraints
+SOURCES       =
 endif
 export VERILOG_FILES
 
@@ -41,9 +56,12 @@ FINAL   = $(WORK_HOME)/results/asap7/$(DESIGN)/eco
 # The flow's goals in one call run one after the other: under a parallel
 # make they ran side by side, and CI's placement read a database that was
 # still being written.
-ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
-         DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
-         WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
+# ORFS_ROOT reads the constraints at the root, ORFS those of the frozen
+# layouts.
+ORFS_ROOT = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
+              DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
+              WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
+ORFS      = $(ORFS_ROOT) HSIC_FUNC_SDC=$(LAYOUT_SDC)/func.sdc
 
 comma := ,
 
@@ -65,7 +83,7 @@ define key
 endef
 
 SYNTH_INPUTS     = $(VERILOG_FILES) flow/synth.tcl
-FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v constraints/func.sdc flow/flow.sdc \
+FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(LAYOUT_SDC)/func.sdc flow/flow.sdc \
                    flow/pins.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(RESULTS)/2_floorplan.odb flow/bus.tcl flow/place.tcl \
                    flow/scan_stitch.tcl
@@ -73,7 +91,7 @@ CTS_INPUTS       = $(RESULTS)/3_place.odb flow/clock_tree.tcl flow/cts.tcl \
                    flow/scan_reorder.tcl flow/port_registers.tcl
 ROUTE_INPUTS     = $(RESULTS)/4_cts.odb
 ECO_INPUTS       = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco.tcl \
-                   flow/port_registers.tcl constraints/func.sdc constraints/shift.sdc
+                   flow/port_registers.tcl $(LAYOUT_SDC)/func.sdc $(LAYOUT_SDC)/shift.sdc
 FINAL_INPUTS     = $(FINAL)/5_route.odb flow/final_rc.tcl
 
 $(STAMPS)/synth.key: $(SOURCES) FORCE
@@ -160,7 +178,7 @@ synth floorplan place cts route eco final: %: $(STAMPS)/%.done
 # the derivative's final database and GDS.
 HOLD              = $(WORK_HOME)/results/asap7/$(DESIGN)/hold
 HOLD_INPUTS       = $(FINAL)/6_final.odb $(FINAL)/6_final.spef flow/hold.tcl \
-                    flow/port_registers.tcl constraints/func.sdc constraints/shift.sdc
+                    flow/port_registers.tcl $(LAYOUT_SDC)/func.sdc $(LAYOUT_SDC)/shift.sdc
 HOLD_FINAL_INPUTS = $(HOLD)/5_route.odb flow/final_rc.tcl
 
 .PHONY: hold hold-final
@@ -188,37 +206,55 @@ hold: $(STAMPS)/hold.done
 hold-final: $(STAMPS)/hold_final.done
 
 # ==============================================================================
-# Functional ECO
+# Frozen sources
 # ==============================================================================
 
-# The root holds release 1.5's RTL and tests. Release 1.4's, which rebuild
-# the frozen database above, are a copy of the root with the ECO's patches
-# taken out again in reverse order, without fuzz. Synthesis of the root's
-# RTL is the reference netlist of the ECO, whose script edits the final
-# database of the eco variant and leaves its own in the apb variant. The
-# copy is written afresh each time, and the stage keys follow the content
-# of its files, not their dates.
-ECO_PATCHES  = eco/apb_ready_tests.patch eco/apb_ready.patch
-FROZEN_COPY  = rtl tb tests model scripts macros constraints flow signoff design.json Makefile
-APB          = $(WORK_HOME)/results/asap7/hakodate_sic/apb
+# The root holds release 1.7's RTL, constraints and tests. Release 1.6.1's,
+# which rebuild run C3 and are the reference of the APB ECO, are a copy of
+# the root with the APB reset ECO's patches taken out again, and release
+# 1.4's, which rebuild run 13, a copy with the APB ECO's patches taken out
+# as well, each in reverse order and without fuzz. The copies are written
+# afresh each time, and the stage keys follow the content of their files,
+# not their dates. Release 1.7's patches are generated by git diff against
+# release 1.6.1's commit, as their headers give, and must be generated
+# again when one of their files changes.
+RESET_PATCHES = eco/apb_reset_tests.patch eco/apb_reset.patch
+APB_PATCHES   = eco/apb_ready_tests.patch eco/apb_ready.patch
+FROZEN_COPY   = rtl tb tests model scripts macros constraints flow signoff design.json Makefile
 
-APB_SYNTH_INPUTS = $(ROOT_VERILOG) flow/synth.tcl
-APB_ECO_INPUTS   = $(FINAL)/6_final.odb $(FINAL)/6_final.spef constraints/func.sdc \
+define frozen
+	rm -rf $(1).new
+	mkdir -p $(1).new $(1)
+	cp -rp $(FROZEN_COPY) $(1).new/
+	for patch in $(2); do \
+	  patch -R -p1 -F0 -s --no-backup-if-mismatch -d $(1).new < $$patch || exit 1; done
+	rsync -rlpc --delete --exclude /build $(1).new/ $(1)/
+	rm -rf $(1).new
+endef
+
+.PHONY: frozen-src
+
+frozen-src:
+	$(call frozen,$(FROZEN16_SRC),$(RESET_PATCHES))
+	$(call frozen,$(FROZEN_SRC),$(RESET_PATCHES) $(APB_PATCHES))
+
+# ==============================================================================
+# APB ECO
+# ==============================================================================
+
+# Synthesis of release 1.6.1's RTL is the reference netlist of the ECO,
+# whose script edits run 13's final database in the eco variant and leaves
+# its own in the apb variant.
+APB = $(WORK_HOME)/results/asap7/hakodate_sic/apb
+
+APB_SYNTH_INPUTS = $(FROZEN16_VERILOG) flow/synth.tcl
+APB_ECO_INPUTS   = $(FINAL)/6_final.odb $(FINAL)/6_final.spef $(LAYOUT_SDC)/func.sdc \
                    $(RESULTS)/scan_chains.tsv $(APB)/1_2_yosys.v eco/apb_ready.tcl
 APB_FINAL_INPUTS = $(APB)/5_route.odb flow/final_rc.tcl
 
-.PHONY: frozen-src apb-synth apb-eco apb-final
+.PHONY: apb-synth apb-eco apb-final
 
-frozen-src:
-	rm -rf $(FROZEN_SRC).new
-	mkdir -p $(FROZEN_SRC).new $(FROZEN_SRC)
-	cp -rp $(FROZEN_COPY) $(FROZEN_SRC).new/
-	for patch in $(ECO_PATCHES); do \
-	  patch -R -p1 -F0 -s --no-backup-if-mismatch -d $(FROZEN_SRC).new < $$patch || exit 1; done
-	rsync -rlpc --delete --exclude /build $(FROZEN_SRC).new/ $(FROZEN_SRC)/
-	rm -rf $(FROZEN_SRC).new
-
-$(STAMPS)/apb_synth.key: FORCE
+$(STAMPS)/apb_synth.key: frozen-src FORCE
 	$(call key,$(APB_SYNTH_INPUTS),Floorplan)
 
 $(STAMPS)/apb_eco.key: $(STAMPS)/final.done $(STAMPS)/apb_synth.done FORCE
@@ -228,7 +264,7 @@ $(STAMPS)/apb_final.key: $(STAMPS)/apb_eco.done FORCE
 	$(call key,$(APB_FINAL_INPUTS))
 
 $(STAMPS)/apb_synth.done: $(STAMPS)/apb_synth.key
-	$(ORFS) FLOW_VARIANT=apb VERILOG_FILES="$(ROOT_VERILOG)" do-yosys-canonicalize do-yosys
+	$(ORFS) FLOW_VARIANT=apb VERILOG_FILES="$(FROZEN16_VERILOG)" do-yosys-canonicalize do-yosys
 	touch $@
 
 # The ECO script checks its own result and leaves no database when it
@@ -247,6 +283,57 @@ $(STAMPS)/apb_final.done: $(STAMPS)/apb_final.key
 apb-synth apb-eco apb-final: apb-%: $(STAMPS)/apb_%.done
 
 # ==============================================================================
+# APB reset ECO
+# ==============================================================================
+
+# Both designs take the root's RTL and constraints by a functional ECO on
+# their final databases, run 14's and run C3's, against the synthesis of
+# the root's RTL. The script also repairs hold under the root's
+# constraints, and leaves its database in the apb_reset variant.
+RESET = $(WORK_HOME)/results/asap7/$(DESIGN)/apb_reset
+ifeq ($(DESIGN),hakodate_sic)
+RESET_START = $(APB)
+RESET_AFTER = $(STAMPS)/apb_final.done
+else
+RESET_START = $(HOLD)
+RESET_AFTER = $(STAMPS)/hold_final.done
+endif
+
+RESET_SYNTH_INPUTS = $(ROOT_VERILOG) flow/synth.tcl
+RESET_ECO_INPUTS   = $(RESET_START)/6_final.odb $(RESET_START)/6_final.spef constraints/func.sdc \
+                     constraints/shift.sdc flow/port_registers.tcl $(RESET)/1_2_yosys.v eco/apb_reset.tcl
+RESET_FINAL_INPUTS = $(RESET)/5_route.odb flow/final_rc.tcl
+
+.PHONY: reset-synth reset-eco reset-final
+
+$(STAMPS)/reset_synth.key: FORCE
+	$(call key,$(RESET_SYNTH_INPUTS),Floorplan)
+
+$(STAMPS)/reset_eco.key: $(RESET_AFTER) $(STAMPS)/reset_synth.done FORCE
+	$(call key,$(RESET_ECO_INPUTS),Finishing)
+
+$(STAMPS)/reset_final.key: $(STAMPS)/reset_eco.done FORCE
+	$(call key,$(RESET_FINAL_INPUTS))
+
+$(STAMPS)/reset_synth.done: $(STAMPS)/reset_synth.key
+	$(ORFS_ROOT) FLOW_VARIANT=apb_reset VERILOG_FILES="$(ROOT_VERILOG)" do-yosys-canonicalize do-yosys
+	touch $@
+
+$(STAMPS)/reset_eco.done: $(STAMPS)/reset_eco.key
+	rm -f $(RESET)/5_route.odb $(RESET)/5_route.sdc
+	$(ORFS_ROOT) FLOW_VARIANT=apb_reset HSIC_ECO_START=$(RESET_START) \
+	  run RUN_SCRIPT=$(CURDIR)/eco/apb_reset.tcl RUN_LOG_NAME_STEM=5_apb_reset
+	test -f $(RESET)/5_route.odb -a -f $(RESET)/5_route.sdc
+	touch $@
+
+$(STAMPS)/reset_final.done: $(STAMPS)/reset_final.key
+	rm -f $(RESET)/6_*
+	$(ORFS_ROOT) FLOW_VARIANT=apb_reset do-finish do-gds
+	touch $@
+
+reset-synth reset-eco reset-final: reset-%: $(STAMPS)/reset_%.done
+
+# ==============================================================================
 # Checks and reports
 # ==============================================================================
 
@@ -258,10 +345,10 @@ check: place
 # database, worst hold path at the fast one. TIMING_STAGE=6_final
 # times the final database with its SPEF.
 TIMING_STAGE   ?= 3_place
-TIMING_VARIANT ?= $(if $(filter 6_%,$(TIMING_STAGE)),$(if $(filter hakodate_sic_compact,$(DESIGN)),hold,eco),base)
+TIMING_VARIANT ?= $(if $(filter 6_%,$(TIMING_STAGE)),apb_reset,base)
 
 timing: place
-	$(ORFS) FLOW_VARIANT=$(TIMING_VARIANT) HSIC_TIMING_STAGE=$(TIMING_STAGE) \
+	$(ORFS_ROOT) FLOW_VARIANT=$(TIMING_VARIANT) HSIC_TIMING_STAGE=$(TIMING_STAGE) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=$(TIMING_STAGE)_timing
 
 early: place
@@ -278,13 +365,11 @@ clean-flow:
 # own: the layout views, one per mode for the constraints and one per corner
 # for the timing models. A database before routing or before the tree is
 # taken with EXTRACT=0 or CLOCK_TREE=0, and GDS= when it has no layout.
+ODB         ?= $(RESET)/6_final.odb
+GDS         ?= $(RESET)/6_final.gds
 ifeq ($(DESIGN),hakodate_sic)
-ODB         ?= $(APB)/6_final.odb
-GDS         ?= $(APB)/6_final.gds
 VIEWS       ?= build/views
 else
-ODB         ?= $(HOLD)/6_final.odb
-GDS         ?= $(HOLD)/6_final.gds
 VIEWS       ?= build/views_compact
 endif
 VIEWS_POWER ?= $(VIEWS)-power
@@ -316,6 +401,7 @@ views-session-%:
 $(FINAL)/6_final.odb $(FINAL)/6_final.gds: $(STAMPS)/final.done ;
 $(HOLD)/6_final.odb $(HOLD)/6_final.gds: $(STAMPS)/hold_final.done ;
 $(APB)/6_final.odb $(APB)/6_final.gds: $(STAMPS)/apb_final.done ;
+$(RESET)/6_final.odb $(RESET)/6_final.gds: $(STAMPS)/reset_final.done ;
 
 # The power report is taken from VIEWS_POWER when the one there names the
 # database's digest, and is measured there otherwise. Its verdict is left to
@@ -506,15 +592,16 @@ CI_FLOW  = NUM_CORES=$(CI_CORES) SKIP_REPORT_METRICS=1
         ci-gating ci-vt ci-scan-shift ci-reset-netlist
 
 # The checks of the sources and the function judge the RTL and tests at the
-# root. The flow and the checks on the placed database build the compact
-# derivative, which is laid out from that RTL.
+# root. The flow and the checks on the placed database place the compact
+# derivative afresh from that RTL, under build/ci.
 CI_DESIGN = hakodate_sic_compact
 
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/*.verdict $(CI_OUT)/*.seconds
 	@date +%s > $(CI_OUT)/started
-	-@$(MAKE) --no-print-directory -j3 --output-sync=target DESIGN=$(CI_DESIGN) ci-placed ci-function ci-sources
+	-@$(MAKE) --no-print-directory -j3 --output-sync=target DESIGN=$(CI_DESIGN) ROOT_LAYOUT=1 \
+	   WORK_HOME=$(CURDIR)/$(CI_OUT)/flow ci-placed ci-function ci-sources
 	@python3 scripts/ci_summary.py $(CI_OUT)
 
 ci-sources:
@@ -578,17 +665,14 @@ ci-reset-netlist:
 # project's own checks of the targets that the command does not measure.
 # The checks of the RTL and the testbench run once, since both designs are
 # laid out from the RTL at the root.
+SIGNOFF_STAGE   = reset-final
+SIGNOFF_RESULTS = $(RESET)
+SIGNOFF_SYNTH   = $(RESET)/1_2_yosys.v
 ifeq ($(DESIGN),hakodate_sic)
 SIGNOFF_CONFIG  = signoff/hakodate_sic_eco.toml
-SIGNOFF_STAGE   = apb-final
-SIGNOFF_RESULTS = $(APB)
-SIGNOFF_SYNTH   = $(APB)/1_2_yosys.v
 SIGNOFF_CHAINS  = $(APB)/scan_chains.tsv
 else
 SIGNOFF_CONFIG  = signoff/hakodate_sic_compact.toml
-SIGNOFF_STAGE   = hold-final
-SIGNOFF_RESULTS = $(HOLD)
-SIGNOFF_SYNTH   = $(RESULTS)/1_2_yosys.v
 SIGNOFF_CHAINS  = $(RESULTS)/scan_chains.tsv
 endif
 SIGNOFF_POWER = build/power/final_$(DESIGN)

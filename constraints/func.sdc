@@ -41,6 +41,11 @@ set_timing_derate -late  1.05
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeregfile_128x64}]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeregfile_128x64}]
 
+# Their setup and hold checks grow by the same 10%. OpenSTA scales a hold
+# check by the early factor, hence 1.10 on both sides.
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeregfile_128x64}]
+
 # ==============================================================================
 # Core clock interfaces
 # ==============================================================================

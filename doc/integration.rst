@@ -231,9 +231,9 @@ to each clock-to-output arc of the SS model. The top applies its own drivers.
 The model writer leaves the timing derates out, which made the arcs of the
 models 2 to 74 ps optimistic on run 5's final database (``make views`` at
 commit a01cc72), so every setup, hold and clock-to-output value is replaced by
-the block's own derated timing (5% on cells and nets, 10% on the SRAMs) from
-the same session. The models must therefore not be derated again at the top,
-and they hold no clock uncertainty. The SS and TT models carry the latest
+the block's own derated timing (5% on cells and nets, 10% on the SRAMs'
+delays and checks) from the same session. The models must therefore not be
+derated again at the top, and they hold no clock uncertainty. The SS and TT models carry the latest
 clock-to-output and the FF model the earliest, for hold at the top.
 Clock-to-output tables keep the writer's slope and match the block at the 4 fF
 load of the constraints. The models carry the clock insertion delay to the

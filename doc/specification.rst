@@ -649,8 +649,9 @@ shift   100 MHz   100 MHz   1              1            scan shift
 Setup is timed at the SS corner (0.63 V, 100 C) with OCV, and hold at the SS
 and FF corners. Both modes use a clock uncertainty of 30 ps for setup and
 8 ps for hold, and derates of 5% early and late on cells and nets. The SRAMs
-have a typical Liberty view only, so they carry a derate of 10%, and every
-timing figure through them is an estimate. Every input is driven by a
+have a typical Liberty view only, so they carry a derate of 10% on their
+delays and on their setup and hold checks, and every timing figure through
+them is an estimate. Every input is driven by a
 ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF. The port budgets are
 given in *Hakodate-SIC interface*, section 2.
 

@@ -13,23 +13,27 @@ patience = 4
 # Built files
 # ==============================================================================
 
-# The final database by default, which the second hold round leaves in the
-# hold variant; -D variant=base -D stage=3_place judges an earlier one.
+# The final database by default, which the APB reset ECO leaves in the
+# apb_reset variant, and the synthesis of the root's RTL as the reference of
+# the equivalence check; -D variant=base -D stage=3_place judges an earlier
+# database.
 [vars]
 stage   = "6_final"
-variant = "hold"
+variant = "apb_reset"
 
 [files]
-synth = "build/flow/results/asap7/hakodate_sic_compact/base/1_2_yosys.v"
+synth = "build/flow/results/asap7/hakodate_sic_compact/apb_reset/1_2_yosys.v"
 odb   = "build/flow/results/asap7/hakodate_sic_compact/$variant/$stage.odb"
-gds   = "build/flow/results/asap7/hakodate_sic_compact/hold/6_final.gds"
+gds   = "build/flow/results/asap7/hakodate_sic_compact/apb_reset/6_final.gds"
 
-# The ECO stage and the hold round add buffers, resize and reroute, and
-# change nothing else of the routed database.
+# The start is release 1.6.1's final database (run C3), signed off in that
+# release against its routed database. The APB reset ECO adds three gates to
+# the register file (u_registers.eco_*) and hold buffers, and moves no cell
+# of the start.
 [frozen]
-start  = "build/flow/results/asap7/hakodate_sic_compact/base/5_route.odb"
-keep   = ["logic", "ports", "pins", "pin_order", "outline"]
-reason = "the ECO stage and the hold round only buffer, resize and reroute on the routed database"
+start  = "build/flow/results/asap7/hakodate_sic_compact/hold/6_final.odb"
+keep   = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "the APB reset ECO adds the register file's three gates and hold buffers in free sites and reroutes the nets that it touched"
 
 # ==============================================================================
 # Derivative goals

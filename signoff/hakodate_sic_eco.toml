@@ -1,9 +1,9 @@
 # ------------------------------------------------------------------------------
-# hakodate_sic_eco.toml  Sign-off of the release 1.5 functional ECO
+# hakodate_sic_eco.toml  Sign-off of the design of record's ECOs
 # ------------------------------------------------------------------------------
 
 # The same limits as release 1.4's configuration, on the database that the
-# APB ECO leaves, against the RTL and tests at the root.
+# APB reset ECO leaves, against the RTL, constraints and tests at the root.
 include = "signoff/hakodate_sic.limits.toml"
 design  = "design.json"
 patience = 4
@@ -12,30 +12,37 @@ patience = 4
 # Built files
 # ==============================================================================
 
-# The final database of the apb variant, and the synthesis of the fixed RTL
-# as the reference of the equivalence check.
+# The final database of the apb_reset variant, and the synthesis of the
+# root's RTL as the reference of the equivalence check.
 [vars]
 stage   = "6_final"
-variant = "apb"
+variant = "apb_reset"
 
 [files]
-synth = "build/flow/results/asap7/hakodate_sic/apb/1_2_yosys.v"
+synth = "build/flow/results/asap7/hakodate_sic/apb_reset/1_2_yosys.v"
 odb   = "build/flow/results/asap7/hakodate_sic/$variant/$stage.odb"
-gds   = "build/flow/results/asap7/hakodate_sic/apb/6_final.gds"
+gds   = "build/flow/results/asap7/hakodate_sic/apb_reset/6_final.gds"
 
-# The start is release 1.4's final database (run 13). Its own hold ECO,
-# which only buffered, resized and rerouted the routed database of the base
-# variant, was compared with that database and signed off in release 1.4's
-# configuration. The APB ECO removes the bus port registers of the register
-# file with their clock gates, clock leaf and dead enable logic, and puts an
-# inverter in each register's place.
+# The start is release 1.6.1's final database (run 14), signed off in that
+# release against run 13. The APB reset ECO adds three gates to the register
+# file (u_registers.eco_*) and hold buffers, and moves no cell of the start.
 [frozen]
-start  = "build/flow/results/asap7/hakodate_sic/eco/6_final.odb"
+start  = "build/flow/results/asap7/hakodate_sic/apb/6_final.odb"
 keep   = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["u_registers.select_q*", "u_registers.enable_q*", "u_registers.write_q*",
-          "u_registers.address_q*", "u_registers.write_data_q*",
-          "_98552_", "_98434_", "_98434__copy1", "_97648_", "hsic_pclk_leaf22", "hsic_pclk_tap4"]
-reason = "the APB ECO removes the 40 bus port registers of the register file, the three clock gates and the enable gate that served only them, and the pclk leaf and tap buffers that were left without sinks. It adds only the 40 inverters in the registers' places (u_registers.eco_*)"
+reason = "the APB reset ECO adds the register file's three gates and hold buffers in free sites and reroutes the nets that it touched"
+
+# ==============================================================================
+# Hold margin
+# ==============================================================================
+
+# The integration notes promise the top this margin at FF in both modes.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.010
 
 # ==============================================================================
 # Modes
