@@ -214,13 +214,13 @@ proc ::reset_add_net {name} {
 set added_cells {}
 set flag_location [$flag_gate getLocation]
 
-set loaded_net [::reset_add_net u_registers.eco_settings_loaded]
-set loaded_inv [::reset_add_cell INVx1_ASAP7_75t_R u_registers.eco_settings_loaded_inv $flag_location]
+set loaded_net [::reset_add_net u_registers.apb_reset_settings_loaded]
+set loaded_inv [::reset_add_cell INVx1_ASAP7_75t_R u_registers.apb_reset_settings_loaded_inv $flag_location]
 [$loaded_inv findITerm A] connect [::reset_output $settings_loaded]
 [$loaded_inv findITerm Y] connect $loaded_net
 
-set clear_net [::reset_add_net u_registers.eco_seen_low_clear_n]
-set clear_or  [::reset_add_cell OR2x2_ASAP7_75t_R u_registers.eco_seen_low_clear_or $flag_location]
+set clear_net [::reset_add_net u_registers.apb_reset_seen_low_clear_n]
+set clear_or  [::reset_add_cell OR2x2_ASAP7_75t_R u_registers.apb_reset_seen_low_clear_or $flag_location]
 [$clear_or findITerm A] connect $not_status_reset
 [$clear_or findITerm B] connect $loaded_net
 [$clear_or findITerm Y] connect $clear_net
@@ -252,8 +252,8 @@ if {$send_gate eq "NULL"} {
 set send_net [[$send_gate findITerm Y] getNet]
 utl::info FLW 1111 "status_send: [$send_gate getName] on [$send_net getName], [llength [$send_net getITerms]] pins."
 
-set held_net [::reset_add_net u_registers.eco_status_send]
-set held_and [::reset_add_cell AND2x2_ASAP7_75t_R u_registers.eco_status_send_and [$send_gate getLocation]]
+set held_net [::reset_add_net u_registers.apb_reset_status_send]
+set held_and [::reset_add_cell AND2x2_ASAP7_75t_R u_registers.apb_reset_status_send_and [$send_gate getLocation]]
 foreach iterm [$send_net getITerms] {
   if {![$iterm isInputSignal]} continue
   $iterm disconnect
@@ -343,8 +343,8 @@ foreach clock {clk pclk} {
 }
 
 utl::info FLW 1117 "Changed paths, functional mode"
-report_checks -path_delay max -through [get_pins u_registers.eco_*/Y] -format end -group_path_count 5
-report_checks -path_delay min -through [get_pins u_registers.eco_*/Y] -format end -group_path_count 5
+report_checks -path_delay max -through [get_pins u_registers.apb_reset_*/Y] -format end -group_path_count 5
+report_checks -path_delay min -through [get_pins u_registers.apb_reset_*/Y] -format end -group_path_count 5
 report_worst_slack -max
 report_worst_slack -min
 

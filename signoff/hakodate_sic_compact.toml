@@ -28,7 +28,7 @@ gds   = "build/flow/results/asap7/hakodate_sic_compact/apb_reset/6_final.gds"
 
 # The start is release 1.6.1's final database (run C3), signed off in that
 # release against its routed database. The APB reset ECO adds three gates to
-# the register file (u_registers.eco_*) and hold buffers, and moves no cell
+# the register file (u_registers.apb_reset_*) and hold buffers, and moves no cell
 # of the start.
 [frozen]
 start  = "build/flow/results/asap7/hakodate_sic_compact/hold/6_final.odb"

@@ -25,7 +25,7 @@ gds   = "build/flow/results/asap7/hakodate_sic/apb_reset/6_final.gds"
 
 # The start is release 1.6.1's final database (run 14), signed off in that
 # release against run 13. The APB reset ECO adds three gates to the register
-# file (u_registers.eco_*) and hold buffers, and moves no cell of the start.
+# file (u_registers.apb_reset_*) and hold buffers, and moves no cell of the start.
 [frozen]
 start  = "build/flow/results/asap7/hakodate_sic/apb/6_final.odb"
 keep   = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
