@@ -295,12 +295,11 @@ at a time.
 9 Status
 ========
 
-Release 1.6.1 hands off release 1.6, built from the same sources and
-settings (``runs/release161.rst``). Release 1.6 keeps release 1.5 (run 14)
-as the design of record, with its views, pins and figures unchanged, and
-adds the compact derivative of section 10. The derivative's final database
-(run C3) is signed off against the same limits and its own goals
-(``runs/release16.rst``).
+Release 1.7 changes both designs by one functional ECO of the register
+file (``runs/release17.rst``): run 15 is the design of record, run 14
+changed, and run C4 is the compact derivative of section 10, run C3
+changed. Both are signed off against the same limits, the derivative also
+against its own goals.
 
 The releases are listed in the following table, each with the records of
 its sign-off by ``make signoff`` and ``signoff run --release``. The run
@@ -344,6 +343,22 @@ signed off again at commit 9b5544a (``runs/signoff_clean_9b5544a.txt``,
 releases 1.2 (run 11) and 1.1 (run 9e) are compared in
 ``runs/clock_tree.rst``, section 11.2.
 
+Release 1.7 is release 1.6.1's layouts changed by a functional ECO of the
+register file, built as runs 15 and C4. The ECO added three gates to the
+register file and 95 hold buffers (79 in the derivative), and routed only
+the nets that it touched. For integration the following changes:
+
+* An APPLY that completes with ``apb_pslverr`` low at the second to fourth
+  ``pclk`` edge after ``presetn`` falls reaches the core
+  (*Hakodate-SIC interface*, section 6.1), and the status copies are never
+  taken from a snapshot that changes.
+* The SRAMs' setup and hold checks carry the 10% derate of their delays, in
+  both modes, so the timing models and the SDC views of ``make views``
+  carry it too.
+* Pins, outline, clock tree, placement, port budgets and scan chains are
+  those of release 1.6.1, as the sign-off's frozen check confirmed against
+  runs 14 and C3.
+
 Release 1.5 is release 1.4's layout (run 13) changed by a functional ECO of
 the APB slave, built as run 14 (``runs/release15.rst``). The ECO removed
 the register file's 40 APB port registers with the three clock gates, the
@@ -374,25 +389,24 @@ Release 1.4 changed no port, pin, constraint, view or figure of release
 1.3, and its tests found the wait state that release 1.5 removes. Release
 1.3 changed no port, pin or constraint of release 1.2. Its trunk buffers
 for the SRAM clocks moved the insertion delays of section 3 by under 2 ps
-and changed the power of section 4. Hold at FF has +11.0 ps of margin
-inside the macro in both modes (run 13, into SRAM
-``u_pairs.u_covariance_low``), so a top whose flat timing sees up to 10 ps
-more hold demand at the macro's pins than the block alone still meets hold
-there.
+and changed the power of section 4. Hold at FF has +13.0 ps of margin
+inside the macro in both modes with the SRAM checks derated (run 15), so a
+top whose flat timing sees up to 10 ps more hold demand at the macro's pins
+than the block alone still meets hold there.
 
 10 Compact derivative
 =====================
 
 The compact derivative ``hakodate_sic_compact`` is the same design in a
 smaller outline, for a chip that needs the area more than the margin. It
-has release 1.5's RTL, ports, modes, constraints, port budgets and
-registers, so the interface, the port table of section 2 and the clocks
-and resets of section 3 apply unchanged. The specification derives its
+has the RTL, ports, modes, constraints, port budgets and registers of the
+design of record, so the interface, the port table of section 2 and the
+clocks and resets of section 3 apply unchanged. The specification derives its
 outline in section 16. The following table gives what differs for
 integration.
 
 =============================  =====================  =======================
-Item                           Release 1.5            Compact derivative
+Item                           Design of record       Compact derivative
 =============================  =====================  =======================
 die                            242.46 x 121.23 um     220.86 x 110.43 um
 die area                       29,393 um2             24,390 um2 (17% less)
@@ -414,17 +428,17 @@ grid must reach the M8 straps of that one. The orientations R0 and MX of
 section 2 hold for both.
 
 The following table gives the derivative's figures for the top from
-its sign-off run (run C3), beside release 1.5's (run 14).
+its sign-off run (run C4), beside the design of record's (run 15).
 
 =================================  ======================  ======================
-Figure                             Release 1.5 (run 14)    Derivative (run C3)
+Figure                             Release 1.7 (run 15)    Derivative (run C4)
 =================================  ======================  ======================
 ``clk`` mean arrival at the port   253.1 / 195.4 /         250.8 / 192.5 /
 registers, SS / TT / FF            163.2 ps                159.9 ps
 largest port register offset, SS   24.7 ps                 18.9 ps
-worst hold at FF inside the macro  +11.0 ps                +11.8 ps functional,
+worst hold at FF inside the macro  +13.0 ps, both modes    +12.3 ps functional,
                                                            +13.0 ps shift
-standard cells, full / idle        14.57 / 0.868 mW        14.39 / 0.840 mW
+standard cells, full / idle        14.57 / 0.869 mW        14.40 / 0.840 mW
 power at the sign-off workload     60.0 mW                 59.7 mW
 static drop VDD / VSS              1.41% / 1.38%           1.15% / 1.13%
 top's share of the 3% limit,       1.59% / 1.62%           1.85% / 1.87%

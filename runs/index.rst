@@ -48,6 +48,8 @@ C3   compact, hold round, s-off  +25.8     0         +11.8     0         0      
 C3c  clean checkout, 1.6         +25.8     0         +11.8     0         0         56.9k  220.9 x 110.4 um, 70.6%
 14f  clean checkout, 1.6.1       +55.4     0         +11.0     0         0         56.9k  242.5 x 121.2 um, 58.5%
 C3d  clean checkout, 1.6.1       +25.8     0         +11.8     0         0         56.9k  220.9 x 110.4 um, 70.6%
+15   APB reset ECO, sign-off     +56.0     0         +13.0     0         0         56.4k  242.5 x 121.2 um, 58.6%
+C4   APB reset ECO, sign-off     +25.8     0         +12.3     0         0         56.4k  220.9 x 110.4 um, 70.6%
 ===  ==========================  ========  ========  ========  ========  ========  =====  ============================
 
 Run 14 is run 13's final database changed by the functional ECO of the
@@ -82,6 +84,15 @@ runs 13 and 14 with their final DEF and netlist byte for byte. Runs 14f and
 C3d are runs 14 and C3 built again byte for byte by plain ``make signoff``
 on a clean checkout of release 1.6.1 (``release161.rst``, section 4,
 ``signoff_clean_c2fc455.txt``, ``signoff_release161_c2fc455.txt``).
+
+Runs 15 and C4 are the final databases of runs 14 and C3 changed by the
+APB reset ECO (``eco/apb_reset.tcl``), which added three gates to the
+register file and 95 and 79 hold buffers and routed 194 and 162 nets
+again, signed off against the root's RTL and constraints, in which the
+SRAMs' setup and hold checks carry their 10% derate (``release17.rst``,
+``signoff_release17.txt``). Timed with that derate, runs 14 and C3 have
++6.0 ps and +8.6 ps of hold at FF. Their cell count is that of the root
+RTL's synthesis.
 
 Run 13d is ``make signoff`` on a clean checkout of commit 8c68fa9 (release
 1.4) from an empty build folder. Release 1.4 changes only the testbenches,
