@@ -93,8 +93,9 @@ with that clock running. At power-up both clocks must therefore run while the
 resets are low, and ``presetn`` must have been low for four ``pclk`` cycles
 before ``rst_n`` first rises, because the core loads its settings from the
 APB side. After that, either reset can be applied alone and the macro needs
-no order between them, but after a core reset the core becomes ready only
-once the APB side is out of reset.
+no order between them, except after the shift mode (section 7), but after
+a core reset the core becomes ready only once the APB side is out of
+reset.
 
 4 Instances
 ===========
@@ -184,6 +185,11 @@ cycles. Earlier releases of these notes gave 641 or 642 flops, which the
 chain lists of runs 13 and 14 do not bear out. The chains are ordered by
 clock leaf after the tree is built, and every scan port has a buffer inside
 the macro.
+
+After the shift mode each domain is undefined until its reset has been
+asserted again with ``scan_mode`` low, and ``rst_n`` must not rise before
+``presetn`` has, because the core loads its settings from the APB side when
+its reset ends (*Hakodate-SIC interface*, section 8).
 
 8 Hand-off views
 ================
@@ -333,6 +339,9 @@ Release  Commit   Tag                Run     Change                             
 1.6.1    c2fc455  ``release-1.6.1``  14, C3  documents and records only: short   ``signoff_clean_c2fc455.txt``,
                                              README, DRC draws, C3's setup loss  ``signoff_release161_c2fc455.txt``
                                                                                  (``release161.rst``)
+1.7      fe27ad5  ``release-1.7``    15, C4  functional ECO of the register      ``signoff_release17.txt``,
+                                             file around an APB reset, SRAM      ``signoff_release17_fe27ad5.txt``
+                                             check derate                        (``release17.rst``)
 =======  =======  =================  ======  ==================================  ==========================================
 
 The tag ``release-1.6`` first marked commit a4a67c5, before the derivative

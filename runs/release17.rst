@@ -190,13 +190,42 @@ both designs in ``signoff.csv``. The synthesis of the root's RTL has 468
 cells fewer than release 1.6.1's (56,447 against 56,915), and run 15's cell
 area is 7.1 um2 more than run 14's.
 
+The release package is commit fe27ad5, tagged ``release-1.7``, which adds
+the records and documents to 5e6f17f. ``signoff run --release`` on each
+design at that commit, on the same build, gave SIGNOFF PASS with 30 checks,
+the lock and ``record`` among them (57 min 30 s and 55 min 9 s side by side,
+``signoff_release17_fe27ad5.txt``). CI (``.ci/run`` with an empty HOME) on
+a fresh clone of fe27ad5 passed 14 of 14 steps in 847 s, its flow placing
+the root's RTL under ``build/ci``.
+
+Seeded draws of the sign-off command's DRC check (``probes/drc_draws.py``
+with ``--want``) covered the windows in which the ECO placed a cell and
+which the sign-off draw had left out. The following table gives them;
+every draw passed.
+
+=============================  =====================  =====================
+Figure                         Run 15                 Run C4
+=============================  =====================  =====================
+windows with an ECO cell       26                     11
+in the sign-off draw           6                      0
+further draws (seeds)          7 (1, 2, 3, 4, 6, 10,  5 (1, 2, 4, 6, 11)
+                               48)
+windows checked in all         217 of 325             166 of 276
+changed windows unchecked      none                   202 and 225
+record                         ``drc_windows15.txt``  ``drc_windows_c4.txt``
+=============================  =====================  =====================
+
 5 Not covered
 =============
 
-* The DRC deck ran on the sign-off's draw of the die's windows only: in run
-  15, 65 of 325, holding 6 of the 26 windows in which the ECO placed a
-  cell, and in run C4, 56 of 276, holding none of its 11. Further seeded
-  draws are given below where they ran.
+* No plain ``make signoff`` ran on a clean checkout of the release from an
+  empty build folder. The build folder of this release started empty, but
+  runs 13, 14 and C3 were built in it from a clone of commit 6333f9c and
+  the ECO stages then from the root at 5e6f17f, with equal stage keys.
+* Run C4's windows 202 and 225, in which the ECO placed cells, were never
+  drawn: the draws were stopped for time after seed 32. Of the die, 108
+  windows of run 15 and 110 of run C4 are unchecked, of which 63 and 68
+  lie at least half over the SRAMs.
 * The refusal of an APPLY in the window before the APB reset acts is
   tested with an apply busy only, and the first fault's outcome at the
   ports (a burst taken at half rate) only in the unit bench.
