@@ -187,8 +187,12 @@ views                          28 of 28               28 of 28
 ``make unit`` passed 17 of 17 benches and ``make unit-fault`` caught 55 of
 55 patches, the two new ones among them. The run renewed the figures of
 both designs in ``signoff.csv``. The synthesis of the root's RTL has 468
-cells fewer than release 1.6.1's (56,447 against 56,915), and run 15's cell
-area is 7.1 um2 more than run 14's.
+cells fewer than release 1.6.1's (56,447 against 56,915). Counted by
+master, the two netlists differ in about a hundred kinds of cell across the
+datapath, most in the XNOR2, MAJ and NOR2 cells of the adders, so the
+technology mapping of the whole design moved with the two-line change,
+which the equivalence and RTL checks cover. Run 15's cell area is 7.1 um2
+more than run 14's.
 
 The release package is commit fe27ad5, tagged ``release-1.7``, which adds
 the records and documents to 5e6f17f. ``signoff run --release`` on each
