@@ -227,7 +227,8 @@ record                         ``drc_windows15.txt``  ``drc_windows_c4.txt``
   runs 13, 14 and C3 were built in it from a clone of commit 6333f9c and
   the ECO stages then from the root at 5e6f17f, with equal stage keys.
 * Run C4's windows 202 and 225, in which the ECO placed cells, were never
-  drawn: the draws were stopped for time after seed 32. Of the die, 108
+  drawn: no seed from 1 to 78 held either (seeds 33 to 78 were screened
+  for these two alone), and the draws were stopped for time. Of the die, 108
   windows of run 15 and 110 of run C4 are unchecked, of which 63 and 68
   lie at least half over the SRAMs.
 * The refusal of an APPLY in the window before the APB reset acts is
